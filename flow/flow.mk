@@ -7,7 +7,7 @@ FLOW_WORK    ?= build/pulse_sequencer
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 # Runs repeat exactly only at one thread count, so the results in runs/ name
 # the count they were made with.
-NUM_CORES    ?= 14
+NUM_CORES    ?= 8
 export TMPDIR = /tmp
 
 FLOW_WORK_PATH := $(abspath $(FLOW_WORK))
@@ -45,9 +45,10 @@ STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/const
   $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl)
 STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk
 STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk
+STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_SCRIPTS)/eco.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
 
-.PHONY: synth floorplan place cts grt route final flow-force
+.PHONY: synth floorplan place cts grt route eco final flow-force
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -55,6 +56,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
 # Stamp the inputs by content
@@ -125,11 +127,22 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.sha
 
 # Route in detail and fill
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# Repair the last timing misses on the extracted wires
+# eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb, which the finishing
+# stage reads in place of ORFS's plain copy.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sha
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
+	grep -h "eco:" $(FLOW_WORK_PATH)/logs/asap7/pulse_sequencer/base/5_4_eco.log
 	touch $@
 
 # Fill, report and write the GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.sha
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.sha
 	$(ORFS) clean_finish
 	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/6_final.odb

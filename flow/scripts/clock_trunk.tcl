@@ -155,10 +155,12 @@ dict for {region gate} $gates {
 dict set region_loads ungated $ungated_loads
 
 # Place the root buffer at the port
+# Trunk nets take a prefix of their own, because a Verilog netlist cannot
+# hold a net and an instance of one name.
 set root_x [expr {[$core xMin] + round(1.0 * $dbu)}]
 set root [odb::dbInst_create $block $root_master clock_trunk_root]
 [$root findITerm A] connect $port_net
-set root_net [odb::dbNet_create $block clock_trunk_root]
+set root_net [odb::dbNet_create $block clock_trunk_net_root]
 $root_net setSigType CLOCK
 [$root findITerm Y] connect $root_net
 place_at $root $root_x $port_y
@@ -220,7 +222,7 @@ dict for {region loads} $region_loads {
   # The first stands at the gate, whose ICGx2 is too weak to drive a branch.
   # Branches differ in depth here; post_cts.tcl balances them.
   set repeaters [expr {1 + max(1, int(ceil(double($length) / $repeater_step)))}]
-  set net [odb::dbNet_create $block clock_trunk_${region}_0]
+  set net [odb::dbNet_create $block clock_trunk_net_${region}_0]
   $net setSigType CLOCK
   [$source findITerm [expr {$region eq "ungated" ? "Y" : "GCLK"}]] connect $net
   lappend trunk_nets $net
@@ -236,7 +238,7 @@ dict for {region loads} $region_loads {
     set inst [odb::dbInst_create $block $repeater_master clock_trunk_${region}_$index]
     [$inst findITerm A] connect $net
     if {$index < $repeaters} {
-      set net [odb::dbNet_create $block clock_trunk_${region}_$index]
+      set net [odb::dbNet_create $block clock_trunk_net_${region}_$index]
       $net setSigType CLOCK
       lappend trunk_nets $net
     } else {

@@ -115,7 +115,7 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     if {$latest - $middle < $::env(CTS_BALANCE_STEP)} continue
     lassign [dict get $::clock_trunk_branches $region] last_name local_name
     set last [$block findInst $last_name]
-    set net [odb::dbNet_create $block clock_trunk_${region}_delay$round]
+    set net [odb::dbNet_create $block clock_trunk_net_${region}_delay$round]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $delay_master clock_trunk_${region}_delay$round]
     [$last findITerm Y] disconnect
