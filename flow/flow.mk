@@ -42,10 +42,10 @@ STAGE_INPUTS_floorplan = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/outline.m
 STAGE_INPUTS_place = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/scripts/check_floorplan.tcl \
   $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl post_place.tcl report_placed.tcl)
 STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc) \
-  $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl)
+  $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl port_buffers.tcl)
 STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk
 STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk
-STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_SCRIPTS)/eco.tcl
+STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
 
 .PHONY: synth floorplan place cts grt route eco final flow-force

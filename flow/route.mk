@@ -36,3 +36,6 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export ECO_SETUP_MARGIN  = 10
 export ECO_HOLD_MARGIN   = 10
 export ECO_REPAIR_PASSES = 10
+# Sign-off found 24 pins of run C over the 320 ps slew limit at SS, up to
+# 379 ps, on nets that the placement estimate had passed.
+export ECO_SLEW_MARGIN   = 10

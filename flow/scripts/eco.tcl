@@ -65,11 +65,20 @@ foreach net [$block getNets] {
 
 # Repair on the extracted wires
 # Fill is taken out first, so that new buffers find room near their nets.
+# Nets that the repair changes are estimated from placement. With the source
+# left unset, the resizer built their wires from the stored route guides and
+# stopped on a net whose guides reach one of its nine pins (RSZ-0074).
 remove_fillers
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_passes $::env(ECO_REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]
+buffer_bare_ports eco
 
 # Legalize new and resized cells only
 # Cells that kept their master and place are locked, so that the routed

@@ -132,6 +132,10 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
 }
 
+# Buffer the scan ports
+source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]
+buffer_bare_ports post_cts
+
 # Read the constraints again against the tree
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
