@@ -14,6 +14,10 @@ export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/flow.sdc
 export CTS_TNS_END_PERCENT    = 100
 export CTS_REPAIR_PASSES      = 20
 
+# Leaf nets wider than this (um, half perimeter of their sinks) are split
+export CTS_LEAF_SPAN          = 80
+export CTS_LEAF_BUFFER        = BUFx12f_ASAP7_75t_SL
+
 # Branch balancing
 export CTS_DELAY_BUFFER       = BUFx4f_ASAP7_75t_SL
 export CTS_BALANCE_STEP       = 12
