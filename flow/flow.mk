@@ -2,6 +2,7 @@
 
 FLOW_ROOT    := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include $(FLOW_ROOT)/flow/outline.mk
+include $(FLOW_ROOT)/flow/grt.mk
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= build/pulse_sequencer
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -43,7 +44,7 @@ STAGE_INPUTS_place = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/scripts/check_floo
   $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl post_place.tcl report_placed.tcl)
 STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc) \
   $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl port_buffers.tcl)
-STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk
+STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt.mk
 STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk
 STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
@@ -116,7 +117,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sha
 # Route globally and report the trunk on the routed estimate
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.sha
 	$(ORFS) clean_route
-	$(ORFS) do-grt
+	$(ORFS) do-grt SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN)
 	for corner in slow fast; do \
 	  TRUNK_ODB=$(FLOW_RESULTS)/5_1_grt.odb TRUNK_CORNER=$$corner TRUNK_PARASITICS=global_routing FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_BATCH) $(FLOW_ROOT)/scripts/trunk_report.tcl > $(FLOW_WORK_PATH)/trunk_grt_$$corner.txt; \

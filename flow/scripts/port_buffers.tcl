@@ -1,16 +1,11 @@
 # Port buffers
 
-# Buffer every signal port that meets logic directly
-# Scan stitching adds the scan ports after ORFS's buffer_ports, and timing
-# repair may remove a port buffer, so the ports are checked again after each.
-# An output buffer drives the port alone, because the last flop of a chain
-# also feeds its own logic.
-proc buffer_bare_ports {label} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  foreach bterm [$block getBTerms] {
+# Return the signal ports that meet logic directly
+# An output counts as bare unless a buffer drives it alone, because the last
+# flop of a chain also feeds its own logic.
+proc bare_ports {} {
+  set bare_list {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set iterms [$net getITerms]
@@ -20,25 +15,41 @@ proc buffer_bare_ports {label} {
         set bare 1
       }
     }
-    if {!$bare} continue
+    if {$bare} {
+      lappend bare_list $bterm
+    }
+  }
+  return $bare_list
+}
 
-    # Insert the buffer at the pin
+# Buffer every bare port
+# Scan stitching adds the scan ports after ORFS's buffer_ports, and timing
+# repair may remove a port buffer, so the ports are checked again after each.
+proc buffer_bare_ports {label} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [bare_ports] {
+    set net [$bterm getNet]
     set name port_buffer_[string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
     set buffer [odb::dbInst_create $block $master $name]
     set buffered [odb::dbNet_create $block ${name}_net]
     if {[$bterm getIoType] eq "OUTPUT"} {
       $bterm connect $buffered
     } else {
-      foreach iterm $iterms {
+      foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $buffered
       }
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
+
+    # Put the buffer at the pin
     set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$master getHeight])}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
