@@ -18,6 +18,12 @@ Local trees
 Macro clock pins
    The clock pins of the stream buffers (``rclk`` on the fetch region, ``wclk`` on ``lnk_clk``) and of the engine libraries (``clk``) are taken off before the tree is built and put back on the leaf buffer of their register tree that lies nearest to each pin. The tree builder would otherwise give them a macro tree of their own, clocked well before the registers beside them.
 
+Wide leaves
+   The tree builder can leave a leaf net whose sinks lie far apart. In run C two leaves of the ungated branch spread over 135 and 151 um, and their farthest clock pins saw 96 ps of slew at TT, over sign-off's 60 ps. ``post_cts.tcl`` splits every leaf net whose sinks span more than 80 um (half perimeter) at the median along its longer side, gives the far half a BUFx12f of its own on the same parent net, and puts each buffer at the middle of its sinks. It repeats this until no leaf is that wide.
+
+Names
+   Trunk buffers are named ``clock_trunk_REGION_N`` and the nets they drive ``clock_trunk_net_REGION_N``, because a Verilog netlist cannot hold a net and an instance of one name.
+
 Balancing
    ``post_cts.tcl`` measures the middle of each region's clock arrivals at the slow corner and puts BUFx4f delay buffers (SLVT) at the end of the early branches, one a round, until each middle is within 12 ps of the latest region's. Only then is the SDC read again and timing repaired.
 

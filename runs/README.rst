@@ -105,3 +105,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 0 router markers; decks not run
      - 18,885 before the tree (53.08 % of the frozen core)
+   * - ``signoff_run_c``
+     - 2dfc8ae (run C's database of cfbe74e)
+     - whole ``signoff run`` on run C's GDS: FAIL (netlist name clash, crossings unlisted, slack, slew, clock slew, bare scan ports)
+     - -11.1 (sign-off, func)
+     - -165.5
+     - -12.9 (FF, sign-off)
+     - none
+     - DRC and LVS pass
+     - 16,363 cells
