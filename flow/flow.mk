@@ -8,7 +8,7 @@ FLOW_WORK    ?= build/pulse_sequencer
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 # Runs repeat exactly only at one thread count, so the results in runs/ name
 # the count they were made with.
-NUM_CORES    ?= 8
+NUM_CORES    ?= 11
 export TMPDIR = /tmp
 
 FLOW_WORK_PATH := $(abspath $(FLOW_WORK))
