@@ -23,6 +23,8 @@ Some quantities are not fixed by the ports: the core cycle in which a ring acces
 
 The model cannot know the core cycle in which a stream word becomes visible after crossing from lnk_clk. It makes each word visible at the latest plausible cycle and stops the run with "outcome depends on an unknown crossing" when a release would depend on that choice. Tests therefore load words well ahead of their release times, or make events late by means that the ports decide: engine contention, a busy qubit, ``CONTROL.run`` held at 0, a ``TIME`` write, or a disabled qubit.
 
+The latency run ends with one check that the model cannot follow. The fetch gate's enable is registered, so a word that reaches an idle fetch region is selected one cycle after the cycle in which it is first waiting, while a running region selects it in that cycle. The crossing latency is unknown but repeats with the phase of lnk_clk against core_clk (1,600 core cycles are exactly 1,111 link cycles). The bench therefore stops the model and sends the same late word twice at one clock phase: once into an idle fetch, and once while a head that is not due keeps fetch running. The first samples must be exactly one cycle further from the send in the idle case, and the two pulses must carry equal samples.
+
 Running
 -------
 
@@ -41,8 +43,8 @@ Runs
      - one gapless follow train per engine, with frame changes and nonzero frequencies on both lines; engine use over 2,400 cycles; prints ``FIGURE engine_busy_pct``; its activity gives power
      - fetch and heads, follow release time, engine-free rule, sample arithmetic, frame unit
    * - ``latency``
-     - release latency (due cycle to first sample) and branch latency (``meas_valid`` to first sample) for all 32 qubits on every engine, measured on the drive line alone and required equal; prints ``FIGURE release_latency_cycles`` and ``FIGURE branch_latency_cycles``
-     - pulse pipeline, measurement results, lowest free engine
+     - release latency (due cycle to first sample) and branch latency (``meas_valid`` to first sample) for all 32 qubits on every engine, measured on the drive line alone and required equal; prints ``FIGURE release_latency_cycles`` and ``FIGURE branch_latency_cycles``; a late word into an idle fetch one cycle slower than into a running fetch at one clock phase
+     - pulse pipeline, measurement results, lowest free engine, clock gating (fetch gate)
    * - ``late``
      - heads made late by a ``TIME`` write while halted and released in release-time order; more heads due than engines; a follow after a late pulse; a plain word on a busy qubit; a 100-pulse gapless train ending on time beside a second train; equal and adjacent release times in one buffer, one group of eight and across groups; six heads made due together by ``CONTROL.run``, with times that share bits 31:8, in both quads of group 0, at both ends of one quad and twice in group 3, released one a cycle in release-time order; a follow and a plain word on busy qubits 28 and 31
      - due rule and arbitration, late events, pulse in progress
@@ -104,6 +106,9 @@ Cases
    * - R11 both latencies as stated numbers
      - ``latency``
      - 12 and 15 cycles on every qubit and engine
+   * - Word into an idle fetch
+     - ``latency``
+     - first sample one cycle later than for the same word into a running fetch at one clock phase
    * - Branch with five results before it
      - ``branch``
      - plays or drops when due, never waits
@@ -123,7 +128,7 @@ Cases
 Results
 -------
 
-The runs below were made at commit 7982a37 on the RTL with ``ENGINES`` at 2, through the sign-off command (``--only lock,design,bench``, folder ``build/mut_tests_bench``). Run time is Verilator's wall time for each run. A mutants check shared the machine during these runs, so the times read high.
+The runs below were made at commit 1343ec5 on the RTL with ``ENGINES`` at 2, through the sign-off command (``--only lock,design,bench``). Run time is Verilator's wall time for each run. Other jobs shared the machine during these runs.
 
 .. list-table::
    :header-rows: 1
@@ -137,64 +142,64 @@ The runs below were made at commit 7982a37 on the RTL with ``ENGINES`` at 2, thr
      - pass
      - ``engine_busy_pct`` 100
      - 17,202
-     - 2.1
+     - 1.1
    * - ``latency``
      - pass
      - ``release_latency_cycles`` 12, ``branch_latency_cycles`` 15
-     - 20,600
+     - 22,294
      - 1.2
    * - ``late``
      - pass
      -
      - 18,532
-     - 1.6
+     - 1.5
    * - ``wrap``
      - pass
      -
      - 17,009
-     - 1.8
+     - 1.1
    * - ``buffers``
      - pass
      -
      - 36,406
-     - 2.0
+     - 1.7
    * - ``reset_core``
      - pass
      -
      - 18,746
-     - 2.0
+     - 1.1
    * - ``reset_lnk``
      - pass
      -
      - 15,064
-     - 1.2
+     - 1.0
    * - ``reset_ring``
      - pass
      -
      - 29,642
-     - 3.1
+     - 1.4
    * - ``ring``
      - pass
      -
      - 69,279
-     - 4.5
+     - 3.8
    * - ``frame``
      - pass
      -
      - 25,285
-     - 2.7
+     - 1.4
    * - ``branch``
      - pass
      -
      - 20,510
-     - 1.5
+     - 1.4
 
-The eleven runs took 18.3 s together. The coverage check (``signoff run --only coverage`` at commit ce6d324) found that the runs reach all 875 RTL lines and 318 of 319 branches. The branch not reached is one arm of the ring node's acknowledge wait (``rtl/ring_node.sv`` line 135).
+The eleven runs took 16.8 s together. The coverage check (``signoff run --only coverage`` at commit 1343ec5) found that the runs reach all 875 RTL lines and 318 of 319 branches. The branch not reached is one arm of the ring node's acknowledge wait (``rtl/ring_node.sv`` line 135).
 
 Mutants
 ~~~~~~~
 
-The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) was run at commit 7982a37 into ``build/mut_tests_2``. With no mutant on, every run passes on the RTL as Yosys reads it. Both bars are met. The check still ends in FAIL, because ``signoff/pending`` holds a row for it under which nothing fails any more.
+The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) was run at commit 1343ec5 and passes. With no mutant on, every run passes on the RTL as Yosys reads it. The draw is the same as at commit 7982a37, where mutant 13 survived; the latency run's fetch gate check now catches it.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +209,7 @@ The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) 
      - Bar
      - Proved equivalent
    * - all modules
-     - 28 of 30
+     - 29 of 30
      - 26 of 30
      - 1
    * - control logic
@@ -212,7 +217,7 @@ The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) 
      - 14 of 20
      - 1
 
-The surviving mutants change nothing that a port-level test can see:
+The three surviving mutants change nothing that a port-level test can see. Each was also applied by hand to a copy of the RTL and run outside the check, with every run passing. Mutants 98 and 101 were seen to act in the runs noted below.
 
 .. list-table::
    :header-rows: 1
@@ -220,18 +225,15 @@ The surviving mutants change nothing that a port-level test can see:
    * - Mutant
      - Change
      - Why no port-level test shows it
-   * - 13, all modules
-     - ``scan_en`` inverted at the SE pin of the fetch gate, so the fetch clock always runs
-     - The registers that the gate would hold either keep their value or are read only beside a valid flag that is 0. The one change is that a word reaching an idle fetch is selected one cycle earlier, and that cycle lies inside the stream crossing latency, which the specification leaves open.
    * - 20, all modules
      - bit 14 of ``result_count - awaited`` inverted in the count-reached compare
      - The compare with ``16'h8000`` reads bit 15 alone, so the mutant is equivalent.
    * - 98, control logic
-     - ``word_valid[1]`` stuck at 1 where qubit 7's amplitude is taken
-     - The extra loads happen only after a flush or a reset has cut a read of qubit 7. Qubit 7's head is empty then, and the word stage of its next head loads the amplitude again before the head becomes valid.
+     - ``word_valid[1]`` stuck at 1 where qubit 7's amplitude, frame change and branch code are taken
+     - The extra loads happen only when a flush of qubit 7, a core reset or a buffer reset has cut a read of qubit 7. The same event clears qubit 7's head, and the word stage of its next head loads the three fields again before the head becomes valid. A run that cut reads of qubit 7 with flushes gave the same drive lines, ``stream_tready`` and ring bytes as the RTL in every cycle.
    * - 101, control logic
      - bank 1's reset no longer masks a frame change of qubit 10's offset
-     - A frame change reaches the bank only from the release register, which the first reset edge clears. The synchronized reset lasts at least two edges and keeps bank 1's gate open, so the second edge clears the offset.
+     - A frame change reaches the bank only from the release register, which the first reset edge clears. The synchronized reset lasts at least two edges and keeps bank 1's gate open, so the second edge clears the offset. A run that aimed a core reset at qubit 10's frame change read ``OFFSET[10]`` as 0 after it, and the next pulse of qubit 10 matched the model.
 
 Not checked
 -----------
@@ -240,6 +242,5 @@ Not checked
 - A flush and a release of one qubit in the same cycle, and a frame change and an offset write in the same cycle. A ring write cannot be aimed at a given core cycle.
 - Register writes to read-only registers, whose status the interface leaves open.
 - Timing margins of the synchronizers and of the buffer-reset stretch, which a zero-delay simulation cannot show.
-- The cycle in which the fetch clock gate opens. It only decides whether a word that reaches an idle fetch is selected one cycle earlier or later, which lies inside the stream crossing latency above.
 - Scan. The scan inputs are held at 0 and ``scan_out`` is not read.
 - A reset pulse shorter than one cycle of its own clock.
