@@ -317,7 +317,7 @@ core_clk runs from its port to a root buffer and a cluster of regional clock gat
      - Enable
    * - fetch
      - fetch, heads, arbiter, stream buffer read ports
-     - a head valid, a word waiting, a read in flight, a pulse in progress, a flush, a fetch register write, core reset, buffer reset
+     - a head valid, a word waiting, a read in flight, an arbiter stage busy, a pulse in progress, a flush, core reset, buffer reset
    * - bank 0 to 3
      - frame bank of qubits ``8k`` to ``8k + 7``
      - an enabled qubit in the bank, now or next cycle, a frequency or offset write, a release candidate in stage 3 while an engine is free, core reset
@@ -327,6 +327,8 @@ core_clk runs from its port to a root buffer and a cluster of regional clock gat
    * - none
      - time counter, measurement input, combiner, configuration, core ends of the crossings
      - always running
+
+Because the fetch enable is registered, a word that arrives while the fetch region is idle is read one cycle later than a word that arrives while the region runs. Only a word that is already due when it arrives shows this, and it plays one cycle later.
 
 The engine gate's enable register is loaded in the same cycle as the release register, so the engine's first gated edge loads its event. The bank and engine enables take the stage-3 candidate without the winner's compare, which is the longest path of that stage, so a gate can open for a cycle in which nothing is released. Such an edge changes no register that a sample or a ring read depends on. The combiner adds an engine's output only while that engine's valid bit is set.
 
