@@ -14,9 +14,9 @@ export CTS_SDC_FILE           = $(FLOW_DIR)/constraints/flow.sdc
 export CTS_TNS_END_PERCENT    = 100
 export CTS_REPAIR_PASSES      = 20
 
-# Leaf nets wider than this (um, half perimeter of their sinks) are split
-export CTS_LEAF_SPAN          = 80
-export CTS_LEAF_BUFFER        = BUFx12f_ASAP7_75t_SL
+# A sink farther than this (um, Manhattan) from its leaf buffer moves to a
+# nearer leaf of its tree
+export CTS_SINK_DISTANCE      = 40
 
 # Branch balancing
 export CTS_DELAY_BUFFER       = BUFx4f_ASAP7_75t_SL

@@ -63,59 +63,47 @@ foreach entry $::clock_trunk_macro_pins {
     [[[$best findITerm Y] getNet] getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# Split wide leaf nets
-# A few leaf nets of run C spread their sinks over up to 151 um, and their
-# farthest clock pins saw 96 ps of slew at TT against sign-off's 60 ps. Each
-# leaf net wider than CTS_LEAF_SPAN (half perimeter of its sinks) gets a
-# second buffer for the sinks beyond the median along its longer side.
-set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
-set span_limit [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
-set split_count 0
-for {set pass 1} {$pass <= 6} {incr pass} {
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+# Move far sinks to a nearer leaf
+# The tree builder can put a register on a leaf buffer far from it. In run C
+# two leaves of the ungated tree spread over 135 and 151 um, and the farthest
+# clock pins saw 96 ps of slew at TT against sign-off's 60 ps. A sink more
+# than CTS_SINK_DISTANCE from its leaf buffer moves to the nearest leaf buffer
+# of the same tree when that one is at most half as far. Macro clock pins
+# stay where the hookup above put them. Splitting such a leaf instead gave a
+# lone far sink a buffer of its own at the end of a long parent wire, 18 ps
+# later than any other sink at global routing.
+set sink_limit [expr {round($::env(CTS_SINK_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach tree $::clock_trunk_local_nets {
+  set leaves [leaf_drivers $tree]
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $sink_limit} continue
+      set best $leaf
+      set best_distance $distance
+      foreach other $leaves {
+        lassign [$other getLocation] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
       }
+      if {2 * $best_distance > $distance} continue
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      utl::info FLW 965 [format "post_cts: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$leaf getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
+        [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+      incr moved
     }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $span_limit} continue
-
-    # Move the far half to a new buffer
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    incr split_count
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_split_$split_count]
-    set far_net [odb::dbNet_create $block clknet_leaf_split_$split_count]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-    [$buffer findITerm Y] connect $far_net
-    foreach sink [lrange $sorted $half end] {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $far_net
-    }
-
-    # Put each buffer at the middle of its sinks
-    foreach {driver group} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $buffer [lrange $sorted $half end]] {
-      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
-      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]] / [llength $group])}]
-      $driver setLocation $x $y
-      $driver setPlacementStatus PLACED
-    }
-    utl::info FLW 965 [format "post_cts: %s split, %d sinks over %.1f um" [$net getName] [llength $sinks] \
-      [expr {double($width + $height) / [$block getDbUnitsPerMicron]}]]
-    incr split
   }
-  if {$split == 0} break
 }
+utl::info FLW 966 "post_cts: $moved far sinks moved to a nearer leaf"
 
 # Return the register clock pins of a tree
 proc tree_sinks {net_name} {
