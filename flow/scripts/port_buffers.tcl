@@ -33,18 +33,22 @@ proc buffer_bare_ports {label} {
   foreach bterm [bare_ports] {
     set net [$bterm getNet]
     set name port_buffer_[string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+    # Keep the port on its own net, because the netlist writer names a
+    # port's net after the port, and a moved port left its old net with the
+    # same name (a loop through the buffer in the written netlist).
     set buffer [odb::dbInst_create $block $master $name]
-    set buffered [odb::dbNet_create $block ${name}_net]
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      $bterm connect $buffered
-    } else {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $buffered
-      }
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
 
     # Put the buffer at the pin
     set box [$bterm getBBox]
