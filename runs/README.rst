@@ -114,3 +114,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass
      - 16,363 cells
+   * - ``route_closure`` run D
+     - 038d1b1, 2882279
+     - detailed route with no marker; whole ``signoff run`` on the routed database before the ECO: slack, DRC, LVS pass; structure, equivalence, gate-level bench (scan-out nets joined) and slew fail
+     - +3.1 (flow extraction); met at sign-off
+     - 0
+     - -0.4 (FF, flow extraction); met at sign-off
+     - none
+     - 0 router markers
+     - see record
