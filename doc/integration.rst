@@ -122,52 +122,34 @@ The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which an
 Status
 ------
 
-No routed database of the block existed when the target was written, so the views have so far been built only from the placed and CTS databases, with ``HANDOFF_PARASITICS=placement``. The rule itself ran on the CTS database with the final stage held back (``make -o``) and an empty stand-in for the GDS.
+The views were last built from run D's routed database before its ECO (``runs/route_closure.rst``, commit 2882279), with ``write_views.tcl`` run once for each corner and mode as ``make handoff`` runs it, but on a database finished outside ``make`` because the ECO stage had not finished. That netlist joins three scan-out ports to the nets of their chains' last flops (see the README's status), so the Verilog views of that build must not be used. The fix is in the flow and has not yet been rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built from
      - Check
      - Result
    * - LEF
-     - ``3_place.odb``, ``4_cts.odb``
-     - read into OpenROAD after the ASAP7 technology LEF
-     - 270.54 x 135.27 um, 237 signal pins on M4 to M7, VDD and VSS on 26 M7 straps each
-   * - ``pulse_sequencer.v``
-     - ``4_cts.odb``
-     - linked in OpenSTA against the SS libraries alone, then read with the func SDC
-     - 131,953 cells, no warning from the netlist or the SDC
-   * - ``pulse_sequencer_pg.v``
-     - ``4_cts.odb``
-     - instance count against ``pulse_sequencer.v``
-     - 4,514 more, the tap cells
+     - size and pins
+     - 271.08 x 135.54 um, 239 pins
    * - Liberty
-     - ``4_cts.odb``
-     - read back into OpenROAD, and compared with models written with both corners loaded
-     - 394 arcs in each model
-   * - func SDC
-     - ``4_cts.odb``
-     - timed at SS against ``flow/constraints/func.sdc``
-     - same endpoints and slacks (setup -46.27 ps, hold 16.08 ps)
-   * - shift SDC
-     - ``4_cts.odb``
-     - timed at SS against ``flow/constraints/shift.sdc``
-     - same endpoints and slacks (setup 852.35 ps, hold 36.22 ps)
+     - clock tree paths of ``core_clk`` at each corner
+     - 288.1 ps (slow) and 194.0 ps (fast) rising, so each model carries its own corner
    * - SPEF
-     - not built for the block
-     - extraction, ``write_spef`` and ``read_spef`` ran on the routed ORFS example ``gcd`` (ASAP7)
-     - SPEF written and read back
+     - written and read back at each corner
+     - 133,187 routed nets
+   * - func and shift SDC
+     - written
+     - 110 and 108 kB
    * - GDS
-     - not built
-     - none
-     -
+     - copied from ``6_final.gds``
+     - DRC and LVS passed in the sign-off run on the same GDS
 
-Both databases have the earlier outline of 270.54 x 135.27 um. The outline is now 271.08 x 135.54 um, so the LEF size and the blockage edge given below will change. The slacks above come from the placement estimate on the CTS database and only show that the written SDC times the block exactly as the project's constraints do. The netlist without physical-only cells has been checked against tap cells only, since the CTS database has no fill yet. On ``gcd``, whose routed database has fill, the fill and decap cells were left out of the netlist as expected.
+Earlier builds from the placed and CTS databases (``HANDOFF_PARASITICS=placement``) checked that the written netlist links in OpenSTA with no warning, that the power netlist differs from it by the tap cells only, that the written SDC files time the block exactly as the project's constraints do, and that models written with both corners loaded differ, which is why each corner has a session of its own.
 
 Known limits
 ~~~~~~~~~~~~
 
-- The LEF blockage on the CTS database ends at 134.213 um, 1.057 um short of the north edge. The strip holds no shapes of the block.
+- The LEF blockage of the routed build ends at 135.167 um, 0.373 um short of the north edge. The strip holds no shapes of the block.
 - Only the functional mode has a timing model. The shift mode is handed over as SDC only.
