@@ -88,15 +88,21 @@ The ECO stage was still routing when this record was written, so run D's routed 
    * - Result
      - Checks
    * - pass
-     - lock, size, design, placement, grid, bench, coverage, mutants, macros, crossings, LVS, parasitics, slack (42 of 42 items: setup and hold in both modes at SS, TT and FF), corners, power, IR drop, DRC, exceptions, constrained, sdc
+     - lock, size, design, placement, grid, bench, coverage, mutants, macros, crossings, LVS, parasitics, slack (42 of 42 items: setup and hold in both modes at SS, TT and FF), corners, power, IR drop, DRC, exceptions, constrained, sdc, goals
    * - fail
      - structure, equiv, rtl, gatesim: ``port_buffers.tcl`` moved three scan-out ports (``scan_out[1]``, ``[2]``, ``[4]``) off nets that were named after them, so the written netlist joins each port's net with its chain's last flop through the port buffer
    * - fail
      - electrical: 12 pins over the 320 ps slew limit at SS, worst 338.9 ps at ``_200334_/B``
    * - fail
      - clocks: 62.3 ps of clock slew at TT against 60 ps on 2 of 12,662 pins, in the ``lnk_clk`` tree
+   * - fail
+     - routing: one Corner_Spacing marker on M2 (``_009411_`` and ``net26921`` at 60.003, 18.837 um), which the router's own count did not include
+   * - fail
+     - record: ``runs/signoff.csv`` has no row yet
 
-The joined nets were confirmed as the only cause of the four netlist failures: on a copy of the database with the three pairs of nets renamed (``build/signoff/d_swapped``), structure, equiv, crossings, gatesim (22 of 22) and power passed. ``port_buffers.tcl`` now leaves a port on its net and moves the cells (0d12fea), which was checked on run C's tree and has not been through the flow.
+Main figures of that run: worst setup +3.1 ps (func, SS; +852.8 ps in shift), worst hold +5.9 ps (FF) and +15.1 ps (SS), 45.9 mW at TT on the bench's workload, 1.62 % (11.35 mV) static IR drop, 693,167 um of signal wire, 16,361 um2 of cells.
+
+The joined nets were confirmed as the only cause of the four netlist failures: on a copy of the database with the three pairs of nets renamed (``build/signoff/d_swapped``), structure, equiv, rtl, crossings, gatesim (22 of 22), power and IR drop passed. ``port_buffers.tcl`` now leaves a port on its net and moves the cells (0d12fea), which was checked on run C's tree and has not been through the flow.
 
 The project's own checks on the same routed database:
 

@@ -12,7 +12,7 @@ Run D (`runs/route_closure.rst`) is the latest routed design: floorplan and plac
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: setup and hold met (slack 42 of 42 items) | run D before the ECO | 2882279 |
+| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +3.1 ps (func, SS), worst hold +5.9 ps (FF) | run D before the ECO | 2882279 |
 | Release latency | at most 13 cycles | 12 | bench `latency` | 1343ec5 |
 | Branch latency | at most 20 cycles | 15 | bench `latency` | 1343ec5 |
 | Engine use in the workload | at least 98% | 100% | bench `workload` | 1343ec5 |
@@ -25,7 +25,7 @@ Run D (`runs/route_closure.rst`) is the latest routed design: floorplan and plac
 | Core flops behind a regional gate | at least 70% | 84.0% (9,738 of 11,599), routed netlist | run D before the ECO | 2882279 |
 | Gate enables at their own clock arrival | closed | worst +599.7 ps (SS), +801.1 ps (FF), extracted routed design | run D before the ECO | 2882279 |
 | SLVT share | at most 35% of cells | 18.14% of the routed cells | run D before the ECO | 2882279 |
-| Static IR drop | 2.5% | 1.62% (11.3 mV), on the chip's feed points at 45.1 mW | sign-off on run C | 2dfc8ae, d027b73 |
+| Static IR drop | 2.5% | 1.62% (11.35 mV), on the chip's feed points at 45.9 mW (TT, bench workload) | run D before the ECO | 2882279 |
 | Scan chains | ten, flushed | FAIL on chains 1, 2 and 4 of the routed netlist (joined scan-out nets, see Status); all 10 chains, 12,651 flops, flush on a copy with the nets renamed | run D before the ECO | 2882279 |
 | Control outputs after reset | known | PASS, four-state simulation of the routed netlist | run D before the ECO | 2882279 |
 | Sign-off | SIGNOFF PASS | not signed off; see Status | | |
@@ -34,13 +34,14 @@ Figures that involve the SRAM macros rest on their typical-only timing views, de
 
 ## Status
 
-Closed: specification, interface and review table; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (11 runs, all passing), coverage and mutants in CI; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk through global routing with every target met; detailed routing with no router marker; and, in sign-off on run D's routed design, setup and hold in both modes at every corner, DRC, LVS, grid, crossings, power and IR drop.
+Closed: specification, interface and review table; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (11 runs, all passing), coverage and mutants in CI; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk through global routing with every target met; detailed routing with no router marker; and, in sign-off on run D's routed design, setup and hold in both modes at every corner, DRC, LVS, grid, crossings, power and IR drop; the routing check found one marker (below).
 
 Open, each with its row in `signoff/pending`:
 
 - Run D's netlist joins three scan-out ports to the nets of their chains' last flops (`port_buffers.tcl` moved the ports, and the netlist writer named the old nets after them). Structure, equivalence, the comparison with the RTL, the gate-level bench and the scan flush fail on it. The fix (0d12fea) keeps the port on its net. With the nets renamed in a copy of the database, structure, equivalence, the gate-level bench and the scan flush pass (`build/signoff/d_swapped`). The flow has not been run again since.
 - 12 pins over the 320 ps slew limit at SS, worst 338.9 ps, on run D before the ECO. The ECO stage repairs slew and then routes the whole design again. It was still routing when these figures were taken.
 - Clock slew at TT: 62.3 ps against 60 ps on 2 of 12,662 clock pins (`lnk_clk` tree, `u_pointer_sync.u_read_pointers.first_stage[113]`), run D before the ECO. The far-sink move of `post_cts.tcl` removed run C's 96 ps; these two pins lie within its 40 um.
+- One Corner_Spacing marker on M2 that the router did not report (`_009411_` and `net26921` at 60.003, 18.837 um), run D before the ECO. The ECO stage routes the design again.
 - `runs/signoff.csv` has no row yet.
 
 The design is 2.6 times its planned cell count in the flow and 1.8 times with Yosys and ABC alone (`runs/first_synthesis.rst`); nothing was padded or cut. CI takes longer than its 20-minute aim, mainly synthesis and placement of 130,000 cells and the mutants check.
