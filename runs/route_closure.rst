@@ -80,7 +80,7 @@ From the report at global routing::
 Sign-off on the routed design
 -----------------------------
 
-The ECO stage was still routing when this record was written, so run D's routed database (``5_3_fillcell.odb``) was finished without it by ORFS's ``do-finish do-gds`` in a side folder, and a whole ``signoff run`` was made on that GDS and database with the configuration of 0d12fea (``build/signoff/pre_eco``).
+The ECO stage was killed by the kernel's out-of-memory handler 13 minutes into its detailed route (19.2 GB resident, exit 137), while this sign-off run, a probe run, the hand-off view sessions and two scan flush simulations shared the 48 GB machine. Run D's routed database (``5_3_fillcell.odb``) was finished without it by ORFS's ``do-finish do-gds`` in a side folder, and a whole ``signoff run`` was made on that GDS and database with the configuration of 0d12fea (``build/signoff/pre_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -124,4 +124,4 @@ The project's own checks on the same routed database:
    * - floorplan check
      - PASS
 
-The ECO stage on run D found, on the flow's extraction, setup +3.1 ps at SS, hold -0.4 ps at FF (one endpoint) and 12 slew misses. It inserted 21 buffers for slew, 2 for setup and 32 for hold, and began routing the whole design again. It had not finished when this record was written, and nothing of it is in these figures.
+The ECO stage on run D found, on the flow's extraction, setup +3.1 ps at SS, hold -0.4 ps at FF (one endpoint) and 12 slew misses. It inserted 21 buffers for slew, 2 for setup and 32 for hold, and began routing the whole design again, reaching 6,647 markers at half of the first iteration, as a fresh route does, before it was killed. Nothing of it is in these figures. It has to be run again with nothing else large on the machine.

@@ -8,7 +8,7 @@ The picture is the routed design of run D in `runs/route_closure.rst` (commit 28
 
 ## Targets and results
 
-Run D (`runs/route_closure.rst`) is the latest routed design: floorplan and placement at 2cb74df, the tree and routing at 2882279. Its ECO stage had not finished when these figures were taken, so the sign-off run below is on run D's routed database before the ECO, finished outside `make` with ORFS's own finishing step (`build/signoff/pre_eco`). That run is not a sign-off of the current commit.
+Run D (`runs/route_closure.rst`) is the latest routed design: floorplan and placement at 2cb74df, the tree and routing at 2882279. Its ECO stage was killed by the kernel for lack of memory 13 minutes into its detailed route, while two sign-off runs and the hand-off views shared the machine, so the sign-off run below is on run D's routed database before the ECO, finished outside `make` with ORFS's own finishing step (`build/signoff/pre_eco`). That run is not a sign-off of the current commit.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ Closed: specification, interface and review table; the RTL at `ENGINES` = 2, fro
 Open, each with its row in `signoff/pending`:
 
 - Run D's netlist joins three scan-out ports to the nets of their chains' last flops (`port_buffers.tcl` moved the ports, and the netlist writer named the old nets after them). Structure, equivalence, the comparison with the RTL, the gate-level bench and the scan flush fail on it. The fix (0d12fea) keeps the port on its net. With the nets renamed in a copy of the database, structure, equivalence, the comparison with the RTL, the gate-level bench and the scan flush pass (`build/signoff/d_swapped`). The flow has not been run again since.
-- 12 pins over the 320 ps slew limit at SS, worst 338.9 ps, on run D before the ECO. The ECO stage repairs slew and then routes the whole design again. It was still routing when these figures were taken.
+- 12 pins over the 320 ps slew limit at SS, worst 338.9 ps, on run D before the ECO. The ECO stage repairs slew and then routes the whole design again. Its first run on run D was killed (see above) and has to be run again, alone on the machine.
 - Clock slew at TT: 62.3 ps against 60 ps on 2 of 12,662 clock pins (`lnk_clk` tree, `u_pointer_sync.u_read_pointers.first_stage[113]`), run D before the ECO. The far-sink move of `post_cts.tcl` removed run C's 96 ps; these two pins lie within its 40 um.
 - One Corner_Spacing marker on M2 that the router did not report (`_009411_` and `net26921` at 60.003, 18.837 um), run D before the ECO. The ECO stage routes the design again.
 - `runs/signoff.csv` has no row yet.
