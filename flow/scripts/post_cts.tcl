@@ -36,7 +36,13 @@ proc leaf_drivers {net_name} {
 
 # Hang the macro clock pins on the register trees
 # Each pin joins the leaf buffer nearest to it, so that it is clocked with
-# the registers around it.
+# the registers around it. A leaf takes one macro pin: in run D the write
+# clocks of two stream buffers shared one lnk_clk leaf with 19 registers,
+# and its pins saw 62.3 ps of clock slew at TT against sign-off's 60 ps. A
+# second pin goes to the nearest leaf without one, unless that is more than
+# CTS_MACRO_PIN_DISTANCE farther away than the nearest leaf.
+set macro_pin_extra [expr {round($::env(CTS_MACRO_PIN_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set macro_leaves {}
 foreach entry $::clock_trunk_macro_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -45,6 +51,8 @@ foreach entry $::clock_trunk_macro_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
+  set free ""
+  set free_distance 0
   foreach leaf [leaf_drivers $net_name] {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -52,6 +60,17 @@ foreach entry $::clock_trunk_macro_pins {
       set best $leaf
       set best_distance $distance
     }
+    if {[$leaf getName] ni $macro_leaves && ($free eq "" || $distance < $free_distance)} {
+      set free $leaf
+      set free_distance $distance
+    }
+  }
+  if {$free ne "" && $free_distance <= $best_distance + $macro_pin_extra} {
+    set best $free
+    set best_distance $free_distance
+  }
+  if {$best ne ""} {
+    lappend macro_leaves [$best getName]
   }
   if {$best eq ""} {
     $iterm connect [$block findNet $net_name]
