@@ -44,7 +44,7 @@ signoff: handoff
 	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_BATCH) scripts/trunk_report.tcl > $(OWN_CHECKS)/trunk_$$corner.txt || status=1; \
 	  grep trunk_report: $(OWN_CHECKS)/trunk_$$corner.txt; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/scan_flush --odb $(FINAL_ODB) --work $(OWN_CHECKS)/scan_flush || status=1; \
 	scripts/four_state_reset --netlist $(HANDOFF_DIR)/pulse_sequencer.v --work $(OWN_CHECKS)/four_state_reset || status=1; \
 	scripts/slvt_share $(FINAL_ODB) --work $(OWN_CHECKS)/slvt_share || status=1; \

@@ -16,10 +16,10 @@ Local trees
    ``clock_tree_synthesis -clk_nets`` builds a tree of BUFx12f (SLVT) below each branch, with clock wires estimated on M5, on the seven gated nets, the ungated net ``clock_trunk_ungated_local``, ``lnk_clk`` and ``ring_clk``. Without that list the tree builder would buffer the trunk again, and a net behind a gate gets a tree only when it is listed.
 
 Macro clock pins
-   The clock pins of the stream buffers (``rclk`` on the fetch region, ``wclk`` on ``lnk_clk``) and of the engine libraries (``clk``) are taken off before the tree is built and put back on the leaf buffer of their register tree that lies nearest to each pin. The tree builder would otherwise give them a macro tree of their own, clocked well before the registers beside them.
+   The clock pins of the stream buffers (``rclk`` on the fetch region, ``wclk`` on ``lnk_clk``) and of the engine libraries (``clk``) are taken off before the tree is built and put back on a leaf buffer of their register tree near each pin. The tree builder would otherwise give them a macro tree of their own, clocked well before the registers beside them. A leaf takes one macro pin: a pin goes to the nearest leaf that has none yet, unless that leaf is more than ``CTS_MACRO_PIN_DISTANCE`` (20 um) farther away than the nearest leaf. In run D two ``wclk`` pins shared one ``lnk_clk`` leaf with 19 registers, and its pins saw 62.3 ps of clock slew at TT, over sign-off's 60 ps.
 
-Wide leaves
-   The tree builder can leave a leaf net whose sinks lie far apart. In run C two leaves of the ungated branch spread over 135 and 151 um, and their farthest clock pins saw 96 ps of slew at TT, over sign-off's 60 ps. ``post_cts.tcl`` splits every leaf net whose sinks span more than 80 um (half perimeter) at the median along its longer side, gives the far half a BUFx12f of its own on the same parent net, and puts each buffer at the middle of its sinks. It repeats this until no leaf is that wide.
+Far sinks
+   The tree builder can put a register on a leaf buffer far from it. In run C two leaves of the ungated branch spread over 135 and 151 um, and their farthest clock pins saw 96 ps of slew at TT, over sign-off's 60 ps. ``post_cts.tcl`` moves each register clock pin that lies more than ``CTS_SINK_DISTANCE`` (40 um, Manhattan) from its leaf buffer to the nearest leaf buffer of the same tree, when that one is at most half as far. Macro clock pins stay where the step above put them. In run D this moved 4 pins. An earlier version split such leaves and gave the far half a buffer of its own; a lone far sink then hung at the end of a long parent wire, 18 ps later than any other sink at global routing, so the split was dropped.
 
 Names
    Trunk buffers are named ``clock_trunk_REGION_N`` and the nets they drive ``clock_trunk_net_REGION_N``, because a Verilog netlist cannot hold a net and an instance of one name.
