@@ -3,6 +3,7 @@
 FLOW_ROOT    := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include $(FLOW_ROOT)/flow/outline.mk
 include $(FLOW_ROOT)/flow/grt.mk
+include $(FLOW_ROOT)/flow/eco.mk
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= build/pulse_sequencer
 FLOW_VERILOG ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -46,7 +47,7 @@ STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/const
   $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl port_buffers.tcl)
 STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt.mk
 STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk
-STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
+STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
 
 .PHONY: synth floorplan place cts grt route eco final flow-force
@@ -136,7 +137,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.sha
 # stage reads in place of ORFS's plain copy.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sha
 	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=$(ECO_REPAIR)
 	test -s $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
 	grep -h "eco:" $(FLOW_WORK_PATH)/logs/asap7/pulse_sequencer/base/5_4_eco.log

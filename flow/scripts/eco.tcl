@@ -59,6 +59,13 @@ if {$misses == 0} {
   exit
 }
 
+# Pass the design through with its misses when repair is off
+if {!$::env(ECO_REPAIR)} {
+  utl::warn FLW 975 "eco: $misses kinds of miss left unrepaired, since ECO_REPAIR is 0"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # Record each instance
 set instances_before {}
 foreach inst [$block getInsts] {
