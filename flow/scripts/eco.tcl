@@ -53,16 +53,20 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 
 # Pass a clean design through unchanged
+# The database is copied, not written from this session: extraction drops
+# the router's patches from the wires, and run E's ECO, which wrote its
+# database after extracting, lost them all (28,503 M2 minimum-area and
+# 28,014 V1 enclosure errors at sign-off).
 if {$misses == 0} {
   utl::info FLW 974 "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
 # Pass the design through with its misses when repair is off
 if {!$::env(ECO_REPAIR)} {
-  utl::warn FLW 975 "eco: $misses kinds of miss left unrepaired, since ECO_REPAIR is 0"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::warn FLW 975 "eco: $misses misses left unrepaired, since ECO_REPAIR is 0"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -135,13 +139,13 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-# Fill again and check the result on new wires
+# Fill again, write the database while its wires still hold their patches,
+# and check the result on new wires
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_misses "after"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
