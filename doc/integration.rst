@@ -122,7 +122,7 @@ The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which an
 Status
 ------
 
-The views were last built from run D's routed database before its ECO (``runs/route_closure.rst``, commit 2882279), with ``write_views.tcl`` run once for each corner and mode as ``make handoff`` runs it, but on a database finished outside ``make`` because the ECO stage had not finished. That netlist joins three scan-out ports to the nets of their chains' last flops (see the README's status), so the Verilog views of that build must not be used. The fix is in the flow and has not yet been rebuilt.
+The views were last built by ``make handoff`` from run E's routed database (``runs/eco_closure.rst``; tree and routing at c3ffd66, finished at 96b9af0 with the ECO's repair off), the same database and GDS that the whole sign-off run of that commit judged. The netlist views of run D's build, which joined three scan-out ports to their chains' last flops, are replaced.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +133,18 @@ The views were last built from run D's routed database before its ECO (``runs/ro
    * - LEF
      - size and pins
      - 271.08 x 135.54 um, 239 pins
-   * - Liberty
-     - clock tree paths of ``core_clk`` at each corner
-     - 288.1 ps (slow) and 194.0 ps (fast) rising, so each model carries its own corner
+   * - Verilog netlist
+     - scan flush of all ten chains and four-state reset simulation (project scripts)
+     - both pass on the hand-off netlist; the sign-off run's structure, equivalence, RTL comparison and gate-level bench pass on the same database
    * - SPEF
-     - written and read back at each corner
-     - 133,187 routed nets
+     - written at each corner in a session of its own
+     - 133,159 routed nets; the trunk report read them (insertion 301.1 ps SS, 208.5 ps FF)
+   * - Liberty
+     - written at each corner in a session of its own
+     - 178,367 bytes (slow) and 177,994 bytes (fast); the clock tree paths were compared between corners on run D's build (288.1 ps slow, 194.0 ps fast) and not again on this one
    * - func and shift SDC
      - written
-     - 110 and 108 kB
+     - 112 and 115 kB
    * - GDS
      - copied from ``6_final.gds``
      - DRC and LVS passed in the sign-off run on the same GDS

@@ -123,3 +123,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 0 router markers
      - see record
+   * - ``eco_closure`` run E, with its ECO
+     - c3ffd66 (tree to GDS), 777ef85 (sign-off configuration)
+     - tree, routing, ECO with a second full detailed route, GDS; whole ``signoff run``: FAIL on DRC and routing (the ECO wrote its database after extraction, which dropped the router's patches)
+     - +7.8 (sign-off)
+     - 0
+     - +9.2 (FF, sign-off)
+     - none
+     - 30,420 deck errors and 42,572 routing markers on a database that had lost its patches
+     - 16,366 cells
