@@ -132,3 +132,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 30,420 deck errors and 42,572 routing markers on a database that had lost its patches
      - 16,366 cells
+   * - ``eco_closure`` run E, without repair
+     - c3ffd66 (tree and routing), 96b9af0 (ECO pass-through, GDS, sign-off)
+     - whole ``signoff run``: 26 checks pass; slew open (12 pins at SS, worst 334.3 ps); routing clean but failed on a stale pending row
+     - +4.1 (sign-off)
+     - 0
+     - +6.2 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,359 cells

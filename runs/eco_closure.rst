@@ -86,3 +86,28 @@ The routing check's note named the cause: "no wire has a patch: extract_parasiti
 The same error was in the pass-through branch, which also wrote the database after extracting. ``eco.tcl`` now copies the routed database when it passes it through, and writes the database before extracting after its own route (96b9af0). Repair is switched off (``flow/eco.mk``) until its route has been judged again.
 
 The project's own checks on the database with the ECO: trunk report on the hand-off SPEF, SS insertion 300.6 ps, skew 41.9 ps, enables +598.7 ps; FF 208.8 ps, 38.8 ps, +801.6 ps; 84.0 % gated (9,738 of 11,599): PASS. Scan flush: all ten chains, 12,651 flops: PASS. Four-state reset on the hand-off netlist: PASS. SLVT share 18.13 % of 133,166 cells: PASS. Floorplan check: PASS.
+
+Sign-off without repair
+-----------------------
+
+With the ECO stage's fix and repair off (96b9af0), ``make final`` passed run E's routed database through unchanged; its ECO report read setup +4.1 ps at SS, hold -0.5 ps at FF on one endpoint, 12 slew misses and no bare port. A count of the wires found no V1 via directly under a V2 via. A whole ``signoff run --record`` on that GDS and database (``build/signoff/full``, pending list of fe5fbb6) ended in SIGNOFF FAIL, with 26 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, size, design, structure, placement, grid, bench, coverage, crossings, equiv, macros, lvs, parasitics, slack, corners, gatesim, power, mutants, drc, ir, constrained, exceptions, clocks, sdc, rtl, goals
+   * - open (pending row)
+     - electrical: 12 pins over the 320 ps slew limit at SS (worst 334.3 ps at ``_200334_/B``), 5 at TT and FF
+   * - fail
+     - routing: no marker (router violations 0, 693,236 um of wire, 1,333,359 vias); it failed only because the pending list still held run D's routing row, which is now removed
+
+Figures: setup +4.1 ps (func, SS), +307.5 ps (TT), +395.9 ps (FF), +853.1 ps (shift, SS); hold +14.8 ps (SS), +9.8 ps (TT), +6.2 ps (FF); clock slew 54.1 ps at TT; static IR drop 1.62 % (11.4 mV, VSS) and 1.59 % (VDD) at 45.03 mW; DRC: no error in the judged rules on 79 of 392 windows, 31,194 markers in the 16 rules that stock blocks break too; 16,359 um2 of cells.
+
+From the verdict line::
+
+   SIGNOFF FAIL pulse_sequencer (not signed off): 26 passed; failed: routing; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the same design (``make signoff``'s steps, run by hand beside the sign-off run): trunk report on the hand-off SPEF, SS insertion 301.1 ps, skew 42.5 ps, worst enable +598.2 ps; FF 208.5 ps, 38.4 ps, +800.3 ps; 84.0 % gated: PASS. Scan flush, all ten chains and 12,651 flops: PASS. Four-state reset on the hand-off netlist: PASS. SLVT share 18.14 % of 133,112 cells: PASS. Floorplan check: PASS.
