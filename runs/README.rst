@@ -134,7 +134,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - 16,366 cells
    * - ``eco_closure`` run E, without repair
      - c3ffd66 (tree and routing), 96b9af0 (ECO pass-through, GDS, sign-off)
-     - whole ``signoff run``: 26 checks pass; slew open (12 pins at SS, worst 334.3 ps); routing clean but failed on a stale pending row
+     - whole ``signoff run``: 26 checks pass; slew open (12 pins at SS, worst 334.3 ps); routing clean but failed on a stale pending row; repeated at 4a76a1c: SIGNOFF OPEN, 27 pass
      - +4.1 (sign-off)
      - 0
      - +6.2 (FF, sign-off)

@@ -111,3 +111,7 @@ From the verdict line::
    SIGNOFF FAIL pulse_sequencer (not signed off): 26 passed; failed: routing; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own checks on the same design (``make signoff``'s steps, run by hand beside the sign-off run): trunk report on the hand-off SPEF, SS insertion 301.1 ps, skew 42.5 ps, worst enable +598.2 ps; FF 208.5 ps, 38.4 ps, +800.3 ps; 84.0 % gated: PASS. Scan flush, all ten chains and 12,651 flops: PASS. Four-state reset on the hand-off netlist: PASS. SLVT share 18.14 % of 133,112 cells: PASS. Floorplan check: PASS.
+
+The run was repeated at 4a76a1c with that row removed and gave the same figures::
+
+   SIGNOFF OPEN pulse_sequencer (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

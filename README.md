@@ -8,7 +8,7 @@ The picture is the routed design of run E in `runs/eco_closure.rst` (tree to GDS
 
 ## Targets and results
 
-Run E (`runs/eco_closure.rst`) is the latest routed design: floorplan and placement at 2cb74df (as run D), the tree and routing at c3ffd66 on 11 threads. Its GDS and database come from `make final` at 96b9af0, whose ECO stage reports the misses on the extracted design and passes the routed database through without repair (`flow/eco.mk`). The sign-off figures below are from the whole `signoff run --record` on that GDS and database (`build/signoff/full`), made at 96b9af0 with the pending list of fe5fbb6, and its figures are in `runs/signoff.csv`, which that command writes. It ended in SIGNOFF FAIL. Its only failed check was that list's routing row, under which nothing failed; the row is now removed, and slew stays open. The run was not repeated with the new list.
+Run E (`runs/eco_closure.rst`) is the latest routed design: floorplan and placement at 2cb74df (as run D), the tree and routing at c3ffd66 on 11 threads. Its GDS and database come from `make final` at 96b9af0, whose ECO stage reports the misses on the extracted design and passes the routed database through without repair (`flow/eco.mk`). The sign-off figures below are from the whole `signoff run --record` on that GDS and database (`build/signoff/full`), made at 4a76a1c, and its figures are in `runs/signoff.csv`, which that command writes. It ended in SIGNOFF OPEN: 27 checks pass and slew, on its pending row, is the one open item. The same run at 96b9af0 gave the same figures and failed only on a stale routing row of its pending list.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -30,7 +30,7 @@ Run E (`runs/eco_closure.rst`) is the latest routed design: floorplan and placem
 | Clock slew at TT | 60 ps | 54.1 ps, no clock pin over | run E | 96b9af0 |
 | Scan chains | ten, flushed | PASS: all 10 chains, 12,651 flops, on the routed netlist | run E | 96b9af0 |
 | Control outputs after reset | known | PASS, four-state simulation of the routed netlist | run E | 96b9af0 |
-| Sign-off | SIGNOFF PASS | not signed off; see Status | run E | 96b9af0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slew open; not signed off | run E | 4a76a1c |
 
 Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws.
 
