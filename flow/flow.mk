@@ -118,7 +118,8 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sha
 # Route globally and report the trunk on the routed estimate
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.sha
 	$(ORFS) clean_route
-	$(ORFS) do-grt SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN)
+	$(ORFS) do-grt SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) \
+	  SLEW_MARGIN=$(GRT_SLEW_MARGIN)
 	for corner in slow fast; do \
 	  TRUNK_ODB=$(FLOW_RESULTS)/5_1_grt.odb TRUNK_CORNER=$$corner TRUNK_PARASITICS=global_routing FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_BATCH) $(FLOW_ROOT)/scripts/trunk_report.tcl > $(FLOW_WORK_PATH)/trunk_grt_$$corner.txt; \

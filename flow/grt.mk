@@ -10,3 +10,10 @@ GRT_SETUP_MARGIN = 20
 # worst endpoint still at 17.5 ps. The few hold misses that extraction finds
 # are left to the ECO.
 GRT_HOLD_MARGIN  = 15
+
+# Design repair after global routing keeps slew 20% under the limit, because
+# the routed design of run E read up to 16% more slew than the global-route
+# estimate on the same pins (u_fetch_gate.u_icg/SE 284.2 ps estimated, 328.8 ps
+# extracted, against 320 ps at SS). Placement repair has no margin, and run
+# E's global-route estimate put the worst of those pins at 318.3 ps.
+GRT_SLEW_MARGIN  = 20
