@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pulse_sequencer.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench mutants coverage early check-floorplan signoff feed-points clean
+.PHONY: all ci ci-checks ci-flow bench mutants coverage early check-floorplan signoff record release feed-points clean
 
 all: place
 
@@ -28,7 +28,14 @@ check-floorplan: place
 	$(OPENROAD_CHECK_FLOORPLAN)
 
 # Run what CI runs on every landing
-ci: bench coverage mutants place early check-floorplan
+# The checks of the RTL and the bench run beside synthesis and placement.
+ci:
+	$(MAKE) -j2 ci-checks ci-flow
+
+ci-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+
+ci-flow: place early check-floorplan
 
 # Run the whole sign-off and the project's own checks on the final design
 # Every check runs even when one before it fails, and the target fails if
@@ -44,13 +51,23 @@ signoff: handoff
 	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_BATCH) scripts/trunk_report.tcl > $(OWN_CHECKS)/trunk_$$corner.txt || status=1; \
 	  grep trunk_report: $(OWN_CHECKS)/trunk_$$corner.txt; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/scan_flush --odb $(FINAL_ODB) --work $(OWN_CHECKS)/scan_flush || status=1; \
 	scripts/four_state_reset --netlist $(HANDOFF_DIR)/pulse_sequencer.v --work $(OWN_CHECKS)/four_state_reset || status=1; \
 	scripts/slvt_share $(FINAL_ODB) --work $(OWN_CHECKS)/slvt_share || status=1; \
 	PLACED_ODB=$(abspath $(FINAL_ODB)) SYNTH_ODB=$(SYNTH_ODB) FLOW_CONFIG=$(abspath flow/config.mk) \
 	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# Renew runs/signoff.csv after a change that moves the figures
+# It judges what make signoff built, and make signoff compares its figures
+# with the committed file.
+record:
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/record
+
+# Judge the release bars on what make signoff built: nothing may be open
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 # List the supply feed points of the final design for the sign-off configuration
 feed-points: final

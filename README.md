@@ -52,12 +52,14 @@ The tools are the installed ones: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys w
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: `signoff run --only lock,design,bench`, coverage, mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, beside the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement, under `build/pulse_sequencer` |
 | `make grt`, `make route`, `make eco`, `make final` | clock trunk and trees, global routing, detailed routing, the ECO stage (reports the misses on the extracted design; its repair is off in `flow/eco.mk`), fill and GDS |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty at both corners, and SDC for both modes, in `build/handoff` |
-| `make signoff` | everything above, the trunk report on extracted parasitics, `signoff run`, the scan flush, the four-state reset simulation, the SLVT share and the floorplan check on the final design |
+| `make signoff` | everything above, the trunk report on extracted parasitics, `signoff run` (its figures compared with `runs/signoff.csv`), the scan flush, the four-state reset simulation, the SLVT share and the floorplan check on the final design |
+| `make record` | `signoff run --record` on what `make signoff` built, to renew `runs/signoff.csv` after a change that moves the figures |
+| `make release` | `signoff run --release` on what `make signoff` built: nothing may be open |
 
 The flow runs on 11 threads (`NUM_CORES`). Placement and the tree gave the same figures on 8 and 14 threads; detailed routing is only known to repeat at one thread count. `build/` should be a link to a folder outside the checkout. Every stage reruns when the content of its inputs changes.
 
