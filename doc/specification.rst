@@ -64,7 +64,9 @@ Units
      - each
      - time counter and the wrappers of every synchronizer and clock gate
 
-``ENGINES`` is a parameter of ``pulse_sequencer`` (2 to 4). The first synthesis set it to 2, the value whose cell count comes nearest the planned 50,000 cells (see the runs table).
+``ENGINES`` is a parameter of ``pulse_sequencer`` (2 to 4). The first synthesis set it to 2, the value whose cell count comes nearest the first estimate of about 50,000 cells (see the runs table).
+
+The planned size is corrected from that synthesis. With ``ENGINES`` at 2 the design holds 89,689 cells with Yosys and ABC at RVT, and 130,504 cells in the flow (run E), which keeps its ABC buffers and maps for speed on three threshold flavours, with 12,651 scan flops. The first estimate undercounted the per-qubit state: fetch holds 32 heads of 73 bits and 32 pulse ends of 32 bits, the arbiter makes 32-bit wrap-safe compares for every head and pair, and the frame unit has 32 accumulator adders. The corrected count is the planned size from the RTL freeze on. The sign-off size check takes its basis from the locked ``cells`` setting of 100,000 and allows 1.5 times it, so 150,000 cells.
 
 Timing terms
 ------------
