@@ -1,12 +1,31 @@
 Integration
 ===========
 
-pulse_sequencer is placed in the chip as a hard ASAP7 block. Its signal pins lie on M4 to M7 along the block edges and its supplies (VDD, VSS) on the M7 straps of its power grid, so the chip routes over the block on M8 and M9 and reaches the supplies from M8.
+pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 um. Its signal pins lie on the west, east and south edges, on M4 to M7, and its supplies (VDD, VSS) are the M7 straps of its power grid. The block uses M1 to M7, so the chip routes over it on M8 and M9 and feeds its supplies from M8 straps that cross it from east to west. Ports and protocols are described in Interface, and the behaviour behind them in the Specification.
 
-Hand-off views
---------------
+Source of the views
+-------------------
 
-The views are written from the final routed database (``6_final.odb``) into ``build/handoff/``.
+Every view and every measured figure in this document comes from run E, the latest routed design (Routed design with its ECO (run E), ``runs/eco_closure.rst``). When the design is run again, the tables are refreshed from the new run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run E
+   * - Floorplan and placement
+     - commit 2cb74df
+   * - Clock tree, global and detailed routing
+     - commit c3ffd66
+   * - ECO stage (passed through with repair off), GDS and hand-off views
+     - commit 96b9af0, ``make final`` and ``make handoff``
+   * - Whole sign-off run on that GDS and database
+     - commit 4a76a1c, SIGNOFF OPEN with 27 checks passed and slew open
+
+The block is not signed off. The one open item is slew, listed in Status below.
+
+Views
+-----
 
 .. list-table::
    :header-rows: 1
@@ -15,144 +34,416 @@ The views are written from the final routed database (``6_final.odb``) into ``bu
      - Content
      - Corner or mode
    * - ``pulse_sequencer.gds``
-     - layout, a copy of ``6_final.gds``
+     - layout
      - all
    * - ``pulse_sequencer.lef``
-     - abstract with the signal pins, VDD and VSS as the M7 straps, and M1 to M7 blocked over the block (``write_abstract_lef -bloat_occupied_layers``)
+     - abstract with the signal pins, VDD and VSS as the M7 straps, and M1 to M7 blocked over the block
      - all
    * - ``pulse_sequencer.v``
      - gate-level netlist without fill, decap and tap cells, for simulation and STA
      - all
    * - ``pulse_sequencer_pg.v``
-     - gate-level netlist with every cell and its VDD and VSS connections, for LVS
+     - gate-level netlist with every cell and its supply connections, for LVS
      - all
-   * - ``pulse_sequencer_slow.spef``
-     - parasitics extracted with the platform's ``rcx_patterns.rules``
-     - slow
-   * - ``pulse_sequencer_fast.spef``
-     - parasitics extracted with the platform's ``rcx_patterns.rules``
-     - fast
-   * - ``pulse_sequencer_slow.lib``
-     - timing model (``write_timing_model``) in the functional mode
-     - slow
-   * - ``pulse_sequencer_fast.lib``
-     - timing model (``write_timing_model``) in the functional mode
-     - fast
+   * - ``pulse_sequencer_slow.spef``, ``pulse_sequencer_fast.spef``
+     - extracted parasitics
+     - SS, FF
+   * - ``pulse_sequencer_slow.lib``, ``pulse_sequencer_fast.lib``
+     - timing model in the functional mode
+     - SS, FF
    * - ``pulse_sequencer_func.sdc``
-     - functional constraints, written by ``write_sdc``
+     - functional constraints
      - func
    * - ``pulse_sequencer_shift.sdc``
-     - scan shift constraints, written by ``write_sdc``
+     - scan shift constraints
      - shift
 
-The slow corner reads the platform's SS NLDM libraries (``WC_NLDM_LIB_FILES``) and the fast corner its FF libraries (``BC_NLDM_LIB_FILES``), each for the LVT, RVT and SLVT cells, together with the NLDM views of the SRAM macros ``fakeregfile_128x64`` and ``fakeram7_256x32``. The macros have a single typical view, which is read at both corners. The Liberty and SDC files use the units of these libraries (ps, fF). The SDC files carry no ``set_units``, so you must read them after libraries in the same units.
+The slow corner uses the platform's SS NLDM libraries and the fast corner its FF libraries, each for the LVT, RVT and SLVT cells, together with the NLDM views of the SRAM macros ``fakeregfile_128x64`` and ``fakeram7_256x32``. The macros have a single typical view, which is read at both corners. The Liberty and SDC files use the units of these libraries (ps, fF). The SDC files carry no ``set_units``, so you must read them after libraries in the same units.
 
-Using the views
-~~~~~~~~~~~~~~~
+The timing models describe the functional mode, with ``scan_en`` and ``scan_mode`` held at 0 and the clocks propagated through the block's trees. Their ports carry no driving cell, so your STA adds your own driver. Only the functional mode has a timing model. The shift mode is handed over as SDC only.
 
-The timing models describe the functional mode, with ``scan_en`` and ``scan_mode`` held at 0 and the clocks propagated through the block's trees. Their ports carry no driving cell, so an arc starts at the port and your own driver is added by your STA. The clock insertion delay of each clock is given as its ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The SDC files time the block on its own netlist and SPEF. They hold the port budgets below with ``-reference_pin`` on every port delay, so they need neither the project nor the sign-off tool, and they keep the project's port driver (BUFx4_ASAP7_75t_R) and the 10 fF output load. How the views are built is described in Flow, section Hand-off views.
 
-The SDC files are for timing the block on its own netlist and SPEF. The project's constraints in ``flow/constraints/`` count the port budgets from a register near the mean clock arrival, which they find on the layout through the sign-off tool's ``sdc.tcl``. ``write_sdc`` turns that register into ``-reference_pin`` on every port delay, so the files need neither the project nor the sign-off tool. They keep the project's port driver (BUFx4_ASAP7_75t_R) and the 10 fF output load.
+Pins
+----
 
-The ASAP7 extraction rules hold a single RC model, so both corners are extracted with model index 0.
+Each pin's layer runs across its edge. Pins on the west and east edges alternate between M4 and M6, and pins on the south edge between M5 and M7. The north edge has no pin. Every pin is 0.192 um deep. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, and neighbouring pins are 0.480 um apart. The tables give positions of pin centres in block coordinates, along the edge from its south end (west and east edges) or its west end (south edge).
 
-Building the views
-------------------
-
-You build the views after the final stage:
-
-.. code-block:: sh
-
-   make handoff NUM_CORES=8
-
-The target depends on the final stage and builds the flow first when it is out of date. It empties ``build/handoff``, copies the GDS and then runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions, each on ``NUM_CORES`` threads.
-
-.. list-table::
+.. list-table:: Pins by edge (run E, LEF and floorplan log)
    :header-rows: 1
 
-   * - Session
-     - Reads
-     - Writes
-   * - slow
-     - SS libraries, ``6_final.odb``
-     - LEF, both netlists, slow SPEF, slow Liberty
-   * - fast
-     - FF libraries, ``6_final.odb``
-     - fast SPEF, fast Liberty
-   * - func
-     - SS libraries, ``6_final.odb``, slow SPEF
-     - func SDC
-   * - shift
-     - SS libraries, ``6_final.odb``, slow SPEF
-     - shift SDC
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - 75
+     - M4 (38), M6 (37)
+   * - east
+     - 120
+     - M4 (60), M6 (60)
+   * - south
+     - 42
+     - M5 (21), M7 (21)
+   * - north
+     - 0
+     -
 
-Each corner needs its own session, because with both corners loaded ``write_timing_model`` gives the fast model the slow corner's clock-to-output times. On the CTS database, the fast arc from ``core_clk`` to ``drive_0_i[0]`` at 1.44 fF came out at 387.2 ps with both corners loaded and at 254.6 ps with the fast corner alone (389.4 ps at the slow corner). The timing sessions read ``func.sdc`` with ``set_driving_cell`` stubbed out, because the model would otherwise count the port driver into every arc, the clock port's into every clock-to-output arc.
-
-Each session prints its progress as ``write_views:`` lines and keeps its full log in ``build/pulse_sequencer/handoff_<session>.log``. A session stops with an error, and ``make`` with it, when a setting, library or database is missing, when the database has no routed wires to extract, or when a view comes out empty.
-
-.. list-table::
+.. list-table:: Pin positions (run E, LEF)
    :header-rows: 1
 
-   * - Variable
-     - Default
-     - Use
-   * - ``HANDOFF_DIR``
-     - ``build/handoff``
-     - folder of the views
-   * - ``HANDOFF_ODB``
-     - ``6_final.odb`` of the flow results
-     - database the views are written from
-   * - ``HANDOFF_GDS``
-     - ``6_final.gds`` of the flow results
-     - layout that is copied
-   * - ``HANDOFF_PARASITICS``
-     - ``extract``
-     - ``placement`` times an unrouted database on the placement estimate and writes no SPEF
+   * - Ports
+     - Edge
+     - Layers
+     - From (um)
+     - To (um)
+   * - ``stream_tdata[31]`` down to ``[0]``, ``stream_tdest[4]`` down to ``[0]``, ``stream_tready``, ``stream_tvalid``, ``lnk_clk``, ``core_clk``, ``stream_tdata[32]`` up to ``[63]``, ``lnk_rst_n``, ``core_rst_n``
+     - west
+     - M4, M6
+     - 48.588
+     - 84.108
+   * - ``meas_valid[0]``, ``meas_result[0]``, ``meas_valid[1]`` and so on up to ``meas_result[31]``
+     - east
+     - ``meas_valid`` on M4, ``meas_result`` on M6
+     - 61.212
+     - 91.472
+   * - ``drive_1_q``, ``drive_1_i``, ``drive_0_q``, ``drive_0_i``, each from bit 0
+     - east
+     - M4, M6
+     - 91.932
+     - 118.352
+   * - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[9]``, ``scan_out[0]`` to ``[9]``
+     - south
+     - M5, M7
+     - 148.236
+     - 158.352
+   * - ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data[0]`` to ``[7]``, ``ring_clk``, ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``
+     - south
+     - M5, M7
+     - 158.796
+     - 167.952
 
-You can also run a single session by hand. ``VIEW_CORNER`` (``slow`` or ``fast``) chooses the libraries, and ``VIEW_MODE`` (``func`` or ``shift``) makes the session write that mode's SDC instead of the corner's timing views:
+Routing over the block
+----------------------
 
-.. code-block:: sh
+The block's LEF blocks every layer that the block uses and leaves the layers above free. The chip's M8 supply straps must cross the block at the feed rows given under Power.
 
-   VIEW_ODB=build/pulse_sequencer/results/asap7/pulse_sequencer/base/6_final.odb \
-   VIEW_OUT=build/handoff VIEW_CORNER=fast \
-     openroad -exit -no_init -threads 4 flow/scripts/write_views.tcl
+.. list-table:: Layers over the block (run E)
+   :header-rows: 1
 
-The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which any standalone OpenROAD script can source after setting ``corner`` and ``flow_home``.
+   * - Layers
+     - Over the block
+     - Source
+   * - M1 to M7
+     - blocked from the south edge up to 135.167 um, the top of the block's highest wire, against a die height of 135.54 um
+     - LEF obstruction, and a search of the routed database for its highest shape
+   * - M8, M9
+     - free, no wire of the block
+     - sign-off routing check (no net above M7, no wire on M8 or M9)
+
+The narrow strip along the north edge above the obstruction holds no shape of the block, but keep it free as well.
+
+Clocks
+------
+
+Each clock enters at its port and is buffered inside the block. ``core_clk`` goes straight to the root buffer of the trunk beside its port (Core clock trunk). The port budgets below count from the mean clock arrival at the block's registers, so you balance the chip's clock for the registers that talk to the block against that mean arrival. The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which your STA uses with the model.
+
+.. list-table:: Clock ports (run E, LEF and timing models)
+   :header-rows: 1
+
+   * - Clock
+     - Edge and layer
+     - Position (um)
+     - Period, functional
+     - Period, shift
+     - Pin capacitance SS, FF (fF)
+   * - ``core_clk``
+     - west, M4
+     - 67.788
+     - 1111 ps
+     - 10 ns
+     - 2.61, 3.11
+   * - ``lnk_clk``
+     - west, M6
+     - 67.280
+     - 1600 ps
+     - 10 ns
+     - 5.49, 5.98
+   * - ``ring_clk``
+     - south, M5
+     - 163.596
+     - 10 ns
+     - 10 ns
+     - 5.93, 6.42
+
+.. list-table:: Insertion delay of the rising edge, in ps (run E)
+   :header-rows: 1
+
+   * - Clock
+     - Model min SS
+     - Model max SS
+     - Model min FF
+     - Model max FF
+     - Mean register arrival SS
+     - Mean register arrival FF
+   * - ``core_clk``
+     - 222.8
+     - 276.7
+     - 150.0
+     - 194.0
+     - 263.4
+     - 176.0
+   * - ``lnk_clk``
+     - 74.0
+     - 105.7
+     - 48.3
+     - 72.7
+     - 99.8
+     - 63.0
+   * - ``ring_clk``
+     - 42.8
+     - 53.1
+     - 30.0
+     - 39.8
+     - 65.1
+     - 42.9
+
+The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that the sign-off run at 4a76a1c measured over each clock's registers, with the macros left out, in the functional mode. The registers at the ports sit close to that mean:
+
+.. list-table:: Skew of the port registers against the mean arrival (run E, sign-off run at 4a76a1c)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS
+     - FF
+     - Limit, functional
+   * - ``core_clk``
+     - 136
+     - 10.2 ps
+     - 17.5 ps
+     - 55.55 ps
+   * - ``lnk_clk``
+     - 73
+     - 18.1 ps
+     - 14.7 ps
+     - 80 ps
+   * - ``ring_clk``
+     - 68
+     - 4.0 ps
+     - 5.1 ps
+     - 500 ps
+
+The trunk report measures ``core_clk`` over every flop and macro clock pin with the project's constraints, and its latest arrivals are higher than the model's maximum (Core clock trunk, section Insertion delay and skew).
+
+Port budgets
+------------
+
+Every input is registered at the port and every output comes from a register (Interface, section Ports). Each budget is a port delay counted from the clock edge at a reference register inside the block, the register whose clock arrival is nearest the mean arrival of its clock. The SDC files name that register with ``-reference_pin``.
+
+An input delay is the latest time after that edge at which the data may reach the port. If your launch register sees the edge at the block's mean arrival, your clock-to-output time and your wires to the port must fit in the input delay. An output delay is the time that your side needs after the port, with its setup time. The block keeps the rest of the period, less the setup uncertainty. Every minimum delay is 0, so hold is checked with the data changing at the edge.
+
+.. list-table:: Port budgets (``pulse_sequencer_func.sdc`` and ``pulse_sequencer_shift.sdc``, in ps)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Direction
+     - Functional max
+     - Shift max
+   * - ``meas_valid``, ``meas_result``
+     - east
+     - ``core_clk``
+     - in
+     - 555
+     - 555
+   * - ``drive_0_i``, ``drive_0_q``, ``drive_1_i``, ``drive_1_q``
+     - east
+     - ``core_clk``
+     - out
+     - 500
+     - 500
+   * - ``stream_tdata``, ``stream_tdest``, ``stream_tvalid``
+     - west
+     - ``lnk_clk``
+     - in
+     - 640
+     - 640
+   * - ``stream_tready``
+     - west
+     - ``lnk_clk``
+     - out
+     - 720
+     - 720
+   * - ``ring_in_data``, ``ring_in_frame``
+     - south
+     - ``ring_clk``
+     - in
+     - 4000
+     - 4000
+   * - ``ring_out_data``, ``ring_out_frame``
+     - south
+     - ``ring_clk``
+     - out
+     - 4000
+     - 4000
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - ``core_clk``
+     - in, out
+     - 444
+     - 4000
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - south
+     - ``lnk_clk``
+     - in, out
+     - 640
+     - 4000
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - south
+     - ``ring_clk``
+     - in, out
+     - 4000
+     - 4000
+   * - ``scan_en``, ``scan_mode``
+     - south
+     - ``core_clk``
+     - in
+     - held at 0
+     - 4000
+
+The clock uncertainty for setup is 3 % of each functional period (33.4, 48 and 300 ps) and 300 ps in shift, and 8 ps for hold. The resets ``core_rst_n``, ``lnk_rst_n`` (west) and ``ring_rst_n`` (south) are asynchronous. Inside the block each is bounded to 1111 ps from its port, and its removal is not timed at the port. Every path between two clocks is bounded to 1111 ps as well, because each crossing ends in a synchronizer or in data that a synchronized handshake holds stable.
+
+Resets
+------
+
+Each clock domain has one active-low reset. It is asserted asynchronously into a reset synchronizer and released after two edges of its own clock, so that clock must run for the release. Hold each reset low for at least one cycle of its own clock. The specification sets no order between the three resets, and each may be asserted alone. The stream buffers are emptied when either ``core_rst_n`` or ``lnk_rst_n`` is low.
+
+.. list-table:: A reset of one domain alone, as seen at the ports
+   :header-rows: 1
+
+   * - Reset
+     - Stream port
+     - Drive lines
+     - Measurement inputs
+     - Register ring
+   * - ``core_rst_n``
+     - ``stream_tready`` is low from the first ``lnk_clk`` cycle after assertion until the link side has left its buffer reset. Every buffered word is lost.
+     - zero from the first core cycle after assertion until released events of the new session play
+     - ignored while the core is in reset, and the result counts are cleared
+     - every core access is answered with status 1 (core in reset) until the reset ends, and a pending access ends with that status. ``RING_ID`` and ``RING_STATUS`` answer as usual.
+   * - ``lnk_rst_n``
+     - ``stream_tready`` is low from the first ``lnk_clk`` cycle after assertion until the link side has left its buffer reset. Every buffered word is lost.
+     - pulses already released play to their end, then nothing plays until new words arrive, because heads and the arbiter pipeline are cleared
+     - counted as usual, and the result counts keep their values
+     - unaffected, and the configuration keeps its values
+   * - ``ring_rst_n``
+     - unaffected
+     - unaffected
+     - unaffected
+     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value
+
+After ``core_rst_n`` the core registers hold their reset values (Interface, section Core registers).
+
+Scan
+----
+
+Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table:: Scan chains (run E, scan stitching in the placement log)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - 0, 1, 3, 4, 6
+     - ``core_clk``
+     - 1449
+   * - 2, 5, 7
+     - ``core_clk``
+     - 1450
+   * - 8
+     - ``lnk_clk``
+     - 981
+   * - 9
+     - ``ring_clk``
+     - 75
+
+A scan flush of all ten chains passed on run E's routed netlist (Routed design with its ECO (run E), section Sign-off without repair).
+
+Power
+-----
+
+The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um apart for each net, running from south to north across the core. The chip's grid feeds the block from M8 straps that cross it from east to west every 43.2 um, the first 23.22 um above the core's lower edge (Specification, section Power grid). Each M7 strap is fed where an M8 strap crosses it.
+
+.. list-table:: Supply straps and feed points (run E, LEF and ``signoff/pulse_sequencer.toml``)
+   :header-rows: 1
+
+   * - Net
+     - M7 straps
+     - Strap centres, x (um)
+     - Feed rows, y (um)
+     - Feed points
+   * - VDD
+     - 25
+     - 5.660 to 264.860
+     - 24.300, 67.500, 110.700
+     - 75
+   * - VSS
+     - 25
+     - 4.860 to 264.060
+     - 24.300, 67.500, 110.700
+     - 75
+
+The specification gives the whole static IR drop limit of 2.5 % of the supply on each rail to this level. Sign-off measures the drop from the feed points, with ideal supplies there, at the power of the bench's workload at the typical corner with the specification's power added for each macro.
+
+.. list-table:: Static IR drop (run E, sign-off run at 4a76a1c)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst place
+   * - VDD
+     - 1.59 % (11.1 mV)
+     - 2.5 %
+     - stream buffer ``g_buffer[5]``, at (24.7, 117.48) um
+   * - VSS
+     - 1.62 % (11.4 mV)
+     - 2.5 %
+     - stream buffer ``g_buffer[5]``, at (24.7, 117.86) um
+   * - Power at TT
+     - 45.03 mW
+     -
+     -
+
+The macros' share of the power is only what the specification states for them, so power and IR drop are estimates.
 
 Status
 ------
 
-The views were last built by ``make handoff`` from run E's routed database (``runs/eco_closure.rst``; tree and routing at c3ffd66, finished at 96b9af0 with the ECO's repair off), the same database and GDS that the whole sign-off run of that commit judged. The netlist views of run D's build, which joined three scan-out ports to their chains' last flops, are replaced.
+The whole sign-off run on run E's GDS and database ended in SIGNOFF OPEN.
 
-.. list-table::
+.. list-table:: Sign-off of run E (at 4a76a1c)
    :header-rows: 1
 
-   * - View
-     - Check
+   * - Check
      - Result
-   * - LEF
-     - size and pins
-     - 271.08 x 135.54 um, 239 pins
-   * - Verilog netlist
-     - scan flush of all ten chains and four-state reset simulation (project scripts)
-     - both pass on the hand-off netlist; the sign-off run's structure, equivalence, RTL comparison and gate-level bench pass on the same database
-   * - SPEF
-     - written at each corner in a session of its own
-     - 133,159 routed nets; the trunk report read them (insertion 301.1 ps SS, 208.5 ps FF)
-   * - Liberty
-     - written at each corner in a session of its own
-     - 178,367 bytes (slow) and 177,994 bytes (fast); the clock tree paths were compared between corners on run D's build (288.1 ps slow, 194.0 ps fast) and not again on this one
-   * - func and shift SDC
-     - written
-     - 112 and 115 kB
-   * - GDS
-     - copied from ``6_final.gds``
-     - DRC and LVS passed in the sign-off run on the same GDS
+   * - verdict
+     - OPEN, 27 checks passed, 1 open
+   * - setup
+     - +4.1 ps (functional, SS), +853.1 ps (shift, SS)
+   * - hold
+     - +6.2 ps (FF)
+   * - slew, open
+     - 12 pins over the 320 ps limit at SS, worst 334.3 ps, and 5 pins at TT and FF
+   * - clock slew at TT
+     - 54.1 ps, limit 60 ps
+   * - routing
+     - 0 violations, 0 opens, 0 shorts
+   * - DRC
+     - no error in the judged rules, on 79 of the die's 392 windows
+   * - LVS
+     - 0 shorts, 0 opens, 239 port labels in place
 
-Earlier builds from the placed and CTS databases (``HANDOFF_PARASITICS=placement``) checked that the written netlist links in OpenSTA with no warning, that the power netlist differs from it by the tap cells only, that the written SDC files time the block exactly as the project's constraints do, and that models written with both corners loaded differ, which is why each corner has a session of its own.
-
-Known limits
-~~~~~~~~~~~~
-
-- The LEF blockage of the routed build ends at 135.167 um, 0.373 um short of the north edge. The strip holds no shapes of the block.
-- Only the functional mode has a timing model. The shift mode is handed over as SDC only.
+Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

@@ -1,0 +1,379 @@
+Flow
+====
+
+pulse_sequencer is built with OpenROAD-flow-scripts (ORFS) for ASAP7, driven by the project's make targets in ``Makefile`` and ``flow/flow.mk``. Each stage calls ORFS's ``do-`` targets with ``flow/config.mk`` as the design configuration, and the project's Tcl hooks in ``flow/scripts`` do the work that ORFS does not: the frozen outline, scan insertion, pin and macro placement, the clock trunk and the timing ECO. Results go to ``build/pulse_sequencer``, which should be a link to a folder outside the checkout.
+
+Running the flow
+----------------
+
+Each stage depends on the one before it and runs again only when the content of one of its inputs changes. The stamps in ``build/pulse_sequencer/stamps`` hold a hash of each stage's input files, so a new date alone never reruns a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Main output
+   * - ``make synth``
+     - Yosys synthesis with ``read_slang``, then a check that every mode's SDC reads cleanly on the netlist (``check_constraints.tcl``)
+     - ``1_synth.odb``, ``results/1_synth.v``
+   * - ``make floorplan``
+     - sizes the floorplan from the netlist (``floorplan_size.tcl``), then the ORFS floorplan with the scan swap, pin placement, macro placement and power grid hooks
+     - ``2_floorplan.odb``
+   * - ``make place``
+     - global placement with scan stitching, detailed placement, the placed timing report and picture, the constraint check and the floorplan check
+     - ``placed.odb``, ``placed_timing.txt``, ``placed.png``
+   * - ``make cts``
+     - clock trunk, local trees, branch balancing, port buffers and timing repair, then the trunk report at each corner
+     - ``cts.odb``, ``trunk_slow.txt``, ``trunk_fast.txt``
+   * - ``make grt``
+     - global routing with repair, then the trunk report on the global routes
+     - ``5_1_grt.odb``, ``trunk_grt_slow.txt``, ``trunk_grt_fast.txt``
+   * - ``make route``
+     - detailed routing and fill
+     - ``5_3_fillcell.odb``
+   * - ``make eco``
+     - the timing ECO on the extracted routed design (``eco.tcl``)
+     - ``5_route.odb``, ``5_4_eco.log``
+   * - ``make final``
+     - ORFS finishing and GDS
+     - ``results/6_final.odb``, ``results/6_final.gds``
+   * - ``make handoff``
+     - the hand-off views (see Hand-off views below)
+     - ``build/handoff``
+
+The cts and grt stages fail when the trunk report misses a target. Everything runs on ``NUM_CORES`` threads, 11 by default. A routed result repeats exactly only at the thread count it was made with, so every run record names its count.
+
+The checks have targets of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make bench``, ``make coverage``, ``make mutants``
+     - the testbench, coverage and mutants checks of ``signoff`` on the RTL
+   * - ``make early``
+     - ``signoff run --early`` on the placed database
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl`` on the placed database
+   * - ``make ci``
+     - the RTL and bench checks beside synthesis, placement, the early sign-off and the floorplan check
+   * - ``make signoff``
+     - after ``make handoff``, the trunk report on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share and the floorplan check on the final design. Every check runs even when one before it fails.
+   * - ``make record``
+     - ``signoff run --record``, which renews ``runs/signoff.csv`` from what ``make signoff`` built
+   * - ``make release``
+     - ``signoff run --release``, which fails while any item is open
+   * - ``make feed-points``
+     - prints the supply feed points for the ``[power]`` table of ``signoff/pulse_sequencer.toml``
+
+Settings by stage
+-----------------
+
+The settings are in ``flow/config.mk``, apart from those of the clock tree and later stages. These stand in ``flow/route.mk``, ``flow/grt.mk`` and ``flow/eco.mk``, so that a change to them reruns the flow from the stage that reads them and not from synthesis. The outline is fixed in ``flow/outline.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Variable
+     - Value
+     - Use
+   * - synthesis
+     - ``SYNTH_HDL_FRONTEND``
+     - slang
+     - SystemVerilog front end
+   * - synthesis
+     - ``ABC_CLOCK_PERIOD_IN_PS``
+     - 1111
+     - core period for ABC, because ORFS does not find it in ``flow.sdc``
+   * - synthesis
+     - ``ABC_AREA``
+     - 1
+     - ORFS's area script, which maps for delay and left more setup slack than the speed script
+   * - all
+     - ``ASAP7_USE_VT``
+     - LVT RVT SLVT
+     - cell libraries
+   * - all
+     - ``DONT_USE_CELLS``
+     - ``*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*``
+     - forced, because the platform sets the list after this file is read. DFFHQx4 has no scan twin.
+   * - floorplan
+     - ``FROZEN_DIE_SIZE``, ``FROZEN_CORE_SIZE``
+     - 271.080 x 135.540, 266.760 x 133.380 um
+     - outline frozen with the RTL
+   * - floorplan
+     - ``POST_FLOORPLAN_TCL``
+     - ``scan_swap.tcl``
+     - every DFFHQN flop without asynchronous set or reset rebuilt as SDFHx1
+   * - floorplan
+     - ``IO_CONSTRAINTS``
+     - ``place_pins.tcl``
+     - pins by edge from ``plan.tcl``
+   * - floorplan
+     - ``MACRO_PLACEMENT_TCL``
+     - ``place_macros.tcl``
+     - macros in the slots of ``plan.tcl``, halo 2 um
+   * - floorplan
+     - ``PDN_TCL``
+     - ``pdn.tcl``
+     - power grid with the supply pins on the M7 straps
+   * - placement
+     - ``PLACE_DENSITY``
+     - 0.62
+     - target density of global placement
+   * - placement
+     - ``POST_GLOBAL_PLACE_TCL``
+     - ``scan_stitch.tcl``
+     - ten scan chains stitched by location
+   * - placement
+     - ``TNS_END_PERCENT``
+     - 100
+     - share of failing endpoints that repair works on
+   * - routing
+     - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``
+     - M2, M7
+     - signal layers
+   * - routing
+     - ``MIN_CLK_ROUTING_LAYER``
+     - M4
+     - lowest layer of every clock net above the leaves
+   * - repair
+     - ``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``
+     - 0, 15 ps
+     - margins of timing repair after the tree
+   * - clock tree
+     - ``PRE_CTS_TCL``, ``POST_CTS_TCL``
+     - ``clock_trunk.tcl``, ``post_cts.tcl``
+     - the trunk, and what follows the tree builder
+   * - clock tree
+     - ``SKIP_CTS_REPAIR_TIMING``
+     - 1
+     - repair waits in ``post_cts.tcl`` until the SDC is read against the tree
+   * - clock tree
+     - ``CTS_SDC_FILE``
+     - ``flow/constraints/flow.sdc``
+     - the SDC that ``post_cts.tcl`` and ``eco.tcl`` read, since ``SDC_FILE`` is unset by then
+   * - clock tree
+     - ``CTS_TNS_END_PERCENT``, ``CTS_REPAIR_PASSES``
+     - 100, 20
+     - setup repair after the tree works on every failing endpoint
+   * - clock tree
+     - ``CTS_SINK_DISTANCE``
+     - 40 um
+     - a register clock pin farther than this from its leaf buffer moves
+   * - clock tree
+     - ``CTS_MACRO_PIN_DISTANCE``
+     - 20 um
+     - how much farther a free leaf may be for a macro clock pin
+   * - clock tree
+     - ``CTS_DELAY_BUFFER``
+     - BUFx4f_ASAP7_75t_SL
+     - branch balancing buffer
+   * - clock tree
+     - ``CTS_BALANCE_STEP``, ``CTS_BALANCE_ROUNDS``
+     - 12 ps, 8
+     - gap to the latest region that balancing leaves, and most rounds
+   * - global routing
+     - ``GRT_SETUP_MARGIN``, ``GRT_HOLD_MARGIN``
+     - 20 ps, 15 ps
+     - repair margins after global routing
+   * - global routing
+     - ``GRT_SLEW_MARGIN``
+     - 20 %
+     - slew margin of design repair after global routing
+   * - detailed routing
+     - ``DETAILED_ROUTE_END_ITERATION``
+     - 20
+     - the router stops and leaves what it cannot clear to the routing check
+   * - ECO
+     - ``ECO_REPAIR``
+     - 1
+     - 0 passes the routed database through with its misses reported
+   * - ECO
+     - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``, ``ECO_SLEW_MARGIN``
+     - 10 ps, 10 ps, 10 %
+     - repair margins on the extracted design
+   * - ECO
+     - ``ECO_REPAIR_PASSES``
+     - 10
+     - setup repair passes
+   * - reports
+     - ``SKIP_REPORT_METRICS``
+     - 1
+     - ORFS's metrics reports are skipped
+
+Each margin's reason is given beside it in its file. The ECO stage extracts the routed design and reports its slack and electrical misses. With misses and ``ECO_REPAIR`` at 1 it repairs them, legalizes only the new and changed cells, routes every signal net again and writes ``5_route.odb`` before it extracts the result, because extraction drops the router's patches. With no miss, or with repair off, it copies the routed database unchanged. Run E passed through with repair at 0.
+
+Clock trunk
+-----------
+
+The trunk is built in two hooks around ORFS's ``clock_tree_synthesis``. The structure it gives is described in Core clock trunk.
+
+Before the tree builder, ``clock_trunk.tcl``:
+
+1. finds the regional gates on the ``core_clk`` port net (``u_fetch_gate``, ``g_bank_gate[n]``, ``g_engine_gate[n]``) and the enable register behind each,
+2. notes the macro clock pins and takes them off their nets,
+3. places the root buffer 1 um inside the core at the port's height, and stacks the gates and their enable registers in a column beside it,
+4. builds each branch from its gate, or from ``clock_trunk_ungated``, along an L to the centroid of its loads, with a repeater at the gate and the rest at most 100 um apart,
+5. gives the trunk nets the rule ``clock_trunk`` (double spacing on M4 to M7),
+6. passes the tree builder the nets that get local trees through ``CTS_ARGS`` (``-clk_nets``), which are the seven gated nets, the ungated one and the ``lnk_clk`` and ``ring_clk`` port nets, with BUFx12f_ASAP7_75t_SL as buffer and root.
+
+Without the ``-clk_nets`` list the tree builder would buffer the trunk again, and a net behind a gate gets a tree only when it is listed. Clock wires are estimated with the resistance of M5 (19 ohm/um), in place of the platform's clock estimate of 51 ohm/um.
+
+After the tree builder, ``post_cts.tcl``:
+
+1. hangs each macro clock pin on the nearest leaf buffer of its register tree that has no macro pin yet, unless that leaf is more than ``CTS_MACRO_PIN_DISTANCE`` farther than the nearest leaf, in which case the nearest is taken,
+2. moves every register clock pin that lies more than ``CTS_SINK_DISTANCE`` (Manhattan) from its leaf buffer to the nearest leaf of the same tree, when that one is at most half as far,
+3. balances the branches in up to ``CTS_BALANCE_ROUNDS`` rounds. Each round measures the middle of every region's clock arrivals and puts a ``CTS_DELAY_BUFFER`` at the end of each branch whose middle is ``CTS_BALANCE_STEP`` or more before the latest middle of the first round,
+4. buffers the bare scan ports (``port_buffers.tcl``),
+5. reads ``CTS_SDC_FILE`` again, because the port budgets count from the mean clock arrival, which exists only once the tree is built,
+6. writes the tree before repair to ``4_1_tree.odb``, repairs setup and then hold, and legalizes the repair buffers.
+
+It prints each step as ``post_cts:`` lines in ``4_1_cts.log``. Run E's tree (built at c3ffd66) printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run E
+   * - macro clock pins hung on leaves
+     - 18, at 4.8 to 21.4 um from their leaf buffers
+   * - far sinks moved
+     - 4, from 43.0 to 129.3 um to 3.6 to 16.5 um from their leaf buffers
+   * - balancing
+     - middles measured in 4 rounds, from 250 to 295 ps in the first to 290 to 297 ps in the last
+   * - port buffers
+     - 15
+   * - setup and hold at SS after repair, placement estimate
+     - +4.3 ps and +22.5 ps
+   * - hold at FF after repair, placement estimate
+     - +14.8 ps
+
+Names
+~~~~~
+
+The trunk's buffers and nets carry names of their own, because a Verilog netlist cannot hold a net and an instance of one name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - root buffer and its output net
+     - ``clock_trunk_root``, ``clock_trunk_net_root``
+   * - output net of a gate
+     - ``clock_trunk_net_REGION_0``
+   * - ungated branch start and its output net
+     - ``clock_trunk_ungated``, ``clock_trunk_net_ungated_0``
+   * - repeater ``n`` of a branch and its output net
+     - ``clock_trunk_REGION_n``, ``clock_trunk_net_REGION_n``
+   * - balancing buffer of round ``r`` and its input net
+     - ``clock_trunk_REGION_delayr``, ``clock_trunk_net_REGION_delayr``
+   * - root net of the ungated tree
+     - ``clock_trunk_ungated_local``
+
+The last buffer of a branch drives the root net of the region's tree, which keeps its RTL name (``fetch_clock``, for example). ``REGION`` is ``fetch``, ``bank0`` to ``bank3``, ``engine0``, ``engine1`` or ``ungated``. The tree builder names its own buffers and nets ``clkbuf_*`` and ``clknet_*``.
+
+History
+~~~~~~~
+
+The trunk's present form comes from these runs:
+
+- The repeaters and root are SLVT, because with LVT buffers the latest register was clocked past the 350 ps budget (Core clock trunk through CTS and repair, ``runs/clock_trunk.rst``).
+- The trunk rule lost its double width after detailed routing left Rect Only markers on the wide trunk wires of M4 and M5 (First detailed route, ``runs/first_route.rst``).
+- Far sinks are moved to a nearer leaf after two wide leaves of run C's ungated tree exceeded the clock slew limit. Splitting such leaves was tried first and dropped, because a split left a lone sink at the end of a long parent wire, later than any other sink (Closing the routed design (run D), section Changes).
+- A leaf takes one macro clock pin after two stream buffer write clocks shared one ``lnk_clk`` leaf in run D and their pins exceeded the clock slew limit (Routed design with its ECO (run E)).
+
+Trunk report
+~~~~~~~~~~~~
+
+``scripts/trunk_report.tcl`` measures the trunk on any database with a tree, one corner a session, and prints ``trunk_report:`` verdict lines. It exits non-zero when a target is missed, when the corner is not given, when a library, the database or a clock arrival is missing, when the database has no ``clock_trunk_root``, or when a ``core_clk`` sink hangs straight on a gate or the port, which means that no tree is built.
+
+.. code-block:: sh
+
+   TRUNK_ODB=build/pulse_sequencer/cts.odb TRUNK_CORNER=slow \
+     openroad -exit -no_init -threads 2 scripts/trunk_report.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``TRUNK_ODB``
+     - ``build/pulse_sequencer/cts.odb``
+     - database
+   * - ``TRUNK_CORNER``
+     -
+     - ``slow`` or ``fast``, required
+   * - ``TRUNK_SPEF``
+     -
+     - SPEF of a routed database, read in place of an estimate
+   * - ``TRUNK_PARASITICS``
+     - ``placement``
+     - ``global_routing`` times a globally routed database from its routes
+   * - ``FLOW_HOME``
+     - the installed ORFS flow
+     - ORFS, for the libraries and the wire estimate
+
+The report covers ``core_clk`` only. Its limits are 350 ps of insertion, 80 ps of skew, 70 % of the core flops behind a regional gate and a non-negative enable slack at all seven gates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS and runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reads
+     - Writes
+   * - slow
+     - SS libraries, ``6_final.odb``
+     - LEF, both netlists, slow SPEF, slow Liberty
+   * - fast
+     - FF libraries, ``6_final.odb``
+     - fast SPEF, fast Liberty
+   * - func
+     - SS libraries, ``6_final.odb``, slow SPEF
+     - functional SDC
+   * - shift
+     - SS libraries, ``6_final.odb``, slow SPEF
+     - shift SDC
+
+Each corner has a session of its own, because with both corners loaded ``write_timing_model`` gives the fast model the slow corner's clock-to-output times. The timing sessions read ``func.sdc`` with ``set_driving_cell`` stubbed out, since the model would otherwise count the port driver into every arc from that port. Both corners are extracted with model index 0 of the platform's ``rcx_patterns.rules``, which holds a single RC model.
+
+Each session prints ``write_views:`` lines and keeps its log in ``build/pulse_sequencer/handoff_<session>.log``. A session stops with an error, and ``make`` with it, when a setting, library or database is missing, when the database has no routed wires, or when a view comes out empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - folder of the views
+   * - ``HANDOFF_ODB``
+     - ``6_final.odb`` of the ORFS results
+     - database the views are written from
+   * - ``HANDOFF_GDS``
+     - ``6_final.gds`` of the ORFS results
+     - layout that is copied
+   * - ``HANDOFF_PARASITICS``
+     - ``extract``
+     - ``placement`` times an unrouted database on the placement estimate and writes no SPEF
+
+You can run one session by hand. ``VIEW_CORNER`` (``slow`` or ``fast``) chooses the libraries, and ``VIEW_MODE`` (``func`` or ``shift``) makes the session write that mode's SDC in place of the corner's timing views:
+
+.. code-block:: sh
+
+   VIEW_ODB=build/pulse_sequencer/results/asap7/pulse_sequencer/base/6_final.odb \
+   VIEW_OUT=build/handoff VIEW_CORNER=fast \
+     openroad -exit -no_init -threads 4 flow/scripts/write_views.tcl
+
+The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which any standalone OpenROAD script can source after setting ``corner`` and ``flow_home``.

@@ -69,6 +69,7 @@ The flow runs on 11 threads (`NUM_CORES`). Placement and the tree gave the same 
 - `doc/interface.rst`: ports, ring protocol, registers and the outcome of meeting requests
 - `doc/design_review.rst`: findings of both reviews with their fixes and covering runs
 - `doc/verification.rst`: the testbench runs, coverage and mutants
-- `doc/clock_trunk.rst`: the clock trunk
-- `doc/integration.rst`: the hand-off views
+- `doc/clock_trunk.rst`: the clock trunk, one page
+- `doc/integration.rst`: placing and timing the block in the chip, and the hand-off views
+- `doc/flow.rst`: running the flow, its settings by stage and how the trunk is built
 - `runs/`: the runs table and a record of each run that decided something
