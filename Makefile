@@ -50,6 +50,9 @@ signoff: handoff
 	  TRUNK_ODB=$(abspath $(FINAL_ODB)) TRUNK_CORNER=$$corner TRUNK_SPEF=$(abspath $(HANDOFF_DIR))/pulse_sequencer_$$corner.spef \
 	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_BATCH) scripts/trunk_report.tcl > $(OWN_CHECKS)/trunk_$$corner.txt || status=1; \
 	  grep trunk_report: $(OWN_CHECKS)/trunk_$$corner.txt; \
+	  CLOCK_ODB=$(abspath $(FINAL_ODB)) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(HANDOFF_DIR))/pulse_sequencer_$$corner.spef \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_BATCH) scripts/clock_report.tcl > $(OWN_CHECKS)/clocks_$$corner.txt || status=1; \
+	  grep clock_report: $(OWN_CHECKS)/clocks_$$corner.txt; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	scripts/scan_flush --odb $(FINAL_ODB) --work $(OWN_CHECKS)/scan_flush || status=1; \

@@ -1,187 +1,215 @@
 Core clock trunk
 ================
 
-pulse_sequencer runs its core at 900 MHz (``core_clk``, 1111 ps). Seven regional clock gates divide the core into the fetch region, four frame banks and two engines; the rest of the core runs ungated. This page describes the trunk that carries ``core_clk`` from its port to the gates and on to each region, and tells you how to build it, check it and read its report.
+``core_clk`` runs the core at 900 MHz. Seven regional clock gates divide the core into the fetch region, four frame banks and two engines, and the rest of the core runs ungated (Specification, section Clock gating). The trunk carries ``core_clk`` from its port to the gates and from each gate to the middle of its region, where a local tree takes over. Its build steps and settings are in Flow, section Clock trunk.
 
 Structure
 ---------
 
-Root and gate cluster
-   ``core_clk`` enters at the middle of the west edge. ``clock_trunk.tcl`` places the root buffer ``clock_trunk_root`` (BUFx24, SLVT) beside the port and stacks the seven ICGx2 gates in one column beside it, each with its enable register and the inverter between them. The ungated branch starts at ``clock_trunk_ungated``, a BUFx24 in the same column that stands in for a gate's delay.
+Port and root
+   ``core_clk`` enters on M4 at the middle of the west edge. A BUFx24 root buffer (SLVT) stands next to the port and drives the gate cluster.
+
+Gate cluster
+   The seven ICGx2 gates stand in one column beside the root, and the ungated branch starts at a BUFx24 in the same column in place of a gate. Each enable register is placed beside its gate. It is clocked from the ungated tree, while the gate samples the enable shortly after the port edge, so an enable path has the cycle less the ungated tree's latency.
 
 Branches
-   Each gate drives a chain of BUFx12f repeaters (SLVT) laid along an L from the cluster to the middle of its region's loads. The first repeater stands at the gate, because an ICGx2 cannot drive a branch, and the others are at most 100 um apart. The branch nets carry the non-default rule ``clock_trunk``: double spacing on M4 to M7. Double width was dropped after detailed routing left Rect Only markers on the wide trunk wires of M4 and M5 (``runs/first_route.rst``). The global router chooses their layers, and in the run ``global route`` it kept them on M4 and M5: the flow does not yet hold them to M6 and M7.
+   Each gate drives a chain of BUFx12f repeaters (SLVT) laid along an L from the cluster to the middle of its region's loads, at most 100 um apart. Branches to regions that would be clocked early end in BUFx4f delay buffers. The branch nets carry a non-default rule with double spacing on M4 to M7.
+
+Branch layers
+   The branches were planned on M6 and M7, but they route on M4 and M5, with a little M6 and nothing on M7. The global router applies one clock layer range (M4 to M7) to every clock net that does not drive a register directly, the trunk and the upper tree levels alike. The flow has no range for the trunk alone, so the trunk cannot be lifted to M6 and M7 without lifting the trees with it. Leaf nets route on the signal layers.
 
 Local trees
-   ``clock_tree_synthesis -clk_nets`` builds a tree of BUFx12f (SLVT) below each branch, with clock wires estimated on M5, on the seven gated nets, the ungated net ``clock_trunk_ungated_local``, ``lnk_clk`` and ``ring_clk``. Without that list the tree builder would buffer the trunk again, and a net behind a gate gets a tree only when it is listed.
+   A tree of BUFx12f buffers (SLVT) is built below each branch. ``lnk_clk`` and ``ring_clk`` get ordinary trees from the same tree builder.
 
 Macro clock pins
-   The clock pins of the stream buffers (``rclk`` on the fetch region, ``wclk`` on ``lnk_clk``) and of the engine libraries (``clk``) are taken off before the tree is built and put back on a leaf buffer of their register tree near each pin. The tree builder would otherwise give them a macro tree of their own, clocked well before the registers beside them. A leaf takes one macro pin: a pin goes to the nearest leaf that has none yet, unless that leaf is more than ``CTS_MACRO_PIN_DISTANCE`` (20 um) farther away than the nearest leaf. In run D two ``wclk`` pins shared one ``lnk_clk`` leaf with 19 registers, and its pins saw 62.3 ps of clock slew at TT, over sign-off's 60 ps.
+   The stream buffers' read clocks (``rclk``) hang on the fetch tree, their write clocks (``wclk``) on the ``lnk_clk`` tree, and the envelope libraries' clocks (``clk``) on their engines' trees. Each pin hangs on a leaf buffer near it, so that a macro is clocked with the registers around it, and a leaf takes one macro pin wherever a free leaf is nearly as close.
 
-Far sinks
-   The tree builder can put a register on a leaf buffer far from it. In run C two leaves of the ungated branch spread over 135 and 151 um, and their farthest clock pins saw 96 ps of slew at TT, over sign-off's 60 ps. ``post_cts.tcl`` moves each register clock pin that lies more than ``CTS_SINK_DISTANCE`` (40 um, Manhattan) from its leaf buffer to the nearest leaf buffer of the same tree, when that one is at most half as far. Macro clock pins stay where the step above put them. In run D this moved 4 pins. An earlier version split such leaves and gave the far half a buffer of its own; a lone far sink then hung at the end of a long parent wire, 18 ps later than any other sink at global routing, so the split was dropped.
+The table gives the routed length of the clock nets by layer, in percent, as the clock report (``scripts/clock_report.tcl``) measures it along the wire centre lines of run E's ``6_final.odb`` (tree and routing at c3ffd66, GDS at 96b9af0). Trunk nets are driven by the ``core_clk`` port, a trunk buffer or a regional gate, up to the input of each local tree. Leaf nets reach a register or macro clock pin, and upper tree nets are the other clock nets of all three clocks.
 
-Names
-   Trunk buffers are named ``clock_trunk_REGION_N`` and the nets they drive ``clock_trunk_net_REGION_N``, because a Verilog netlist cannot hold a net and an instance of one name.
-
-Balancing
-   ``post_cts.tcl`` measures the middle of each region's clock arrivals at the slow corner and puts BUFx4f delay buffers (SLVT) at the end of the early branches, one a round, until each middle is within 12 ps of the latest region's. Only then is the SDC read again and timing repaired.
-
-Running it
-----------
-
-You build the trunk with the ``cts`` stage, after ``make place``:
-
-.. code-block:: sh
-
-   make cts NUM_CORES=8
-
-The stage runs ORFS's ``do-cts`` with ``PRE_CTS_TCL`` set to ``flow/scripts/clock_trunk.tcl`` and ``POST_CTS_TCL`` set to ``flow/scripts/post_cts.tcl``, copies the result to ``build/pulse_sequencer/cts.odb`` and runs the trunk report once for each corner, into ``trunk_slow.txt`` and ``trunk_fast.txt``. The stage fails when the report misses a target. You can run the report on any database with a tree:
-
-.. code-block:: sh
-
-   TRUNK_ODB=build/pulse_sequencer/cts.odb TRUNK_CORNER=slow openroad -exit -no_init scripts/trunk_report.tcl
-
-Set ``TRUNK_PARASITICS=global_routing`` to time a globally routed database from its routes, or give ``TRUNK_SPEF`` to time a routed one from its extraction; the default is the placement estimate. The report reads one corner a session and exits non-zero when a target is missed, when the corner is not ``slow`` or ``fast``, or when any core register hangs straight on a gate or the port, that is, when no tree is built.
-
-The settings are in ``flow/config.mk``:
-
-.. list-table::
+.. list-table:: Clock wires by layer (run E, clock report)
    :header-rows: 1
 
-   * - Variable
-     - Value
-     - Use
-   * - ``SKIP_CTS_REPAIR_TIMING``
-     - 1
-     - repair waits for the SDC to be read against the tree
-   * - ``CTS_SDC_FILE``
-     - ``flow/constraints/flow.sdc``
-     - the SDC that ``post_cts.tcl`` reads, since ``SDC_FILE`` is unset by then
-   * - ``CTS_DELAY_BUFFER``
-     - BUFx4f_ASAP7_75t_SL
-     - balancing buffer
-   * - ``CTS_BALANCE_STEP``
-     - 12 ps
-     - gap to the latest region's middle that balancing leaves
-   * - ``CTS_BALANCE_ROUNDS``
-     - 8
-     - most delay buffers on one branch
-   * - ``CTS_TNS_END_PERCENT``
-     - 10
-     - share of failing endpoints that setup repair works on
-   * - ``CTS_REPAIR_PASSES``
-     - 20
-     - setup repair passes
-   * - ``HOLD_SLACK_MARGIN``
-     - 15 ps
-     - hold margin of repair
+   * - Nets
+     - Count
+     - Length (um)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Trunk (port net, root, gates, branches, delay buffers)
+     - 49
+     - 1,527.2
+     - 0.8
+     - 1.2
+     - 82.7
+     - 10.1
+     - 5.2
+     - 0
+   * - Upper tree nets
+     - 94
+     - 6,659.6
+     - 0.9
+     - 2.0
+     - 44.4
+     - 50.3
+     - 2.4
+     - 0
+   * - Leaf nets
+     - 752
+     - 17,113.2
+     - 48.6
+     - 48.4
+     - 2.7
+     - 0.1
+     - 0.1
+     - 0
 
-Budget
-------
+Insertion delay and skew
+------------------------
 
-The trunk has to deliver the clock to every core flop and macro clock pin within 350 ps of the port, with at most 80 ps between the earliest and the latest, at both corners. The table splits each region's latest arrival at the slow corner (SS) into its parts, as measured by the trunk report on ``cts.odb`` of the run ``final`` in ``runs/clock_trunk.rst``. The branch includes the balancing buffers.
+The figures below are from the trunk report (``scripts/trunk_report.tcl``) on run E's routed design (GDS at 96b9af0, tree and routing at c3ffd66), timed on the hand-off SPEF of each corner. Insertion delay is the late clock arrival at a flop or macro clock pin from the ``core_clk`` port, with the constraints of ``flow/constraints/flow.sdc``. Skew is the spread of the arrivals in a region. Enable slack is the setup slack at a gate's enable pin at the gate's own clock arrival.
 
-.. list-table:: Insertion at SS, in ps (run ``final``)
+.. list-table:: ``core_clk`` by region (run E, ps)
    :header-rows: 1
 
    * - Region
-     - Port to gate output
-     - Branch
-     - Local tree
-     - Latest arrival
-     - Margin to 350
+     - Sinks
+     - Latest SS
+     - Skew SS
+     - Latest FF
+     - Skew FF
+     - Enable slack SS
+     - Enable slack FF
    * - fetch
-     - 67.5
-     - 72.0
-     - 175.7
-     - 315.2
-     - 34.8
+     - 6,658
+     - 301.1
+     - 30.4
+     - 201.8
+     - 27.1
+     - 598.2
+     - 800.3
    * - bank 0
-     - 67.3
-     - 146.0
-     - 82.3
-     - 295.6
-     - 54.4
+     - 576
+     - 286.7
+     - 8.5
+     - 190.6
+     - 7.5
+     - 638.1
+     - 814.4
    * - bank 1
-     - 67.3
-     - 150.2
-     - 80.0
-     - 297.5
-     - 52.5
+     - 576
+     - 292.4
+     - 7.7
+     - 195.4
+     - 6.6
+     - 638.2
+     - 813.9
    * - bank 2
-     - 67.8
-     - 145.8
-     - 87.4
-     - 301.0
-     - 49.0
+     - 576
+     - 292.8
+     - 11.0
+     - 196.1
+     - 10.1
+     - 638.6
+     - 814.8
    * - bank 3
-     - 67.9
-     - 144.5
-     - 79.7
-     - 292.1
-     - 57.9
+     - 576
+     - 284.5
+     - 7.1
+     - 187.5
+     - 6.3
+     - 627.6
+     - 809.2
    * - engine 0
-     - 67.8
-     - 122.7
-     - 124.1
-     - 314.6
-     - 35.4
+     - 393
+     - 296.2
+     - 26.0
+     - 201.0
+     - 22.4
+     - 667.9
+     - 827.5
    * - engine 1
-     - 67.3
-     - 122.1
-     - 112.4
-     - 301.8
-     - 48.2
+     - 393
+     - 286.0
+     - 27.4
+     - 195.3
+     - 25.2
+     - 670.0
+     - 828.0
    * - ungated
-     - 59.7
-     - 77.9
-     - 183.6
-     - 321.2
-     - 28.8
+     - 1,861
+     - 296.4
+     - 29.3
+     - 208.5
+     - 29.7
+     - no gate
+     - no gate
 
-The fetch region and the ungated registers spread over much of the core and need deep local trees, while the banks and engines sit far east with short trees; balancing adds one to three BUFx4f to the banks and one to fetch.
-
-Targets and measured figures
-----------------------------
-
-.. list-table:: Targets (run ``final``, ``cts.odb`` after repair)
+.. list-table:: ``core_clk`` targets (run E)
    :header-rows: 1
 
    * - Target
      - Limit
      - SS
      - FF
-   * - Latest insertion
+   * - Latest insertion over 11,609 flops and macro clock pins
      - 350 ps
-     - 321.2 ps
-     - 226.9 ps
-   * - Earliest insertion
-     -
-     - 273.6 ps
-     - 178.4 ps
-   * - Skew over 11,609 flops and macro clock pins
+     - 301.1 ps
+     - 208.5 ps
+   * - Skew over the same sinks
      - 80 ps
-     - 47.7 ps
-     - 48.4 ps
+     - 42.5 ps
+     - 38.4 ps
    * - Worst gate enable slack
      - 0 ps
-     - 470.4 ps
-     - 757.2 ps
-   * - Flops behind a regional gate
+     - 598.2 ps
+     - 800.3 ps
+   * - Core flops behind a regional gate, on the routed netlist
      - 70 %
      - 84.0 % (9,738 of 11,599)
      - 84.0 %
 
-After global routing the latest insertion was 325.2 ps at SS and 229.3 ps at FF, with 58.4 and 58.1 ps of skew (run ``global route``).
+The trunk report gives the gated share for the whole core only, not by region.
 
-The gates are clocked at 36 ps (SS) from the port and their enable registers beside them on the ungated tree, so an enable has the cycle less the ungated tree's latency.
+The trunk report covers ``core_clk`` only. The clock report gives the latest insertion and the skew of every clock over all its flops and macro clock pins, with the corner, constraints and SPEF read as the trunk report reads them, and its ``core_clk`` figures for run E equal the trunk report's above. It checks no target, because the insertion and skew targets cover ``core_clk`` only (README, section Targets and results). The skew of the port registers comes from the whole sign-off run of run E at 4a76a1c. You run the clock report once for each corner:
 
-Known limits
-------------
+.. code-block:: sh
 
-- The enable registers stand in the cluster, as far from the logic that feeds them as their region is from the cluster, up to 236 um for an engine. Before repair their inputs were the worst setup paths at SS (-339 ps at bank 0's ``enable_q``); after repair bank 0's is still 17 ps short.
-- The other setup misses left at SS are ``scan_en`` into the gates' ``SE`` pins (-43.9 ps at bank 1) and into the ring node's flops (-13.1 ps). ``flow.sdc`` leaves ``scan_en`` free and gives it 40 % of the core period from the mean clock arrival, while the gates are clocked 255 ps before that mean. In the functional mode ``scan_en`` is held at 0, and in the shift mode the period is 10 ns, so only the flow's own constraints see these paths.
-- The non-default rule does not keep the branches on M6 and M7. Global routing put them on M4 and M5, since ``MIN_CLK_ROUTING_LAYER`` applies to every clock net alike.
-- The report covers ``core_clk`` only. ``lnk_clk`` and ``ring_clk`` get ordinary trees from the same ``clock_tree_synthesis`` call, and the stream buffers' ``wclk`` pins hang on the ``lnk_clk`` register tree.
-- The figures come from placement and global-route parasitics. Give the report ``TRUNK_SPEF`` once the block is routed and extracted.
+   CLOCK_ODB=build/pulse_sequencer/results/6_final.odb CLOCK_CORNER=slow \
+     CLOCK_SPEF=build/handoff/pulse_sequencer_slow.spef openroad -exit -no_init scripts/clock_report.tcl
+
+.. list-table:: ``lnk_clk`` (run E)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Latest insertion over 992 flops and macro clock pins, 8 of them stream-buffer write clocks (clock report)
+     - 133.6 ps
+     - 88.8 ps
+   * - Skew over the same sinks (clock report)
+     - 31.0 ps
+     - 26.8 ps
+   * - Skew of the 73 port registers, limit 80 ps in the functional mode (sign-off run at 4a76a1c)
+     - 18.1 ps
+     - 14.7 ps
+
+.. list-table:: ``ring_clk`` (run E)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Latest insertion over 79 flops (clock report)
+     - 73.5 ps
+     - 49.0 ps
+   * - Skew over the same flops (clock report)
+     - 7.3 ps
+     - 8.4 ps
+   * - Skew of the 68 port registers, limit 500 ps (sign-off run at 4a76a1c)
+     - 4.0 ps
+     - 5.1 ps
+
+The insertion delays that the hand-off timing models carry for all three clocks are in Integration, section Clocks.
