@@ -58,6 +58,8 @@ Views
      - scan shift constraints
      - shift
 
+The LEF, both timing models and both SDC files are also kept in the repository under ``views/``, each with a header that names its generator. ``make views`` refreshes them from ``build/handoff``, and the sign-off run fails when the committed copies differ from the ones just built. The GDS, netlists and SPEF stay in ``build/handoff``.
+
 The slow corner uses the platform's SS NLDM libraries and the fast corner its FF libraries, each for the LVT, RVT and SLVT cells, together with the NLDM views of the SRAM macros ``fakeregfile_128x64`` and ``fakeram7_256x32``. The macros have a single typical view, which is read at both corners. The Liberty and SDC files use the units of these libraries (ps, fF). The SDC files carry no ``set_units``, so you must read them after libraries in the same units.
 
 The timing models describe the functional mode, with ``scan_en`` and ``scan_mode`` held at 0 and the clocks propagated through the block's trees. Their ports carry no driving cell, so your STA adds your own driver. Only the functional mode has a timing model. The shift mode is handed over as SDC only.
@@ -418,6 +420,135 @@ The specification gives the whole static IR drop limit of 2.5 % of the supply on
      -
 
 The macros' share of the power is only what the specification states for them, so power and IR drop are estimates.
+
+Timing model against flat timing
+--------------------------------
+
+The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, and each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF. Your own STA adds your drivers, loads and derates to the model's arcs.
+
+For each clock, one input setup arc and one clock-to-output arc were timed from the model and on the flat design, at both corners. The model figure is the arc's setup constraint, or its ``cell_rise`` or ``cell_fall`` table interpolated linearly at 10 fF, which is the output load in ``pulse_sequencer_func.sdc``. The flat figure comes from OpenSTA on the routed database with that corner's extracted SPEF and ``pulse_sequencer_func.sdc``. Both figures are taken at the block's pins:
+
+- setup: the data delay from the input pin to the register, plus the register's setup time, minus the capture clock latency from the clock pin
+- clock-to-output: the arrival at the output pin minus the arrival at the clock pin
+
+The ``BUFx4_ASAP7_75t_R`` drivers of the SDC sit outside the pins, so only their transitions reach the block. ``scripts/compare_views.tcl`` times one corner a session and prints both edges of every arc:
+
+.. code-block:: sh
+
+   COMPARE_CORNER=slow openroad -exit -no_init -threads 2 scripts/compare_views.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``COMPARE_CORNER``
+     - none, ``slow`` or ``fast``
+   * - ``COMPARE_ODB``
+     - ``build/pulse_sequencer/results/6_final.odb``
+   * - ``COMPARE_SPEF``
+     - ``build/handoff/pulse_sequencer_<corner>.spef``
+   * - ``COMPARE_SDC``
+     - ``views/pulse_sequencer_func.sdc``
+   * - ``COMPARE_LIB``
+     - ``views/pulse_sequencer_<corner>.lib``
+
+The script stops with an error when a file is missing, when the model lacks a pin or an arc, or when STA reports no path for an arc.
+
+Results
+~~~~~~~
+
+The figures were taken on run E's routed database (finished at 96b9af0) with the SPEF files that ``make handoff`` extracted from it, and with the models in ``views/``, which ``write_views.tcl`` rebuilt from the same database on top of 59df47d. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - Model (ps)
+     - Flat (ps)
+     - Difference (ps)
+     - Cause (ps)
+   * - ``stream_tdata[0]`` rise, setup to ``lnk_clk``
+     - slow
+     - 35.29
+     - 44.80
+     - +9.51
+     - derate +8.8, port slews +0.7
+   * - ``stream_tdata[0]`` rise, setup to ``lnk_clk``
+     - fast
+     - 3.71
+     - 10.14
+     - +6.44
+     - derate +5.2, port slews +1.3
+   * - ``lnk_clk`` to ``stream_tready`` rise
+     - slow
+     - 245.14
+     - 262.99
+     - +17.86
+     - derate +12.5, clock slew +4.2, pin wire +1.1
+   * - ``lnk_clk`` to ``stream_tready`` rise
+     - fast
+     - 136.18
+     - 144.46
+     - +8.28
+     - derate +6.9, clock slew +0.6, pin wire +0.8
+   * - ``meas_valid[0]`` fall, setup to ``core_clk``
+     - slow
+     - -76.83
+     - -55.03
+     - +21.80
+     - derate +20.3, port slews +1.5
+   * - ``meas_valid[0]`` fall, setup to ``core_clk``
+     - fast
+     - -87.57
+     - -75.10
+     - +12.47
+     - derate +12.3, port slews +0.2
+   * - ``core_clk`` to ``drive_0_i[0]`` rise
+     - slow
+     - 390.12
+     - 419.73
+     - +29.61
+     - derate +20.0, clock slew +4.4, pin wire +5.2
+   * - ``core_clk`` to ``drive_0_i[0]`` rise
+     - fast
+     - 251.50
+     - 268.84
+     - +17.34
+     - derate +12.8, clock slew +1.4, pin wire +3.1
+   * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
+     - slow
+     - 478.96
+     - 506.65
+     - +27.69
+     - derate +27.8, port slews -0.1
+   * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
+     - fast
+     - 225.32
+     - 238.30
+     - +12.99
+     - derate +13.9, port slews -0.9
+   * - ``ring_clk`` to ``ring_out_data[0]`` rise
+     - slow
+     - 183.74
+     - 206.38
+     - +22.64
+     - derate +9.8, clock slew +2.7, pin wire +10.1
+   * - ``ring_clk`` to ``ring_out_data[0]`` rise
+     - fast
+     - 102.52
+     - 112.66
+     - +10.14
+     - derate +5.4, clock slew -1.1, pin wire +5.9
+
+The difference was split with two more runs of the same script. The first part is the flat figure less the flat figure with the derates unset, which the script prints as "flat without derate". The second part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions. It comes from the drivers' transitions at the pins, 13 to 35 ps at the slow corner. The rest is the model's own error.
+
+Under the model's conditions the setup arcs agree to 0.01 ps. The clock-to-output arcs stay 0.8 to 10.1 ps above the model, because the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. At the slow corner without derate that wire takes 10.1 ps on ``ring_out_data[0]``, 4.9 ps on ``drive_0_i[0]`` and 1.3 ps on ``stream_tready``. The wire delays were read at the slow corner only. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late).
+
+The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances are unchanged.
+
+Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and the clock tree paths of the model were not compared, and the shift mode has no model.
 
 Status
 ------

@@ -179,3 +179,22 @@ handoff: $(FLOW_STAMPS)/final.done
 	  status=$$?; grep -h -e '^write_views:' -e '^read_corner:' -e 'ERROR' -e '^Error' $(FLOW_WORK_PATH)/handoff_$$mode.log; \
 	  if [ $$status -ne 0 ]; then exit $$status; fi; \
 	done
+
+# Refresh the committed views from the hand-off build
+# Only this target writes views/. make handoff and make signoff leave it
+# alone, so the rebuilt check compares the committed copies with a fresh
+# build. A view without the generated-file header comes from an older
+# write_views.tcl and is refused.
+VIEW_FILES := pulse_sequencer.lef pulse_sequencer_slow.lib pulse_sequencer_fast.lib \
+  pulse_sequencer_func.sdc pulse_sequencer_shift.sdc
+
+.PHONY: views
+views:
+	@for file in $(VIEW_FILES); do \
+	  if ! head -n 1 $(HANDOFF_DIR)/$$file 2>/dev/null | grep -q 'write_views.tcl (make handoff)'; then \
+	    echo "views: $(HANDOFF_DIR)/$$file is missing or has no generated-file header"; exit 1; \
+	  fi; \
+	done
+	mkdir -p $(FLOW_ROOT)/views
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(FLOW_ROOT)/views/
+	@echo "views: copied $(words $(VIEW_FILES)) views from $(HANDOFF_DIR)"
