@@ -62,7 +62,8 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=frame",
-      "+test=branch"
+      "+test=branch",
+      "+test=idle_follow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,3 +108,8 @@ Second review
      - medium
      - A qubit's next event may enter stage 1 from the previous event's release cycle plus its duration, and the follow rule counts from that release cycle.
      - bench ``late`` (100-pulse follow train ending on time)
+   * - S6
+     - A follow instruction that arrives after an idle spell of more than 2^31 cycles compares its qubit's last pulse end with ``T`` wrap-safe, reads the end as later than ``T`` and waits up to 2^31 cycles (2.4 s) for the counter to come round. A ``TIME`` write that moves the counter that far past the end does the same.
+     - high
+     - A qubit has a pulse in progress for ``D`` cycles from its release cycle, counted in cycles and never compared with ``T``. A follow with no pulse in progress takes the cycle of its head load as its release time.
+     - bench ``idle_follow`` (follow after a ``TIME`` write 0x80001000 ahead, plain word on a second qubit on time)

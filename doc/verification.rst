@@ -21,7 +21,7 @@ The model names a cycle by the value of ``T``. ``T`` is 0 in the cycle after the
 
 Some quantities are not fixed by the ports: the core cycle in which a ring access is performed, the cycle in which a link reset reaches the core, and the number of engines, which the bench does not read. For each, the bench keeps one model lineage per possible value. A lineage whose drive lines or register answers differ from the design is dropped, equal lineages merge, and the run fails when none is left. So every outcome the bench accepts is consistent with a single choice of each unknown within its bound. The engine count is settled at the start of every run by four pulses due together on qubits 0, 8, 16 and 24.
 
-The model cannot know the core cycle in which a stream word becomes visible after crossing from lnk_clk. It makes each word visible at the latest plausible cycle and stops the run with "outcome depends on an unknown crossing" when a release would depend on that choice. Tests therefore load words well ahead of their release times, or make events late by means that the ports decide: engine contention, a busy qubit, ``CONTROL.run`` held at 0, a ``TIME`` write, or a disabled qubit.
+The model cannot know the core cycle in which a stream word becomes visible after crossing from lnk_clk. It makes each word visible at the latest plausible cycle and stops the run with "outcome depends on an unknown crossing" when a release would depend on that choice. Tests therefore load words well ahead of their release times, or make events late by means that the ports decide: engine contention, a busy qubit, ``CONTROL.run`` held at 0, a ``TIME`` write, or a disabled qubit. A follow with no pulse in progress takes its release time from its head load, so the ``idle_follow`` run queues it behind a branch that a result drops, which fixes the load cycle.
 
 The latency run ends with one check that the model cannot follow. The fetch gate's enable is registered, so a word that reaches an idle fetch region is selected one cycle after the cycle in which it is first waiting, while a running region selects it in that cycle. The crossing latency is unknown but repeats with the phase of lnk_clk against core_clk (1,600 core cycles are exactly 1,111 link cycles). The bench therefore stops the model and sends the same late word twice at one clock phase: once into an idle fetch, and once while a head that is not due keeps fetch running. The first samples must be exactly one cycle further from the send in the idle case, and the two pulses must carry equal samples.
 
@@ -72,6 +72,9 @@ Runs
    * - ``branch``
      - a result before and after the head load, two branches on one result, codes 1 to 3 on both results, a dropped branch leaving the offset and the pulse end alone, five results before a branch awaiting count one, ``RESULT_WAIT``, a plain head that keeps its branch field while its buffer loads a branch for the next qubit, a ``FLUSH`` of an idle qubit with three results that makes its next branch wait, a ``FLUSH`` in the middle of a 256-cycle pulse after which a plain word plays at its own release time, a missed result cleared by ``FLUSH``, a branch due in the cycle before a result is seen and one in the cycle it is seen, ``RESULTS``, ``RELEASED``, ``DROPPED``
      - measurement results, awaited count, branches, flush, pulse in progress
+   * - ``idle_follow``
+     - a pulse on qubits 6 and 21, then a ``TIME`` write 0x80001000 ahead that leaves both pulse ends more than 2^31 cycles behind ``T``; a plain word on qubit 21 due soon after, released at ``start - LEAD`` with its first sample at ``start``; a follow on qubit 6 waiting behind a branch that a result drops, released with the ``T`` of its head load and its first sample 21 cycles after the result
+     - pulse in progress, follow release time, time counter, pulse pipeline
 
 Cases
 -----
@@ -124,11 +127,14 @@ Cases
    * - 100-pulse follow train ending on time
      - ``late``
      - each pulse starts where the previous one ends, the last ends at start plus the sum of durations
+   * - S6 follow after an idle spell longer than 2^31 cycles
+     - ``idle_follow``
+     - the follow's release time is the ``T`` of its head load, its stage-1 cycle is the next one and its first sample is 12 cycles later; a plain word of another qubit plays at its ``start``
 
 Results
 -------
 
-The runs below were made at commit 1343ec5 on the RTL with ``ENGINES`` at 2, through the sign-off command (``--only lock,design,bench``). Run time is Verilator's wall time for each run. Other jobs shared the machine during these runs.
+The runs below were made at commit 1343ec5 on the RTL with ``ENGINES`` at 2, through the sign-off command (``--only lock,design,bench``). The ``idle_follow`` run came later and was made the same way at commit ed1c4fe, with the run added to the bench. Run time is Verilator's wall time for each run. Other jobs shared the machine during these runs.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +199,13 @@ The runs below were made at commit 1343ec5 on the RTL with ``ENGINES`` at 2, thr
      -
      - 20,510
      - 1.4
+   * - ``idle_follow``
+     - pass
+     -
+     - 13,062
+     - 2.2
 
-The eleven runs took 16.8 s together. The coverage check (``signoff run --only coverage`` at commit 1343ec5) found that the runs reach all 875 RTL lines and 318 of 319 branches. The branch not reached is one arm of the ring node's acknowledge wait (``rtl/ring_node.sv`` line 135).
+The eleven runs took 16.8 s together at commit 1343ec5. At commit ed1c4fe the other eleven runs repeated their results and core cycles, and the twelve took 21.0 s together. The coverage check (``signoff run --only coverage`` at commit 1343ec5) found that the runs reach all 875 RTL lines and 318 of 319 branches. The branch not reached is one arm of the ring node's acknowledge wait (``rtl/ring_node.sv`` line 135).
 
 Mutants
 ~~~~~~~
@@ -244,3 +255,4 @@ Not checked
 - Timing margins of the synchronizers and of the buffer-reset stretch, which a zero-delay simulation cannot show.
 - Scan. The scan inputs are held at 0 and ``scan_out`` is not read.
 - A reset pulse shorter than one cycle of its own clock.
+- An idle spell of more than 2^31 cycles in real time (2.4 s at 900 MHz). The ``idle_follow`` run puts the pulse end just as far behind ``T`` with a ``TIME`` write, but the cycles since the release stay few.
