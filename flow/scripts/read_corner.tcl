@@ -2,11 +2,11 @@
 
 # Read one corner's standard cells and the macros
 # The list is the platform's WC_NLDM_LIB_FILES (slow) or BC_NLDM_LIB_FILES
-# (fast) for the LVT, RVT and SLVT cells of config.mk. The caller sets corner
-# and flow_home.
-set corner_tags [dict create slow SS fast FF]
+# (fast) for the LVT, RVT and SLVT cells of config.mk. The typical corner (TT)
+# is read for power only. The caller sets corner and flow_home.
+set corner_tags [dict create slow SS fast FF typical TT]
 if {![dict exists $corner_tags $corner]} {
-  error "read_corner: corner '$corner' is neither slow nor fast"
+  error "read_corner: corner '$corner' is not slow, fast or typical"
 }
 set corner_tag [dict get $corner_tags $corner]
 set lib_dir [file join $flow_home platforms asap7 lib NLDM]
