@@ -182,7 +182,7 @@ proc ::plan::macro_slots {} {
 
 # Return the pins of each edge, from its south or west end
 # West: stream pins around core_clk, which sits at the middle of the edge,
-# with lnk_clk next to it. East: drive outputs, then measurement inputs.
+# with lnk_clk next to it. East: measurement inputs, then drive outputs.
 # South: scan, then the ring pins around ring_clk.
 proc ::plan::edge_pins {} {
   set bits {}
