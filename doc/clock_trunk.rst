@@ -24,9 +24,9 @@ Local trees
 Macro clock pins
    The stream buffers' read clocks (``rclk``) hang on the fetch tree, their write clocks (``wclk``) on the ``lnk_clk`` tree, and the envelope libraries' clocks (``clk``) on their engines' trees. Each pin hangs on a leaf buffer near it, so that a macro is clocked with the registers around it, and a leaf takes one macro pin wherever a free leaf is nearly as close.
 
-The table gives the routed length of the clock nets by layer, in percent, as the clock report (``scripts/clock_report.tcl``) measures it along the wire centre lines of run E's ``6_final.odb`` (tree and routing at c3ffd66, GDS at 96b9af0). Trunk nets are driven by the ``core_clk`` port, a trunk buffer or a regional gate, up to the input of each local tree. Leaf nets reach a register or macro clock pin, and upper tree nets are the other clock nets of all three clocks.
+The table gives the routed length of the clock nets by layer, in percent, as the clock report (``scripts/clock_report.tcl``) measures it along the wire centre lines of the ``6_final.odb`` of run G, the release run (built from a clean checkout at 76f0487). Trunk nets are driven by the ``core_clk`` port, a trunk buffer or a regional gate, up to the input of each local tree. Leaf nets reach a register or macro clock pin, and upper tree nets are the other clock nets of all three clocks.
 
-.. list-table:: Clock wires by layer (run E, clock report)
+.. list-table:: Clock wires by layer (run G, clock report)
    :header-rows: 1
 
    * - Nets
@@ -40,26 +40,26 @@ The table gives the routed length of the clock nets by layer, in percent, as the
      - M7
    * - Trunk (port net, root, gates, branches, delay buffers)
      - 49
-     - 1,527.2
+     - 1,527.1
      - 0.8
-     - 1.2
-     - 82.7
-     - 10.1
-     - 5.2
+     - 1.1
+     - 82.6
+     - 10.2
+     - 5.4
      - 0
    * - Upper tree nets
      - 94
-     - 6,659.6
+     - 6,663.3
      - 0.9
      - 2.0
-     - 44.4
+     - 44.5
      - 50.3
      - 2.4
      - 0
    * - Leaf nets
      - 752
-     - 17,113.2
-     - 48.6
+     - 17,111.4
+     - 48.7
      - 48.4
      - 2.7
      - 0.1
@@ -69,9 +69,9 @@ The table gives the routed length of the clock nets by layer, in percent, as the
 Insertion delay and skew
 ------------------------
 
-The figures below are from the trunk report (``scripts/trunk_report.tcl``) on run E's routed design (GDS at 96b9af0, tree and routing at c3ffd66), timed on the hand-off SPEF of each corner. Insertion delay is the late clock arrival at a flop or macro clock pin from the ``core_clk`` port, with the constraints of ``flow/constraints/flow.sdc``. Skew is the spread of the arrivals in a region. Enable slack is the setup slack at a gate's enable pin at the gate's own clock arrival.
+The figures below are from the trunk report (``scripts/trunk_report.tcl``) on run G's routed design, timed on the hand-off SPEF of each corner. Insertion delay is the late clock arrival at a flop or macro clock pin from the ``core_clk`` port, with the constraints of ``flow/constraints/flow.sdc``. Skew is the spread of the arrivals in a region. Enable slack is the setup slack at a gate's enable pin at the gate's own clock arrival.
 
-.. list-table:: ``core_clk`` by region (run E, ps)
+.. list-table:: ``core_clk`` by region (run G, ps)
    :header-rows: 1
 
    * - Region
@@ -84,70 +84,70 @@ The figures below are from the trunk report (``scripts/trunk_report.tcl``) on ru
      - Enable slack FF
    * - fetch
      - 6,658
-     - 301.1
-     - 30.4
-     - 201.8
-     - 27.1
-     - 598.2
-     - 800.3
+     - 300.6
+     - 30.0
+     - 200.1
+     - 25.4
+     - 599.8
+     - 802.7
    * - bank 0
      - 576
-     - 286.7
-     - 8.5
-     - 190.6
-     - 7.5
-     - 638.1
-     - 814.4
+     - 286.4
+     - 8.3
+     - 190.1
+     - 7.2
+     - 644.6
+     - 818.8
    * - bank 1
      - 576
-     - 292.4
-     - 7.7
-     - 195.4
-     - 6.6
-     - 638.2
-     - 813.9
+     - 293.1
+     - 8.9
+     - 196.6
+     - 8.3
+     - 643.0
+     - 817.5
    * - bank 2
      - 576
-     - 292.8
-     - 11.0
-     - 196.1
-     - 10.1
-     - 638.6
-     - 814.8
+     - 292.6
+     - 11.2
+     - 196.0
+     - 10.4
+     - 657.9
+     - 824.6
    * - bank 3
      - 576
-     - 284.5
-     - 7.1
-     - 187.5
-     - 6.3
-     - 627.6
-     - 809.2
+     - 285.3
+     - 6.6
+     - 188.4
+     - 5.9
+     - 635.2
+     - 814.8
    * - engine 0
      - 393
-     - 296.2
-     - 26.0
-     - 201.0
-     - 22.4
-     - 667.9
-     - 827.5
+     - 297.6
+     - 26.3
+     - 202.2
+     - 22.6
+     - 629.6
+     - 812.1
    * - engine 1
      - 393
-     - 286.0
-     - 27.4
-     - 195.3
-     - 25.2
-     - 670.0
-     - 828.0
+     - 287.1
+     - 27.5
+     - 195.9
+     - 25.0
+     - 636.8
+     - 815.0
    * - ungated
      - 1,861
-     - 296.4
+     - 295.6
      - 29.3
-     - 208.5
-     - 29.7
+     - 207.8
+     - 29.5
      - no gate
      - no gate
 
-.. list-table:: ``core_clk`` targets (run E)
+.. list-table:: ``core_clk`` targets (run G)
    :header-rows: 1
 
    * - Target
@@ -156,16 +156,16 @@ The figures below are from the trunk report (``scripts/trunk_report.tcl``) on ru
      - FF
    * - Latest insertion over 11,609 flops and macro clock pins
      - 350 ps
-     - 301.1 ps
-     - 208.5 ps
+     - 300.6 ps
+     - 207.8 ps
    * - Skew over the same sinks
      - 80 ps
-     - 42.5 ps
-     - 38.4 ps
+     - 41.1 ps
+     - 36.8 ps
    * - Worst gate enable slack
      - 0 ps
-     - 598.2 ps
-     - 800.3 ps
+     - 599.8 ps
+     - 802.7 ps
    * - Core flops behind a regional gate, on the routed netlist
      - 70 %
      - 84.0 % (9,738 of 11,599)
@@ -173,43 +173,43 @@ The figures below are from the trunk report (``scripts/trunk_report.tcl``) on ru
 
 The trunk report gives the gated share for the whole core only, not by region.
 
-The trunk report covers ``core_clk`` only. The clock report gives the latest insertion and the skew of every clock over all its flops and macro clock pins, with the corner, constraints and SPEF read as the trunk report reads them, and its ``core_clk`` figures for run E equal the trunk report's above. It checks no target, because the insertion and skew targets cover ``core_clk`` only (README, section Targets and results). The skew of the port registers comes from the whole sign-off run of run E at 4a76a1c. You run the clock report once for each corner:
+The trunk report covers ``core_clk`` only. The clock report gives the latest insertion and the skew of every clock over all its flops and macro clock pins, with the corner, constraints and SPEF read as the trunk report reads them, and its ``core_clk`` figures for run G equal the trunk report's above. It checks no target, because the insertion and skew targets cover ``core_clk`` only (README, section Targets and results). The skew of the port registers comes from the whole sign-off run of run G at 2edb39c. You run the clock report once for each corner:
 
 .. code-block:: sh
 
    CLOCK_ODB=build/pulse_sequencer/results/6_final.odb CLOCK_CORNER=slow \
      CLOCK_SPEF=build/handoff/pulse_sequencer_slow.spef openroad -exit -no_init scripts/clock_report.tcl
 
-.. list-table:: ``lnk_clk`` (run E)
+.. list-table:: ``lnk_clk`` (run G)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - Latest insertion over 992 flops and macro clock pins, 8 of them stream-buffer write clocks (clock report)
-     - 133.6 ps
-     - 88.8 ps
+     - 134.1 ps
+     - 89.6 ps
    * - Skew over the same sinks (clock report)
-     - 31.0 ps
-     - 26.8 ps
-   * - Skew of the 73 port registers, limit 80 ps in the functional mode (sign-off run at 4a76a1c)
-     - 18.1 ps
-     - 14.7 ps
+     - 30.8 ps
+     - 27.2 ps
+   * - Skew of the 73 port registers, limit 80 ps in the functional mode (sign-off run at 2edb39c)
+     - 18.0 ps
+     - 14.5 ps
 
-.. list-table:: ``ring_clk`` (run E)
+.. list-table:: ``ring_clk`` (run G)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - Latest insertion over 79 flops (clock report)
-     - 73.5 ps
-     - 49.0 ps
+     - 74.2 ps
+     - 50.0 ps
    * - Skew over the same flops (clock report)
-     - 7.3 ps
-     - 8.4 ps
-   * - Skew of the 68 port registers, limit 500 ps (sign-off run at 4a76a1c)
+     - 7.7 ps
+     - 8.9 ps
+   * - Skew of the 68 port registers, limit 500 ps (sign-off run at 2edb39c)
      - 4.0 ps
-     - 5.1 ps
+     - 5.2 ps
 
 The insertion delays that the hand-off timing models carry for all three clocks are in Integration, section Clocks.

@@ -6,23 +6,23 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view and every measured figure in this document comes from run E, the latest routed design (Routed design with its ECO (run E), ``runs/eco_closure.rst``). When the design is run again, the tables are refreshed from the new run.
+Every view and every measured figure in this document comes from run G, a clean build of the whole flow (Release run (run G), ``runs/release_run.rst``). When the design is run again, the tables are refreshed from the new run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run E
-   * - Floorplan and placement
-     - commit 2cb74df
-   * - Clock tree, global and detailed routing
-     - commit c3ffd66
+     - Run G
+   * - Synthesis to detailed routing, from a clean checkout on 11 threads
+     - commit 76f0487
    * - ECO stage (passed through with repair off), GDS and hand-off views
-     - commit 96b9af0, ``make final`` and ``make handoff``
-   * - Whole sign-off run on that GDS and database
-     - commit 4a76a1c, SIGNOFF OPEN with 27 checks passed and slew open
+     - commit 76f0487, ``make handoff``
+   * - Views in ``views/`` (LEF unchanged, both timing models and both SDC files refreshed)
+     - commit 11888e7
+   * - Whole sign-off run and own checks on that GDS and database
+     - commit 2edb39c, ``make signoff``, SIGNOFF PASS with 29 checks passed and every own check passed
 
-The block is not signed off. The one open item is slew, listed in Status below.
+The block is signed off, with the results listed in Status below.
 
 Views
 -----
@@ -71,7 +71,7 @@ Pins
 
 Each pin's layer runs across its edge. Pins on the west and east edges alternate between M4 and M6, and pins on the south edge between M5 and M7. The north edge has no pin. Every pin is 0.192 um deep. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, and neighbouring pins are 0.480 um apart. The tables give positions of pin centres in block coordinates, along the edge from its south end (west and east edges) or its west end (south edge).
 
-.. list-table:: Pins by edge (run E, LEF and floorplan log)
+.. list-table:: Pins by edge (run G, LEF and floorplan log)
    :header-rows: 1
 
    * - Edge
@@ -90,7 +90,7 @@ Each pin's layer runs across its edge. Pins on the west and east edges alternate
      - 0
      -
 
-.. list-table:: Pin positions (run E, LEF)
+.. list-table:: Pin positions (run G, LEF)
    :header-rows: 1
 
    * - Ports
@@ -129,7 +129,7 @@ Routing over the block
 
 The block's LEF blocks every layer that the block uses and leaves the layers above free. The chip's M8 supply straps must cross the block at the feed rows given under Power.
 
-.. list-table:: Layers over the block (run E)
+.. list-table:: Layers over the block (run G)
    :header-rows: 1
 
    * - Layers
@@ -149,7 +149,7 @@ Clocks
 
 Each clock enters at its port and is buffered inside the block. ``core_clk`` goes straight to the root buffer of the trunk beside its port (Core clock trunk). The port budgets below count from the mean clock arrival at the block's registers, so you balance the chip's clock for the registers that talk to the block against that mean arrival. The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which your STA uses with the model.
 
-.. list-table:: Clock ports (run E, LEF and timing models)
+.. list-table:: Clock ports (run G, LEF and timing models)
    :header-rows: 1
 
    * - Clock
@@ -169,15 +169,15 @@ Each clock enters at its port and is buffered inside the block. ``core_clk`` goe
      - 67.280
      - 1600 ps
      - 10 ns
-     - 5.49, 5.98
+     - 5.78, 6.28
    * - ``ring_clk``
      - south, M5
      - 163.596
      - 10 ns
      - 10 ns
-     - 5.93, 6.42
+     - 5.89, 6.39
 
-.. list-table:: Insertion delay of the rising edge, in ps (run E)
+.. list-table:: Insertion delay of the rising edge, in ps (run G)
    :header-rows: 1
 
    * - Clock
@@ -188,30 +188,30 @@ Each clock enters at its port and is buffered inside the block. ``core_clk`` goe
      - Mean register arrival SS
      - Mean register arrival FF
    * - ``core_clk``
-     - 222.8
-     - 276.7
-     - 150.0
-     - 194.0
-     - 263.4
-     - 176.0
+     - 223.7
+     - 276.2
+     - 150.8
+     - 193.3
+     - 263.1
+     - 175.8
    * - ``lnk_clk``
-     - 74.0
-     - 105.7
-     - 48.3
-     - 72.7
-     - 99.8
-     - 63.0
+     - 73.9
+     - 105.5
+     - 48.4
+     - 72.4
+     - 100.4
+     - 63.2
    * - ``ring_clk``
-     - 42.8
-     - 53.1
-     - 30.0
-     - 39.8
-     - 65.1
-     - 42.9
+     - 43.1
+     - 53.9
+     - 30.4
+     - 40.8
+     - 65.3
+     - 43.3
 
-The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that the sign-off run at 4a76a1c measured over each clock's registers, with the macros left out, in the functional mode. The registers at the ports sit close to that mean:
+The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that the sign-off run at 2edb39c measured over each clock's registers, with the macros left out, in the functional mode. The registers at the ports sit close to that mean:
 
-.. list-table:: Skew of the port registers against the mean arrival (run E, sign-off run at 4a76a1c)
+.. list-table:: Skew of the port registers against the mean arrival (run G, sign-off run at 2edb39c)
    :header-rows: 1
 
    * - Clock
@@ -221,18 +221,18 @@ The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fa
      - Limit, functional
    * - ``core_clk``
      - 136
-     - 10.2 ps
-     - 17.5 ps
+     - 9.9 ps
+     - 17.0 ps
      - 55.55 ps
    * - ``lnk_clk``
      - 73
-     - 18.1 ps
-     - 14.7 ps
+     - 18.0 ps
+     - 14.5 ps
      - 80 ps
    * - ``ring_clk``
      - 68
      - 4.0 ps
-     - 5.1 ps
+     - 5.2 ps
      - 500 ps
 
 The trunk report measures ``core_clk`` over every flop and macro clock pin with the project's constraints, and its latest arrivals are higher than the model's maximum (Core clock trunk, section Insertion delay and skew).
@@ -352,7 +352,7 @@ Scan
 
 Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (run E, scan stitching in the placement log)
+.. list-table:: Scan chains (run G, scan stitching in the placement log)
    :header-rows: 1
 
    * - Chains
@@ -371,14 +371,14 @@ Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and
      - ``ring_clk``
      - 75
 
-A scan flush of all ten chains passed on run E's routed netlist (Routed design with its ECO (run E), section Sign-off without repair).
+A scan flush of all ten chains, 12,651 flops, passed on run G's routed netlist (Release run (run G), ``runs/release_run.rst``).
 
 Power
 -----
 
 The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um apart for each net, running from south to north across the core. The chip's grid feeds the block from M8 straps that cross it from east to west every 43.2 um, the first 23.22 um above the core's lower edge (Specification, section Power grid). Each M7 strap is fed where an M8 strap crosses it.
 
-.. list-table:: Supply straps and feed points (run E, LEF and ``signoff/pulse_sequencer.toml``)
+.. list-table:: Supply straps and feed points (run G, LEF and ``signoff/pulse_sequencer.toml``)
    :header-rows: 1
 
    * - Net
@@ -399,7 +399,7 @@ The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um
 
 The specification gives the whole static IR drop limit of 2.5 % of the supply on each rail to this level. Sign-off measures the drop from the feed points, with ideal supplies there, at the power of the bench's workload at the typical corner with the specification's power added for each macro.
 
-.. list-table:: Static IR drop (run E, sign-off run at 4a76a1c)
+.. list-table:: Static IR drop (run G, sign-off run at 2edb39c)
    :header-rows: 1
 
    * - Rail
@@ -415,7 +415,7 @@ The specification gives the whole static IR drop limit of 2.5 % of the supply on
      - 2.5 %
      - stream buffer ``g_buffer[5]``, at (24.7, 117.86) um
    * - Power at TT
-     - 45.03 mW
+     - 45.02 mW
      -
      -
 
@@ -424,7 +424,7 @@ The macros' share of the power is only what the specification states for them, s
 Timing model against flat timing
 --------------------------------
 
-The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, and each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF. Your own STA adds your drivers, loads and derates to the model's arcs.
+The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, and each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF, or from 11.52 to 737.28 fF on five of the scan outputs (``scan_out[3]`` and ``scan_out[5]`` to ``scan_out[8]``). Your own STA adds your drivers, loads and derates to the model's arcs.
 
 For each clock, one input setup arc and one clock-to-output arc were timed from the model and on the flat design, at both corners. The model figure is the arc's setup constraint, or its ``cell_rise`` or ``cell_fall`` table interpolated linearly at 10 fF, which is the output load in ``pulse_sequencer_func.sdc``. The flat figure comes from OpenSTA on the routed database with that corner's extracted SPEF and ``pulse_sequencer_func.sdc``. Both figures are taken at the block's pins:
 
@@ -458,7 +458,7 @@ The script stops with an error when a file is missing, when the model lacks a pi
 Results
 ~~~~~~~
 
-The figures were taken on run E's routed database (finished at 96b9af0) with the SPEF files that ``make handoff`` extracted from it, and with the models in ``views/``, which ``write_views.tcl`` rebuilt from the same database on top of 59df47d. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
+The figures were taken on run G's routed database (built at 76f0487) with the SPEF files that ``make handoff`` extracted from it, and with the models in ``views/`` at 11888e7, which ``write_views.tcl`` wrote from the same database. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -471,110 +471,114 @@ The figures were taken on run E's routed database (finished at 96b9af0) with the
      - Cause (ps)
    * - ``stream_tdata[0]`` rise, setup to ``lnk_clk``
      - slow
-     - 35.29
-     - 44.80
-     - +9.51
+     - 35.56
+     - 45.04
+     - +9.48
      - derate +8.8, port slews +0.7
    * - ``stream_tdata[0]`` rise, setup to ``lnk_clk``
      - fast
-     - 3.71
-     - 10.14
-     - +6.44
+     - 4.04
+     - 10.51
+     - +6.47
      - derate +5.2, port slews +1.3
    * - ``lnk_clk`` to ``stream_tready`` rise
      - slow
-     - 245.14
-     - 262.99
-     - +17.86
+     - 244.74
+     - 262.57
+     - +17.83
      - derate +12.5, clock slew +4.2, pin wire +1.1
    * - ``lnk_clk`` to ``stream_tready`` rise
      - fast
-     - 136.18
-     - 144.46
-     - +8.28
+     - 135.86
+     - 144.13
+     - +8.27
      - derate +6.9, clock slew +0.6, pin wire +0.8
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - slow
-     - -76.83
-     - -55.03
-     - +21.80
+     - -75.19
+     - -53.43
+     - +21.76
      - derate +20.3, port slews +1.5
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - fast
-     - -87.57
-     - -75.10
-     - +12.47
+     - -86.39
+     - -73.95
+     - +12.44
      - derate +12.3, port slews +0.2
    * - ``core_clk`` to ``drive_0_i[0]`` rise
      - slow
-     - 390.12
-     - 419.73
-     - +29.61
+     - 389.37
+     - 418.92
+     - +29.55
      - derate +20.0, clock slew +4.4, pin wire +5.2
    * - ``core_clk`` to ``drive_0_i[0]`` rise
      - fast
-     - 251.50
-     - 268.84
-     - +17.34
+     - 250.99
+     - 268.30
+     - +17.31
      - derate +12.8, clock slew +1.4, pin wire +3.1
    * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
      - slow
-     - 478.96
-     - 506.65
-     - +27.69
-     - derate +27.8, port slews -0.1
+     - 479.92
+     - 507.57
+     - +27.65
+     - derate +27.9, port slews -0.2
    * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
      - fast
-     - 225.32
-     - 238.30
-     - +12.99
-     - derate +13.9, port slews -0.9
+     - 225.25
+     - 238.64
+     - +13.39
+     - derate +14.2, port slews -0.8
    * - ``ring_clk`` to ``ring_out_data[0]`` rise
      - slow
-     - 183.74
-     - 206.38
-     - +22.64
-     - derate +9.8, clock slew +2.7, pin wire +10.1
+     - 184.00
+     - 207.03
+     - +23.03
+     - derate +9.9, clock slew +2.7, pin wire +10.5
    * - ``ring_clk`` to ``ring_out_data[0]`` rise
      - fast
-     - 102.52
-     - 112.66
-     - +10.14
-     - derate +5.4, clock slew -1.1, pin wire +5.9
+     - 102.94
+     - 113.22
+     - +10.28
+     - derate +5.4, clock slew -1.1, pin wire +6.0
 
-The difference was split with two more runs of the same script. The first part is the flat figure less the flat figure with the derates unset, which the script prints as "flat without derate". The second part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions. It comes from the drivers' transitions at the pins, 13 to 35 ps at the slow corner. The rest is the model's own error.
+The difference was split with two more runs of the same script. The first part is the flat figure less the flat figure with the derates unset, which the script prints as "flat without derate". The second part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions. It comes from the drivers' transitions at the pins, 14 to 33 ps at the slow corner. The rest is the model's own error.
 
-Under the model's conditions the setup arcs agree to 0.01 ps. The clock-to-output arcs stay 0.8 to 10.1 ps above the model, because the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. At the slow corner without derate that wire takes 10.1 ps on ``ring_out_data[0]``, 4.9 ps on ``drive_0_i[0]`` and 1.3 ps on ``stream_tready``. The wire delays were read at the slow corner only. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late).
+Under the model's conditions the setup arcs agree to 0.01 ps. The clock-to-output arcs stay 0.8 to 10.5 ps above the model, because the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. At the slow corner without derate that wire takes 9.9 ps on ``ring_out_data[0]``, 4.8 ps on ``drive_0_i[0]`` and 1.3 ps on ``stream_tready``. The wire delays were read at the slow corner only. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late).
 
-The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances are unchanged.
+The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances were unchanged.
 
 Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and the clock tree paths of the model were not compared, and the shift mode has no model.
 
 Status
 ------
 
-The whole sign-off run on run E's GDS and database ended in SIGNOFF OPEN.
+``make signoff`` on run G's GDS and database at 2edb39c ended its sign-off run in SIGNOFF PASS, and every own check of the target passed, so the block is signed off. The slew misses that held run E open are cleared, because the repair after global routing now aims 20 % under the slew limit. In run G it buffered 54 nets with 125 buffers.
 
-.. list-table:: Sign-off of run E (at 4a76a1c)
+.. list-table:: Sign-off of run G (``make signoff`` at 2edb39c)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - OPEN, 27 checks passed, 1 open
+     - PASS, 29 checks passed, not applicable: lock, frozen, antenna, levels, faults
    * - setup
-     - +4.1 ps (functional, SS), +853.1 ps (shift, SS)
+     - +2.9 ps (functional, SS), +853.8 ps (shift, SS)
    * - hold
-     - +6.2 ps (FF)
-   * - slew, open
-     - 12 pins over the 320 ps limit at SS, worst 334.3 ps, and 5 pins at TT and FF
+     - +6.3 ps (FF)
+   * - slew
+     - 0 pins over the 320 ps limit at SS, TT and FF, worst 301.1 ps at SS
    * - clock slew at TT
-     - 54.1 ps, limit 60 ps
+     - 54.2 ps, limit 60 ps
    * - routing
      - 0 violations, 0 opens, 0 shorts
    * - DRC
      - no error in the judged rules, on 79 of the die's 392 windows
    * - LVS
      - 0 shorts, 0 opens, 239 port labels in place
+   * - views in ``views/``
+     - equal to the ones that ``make signoff`` rebuilt
+   * - own checks
+     - trunk report at SS and FF, scan flush of the ten chains, four-state reset, SLVT share (18.13 %) and floorplan check all pass
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

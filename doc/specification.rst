@@ -66,7 +66,7 @@ Units
 
 ``ENGINES`` is a parameter of ``pulse_sequencer`` (2 to 4). The first synthesis set it to 2, the value whose cell count comes nearest the first estimate of about 50,000 cells (see the runs table).
 
-The planned size is corrected from that synthesis. With ``ENGINES`` at 2 the design holds 89,689 cells with Yosys and ABC at RVT, and 130,504 cells in the flow (run E), which keeps its ABC buffers and maps for speed on three threshold flavours, with 12,651 scan flops. The first estimate undercounted the per-qubit state: fetch holds 32 heads of 73 bits and 32 pulse ends of 32 bits, the arbiter makes 32-bit wrap-safe compares for every head and pair, and the frame unit has 32 accumulator adders. The corrected count is the planned size from the RTL freeze on. The sign-off size check takes its basis from the locked ``cells`` setting of 100,000 and allows 1.5 times it, so 150,000 cells.
+The planned size is corrected from that synthesis. With ``ENGINES`` at 2 the design holds 89,689 cells with Yosys and ABC at RVT, and 130,504 cells in the flow (runs E and G), which keeps its ABC buffers and maps for speed on three threshold flavours, with 12,651 scan flops. The first estimate undercounted the per-qubit state: fetch holds 32 heads of 73 bits and 32 pulse ends of 32 bits, the arbiter makes 32-bit wrap-safe compares for every head and pair, and the frame unit has 32 accumulator adders. The corrected count is the planned size from the RTL freeze on. The sign-off size check takes its basis from the locked ``cells`` setting of 100,000 and allows 1.5 times it, so 150,000 cells.
 
 Timing terms
 ------------
@@ -333,6 +333,8 @@ core_clk runs from its port to a root buffer and a cluster of regional clock gat
 Because the fetch enable is registered, a word that arrives while the fetch region is idle is read one cycle later than a word that arrives while the region runs. Only a word that is already due when it arrives shows this, and it plays one cycle later.
 
 The engine gate's enable register is loaded in the same cycle as the release register, so the engine's first gated edge loads its event. The bank and engine enables take the stage-3 candidate without the winner's compare, which is the longest path of that stage, so a gate can open for a cycle in which nothing is released. Such an edge changes no register that a sample or a ring read depends on. The combiner adds an engine's output only while that engine's valid bit is set.
+
+As built, a BUFx24 root buffer stands next to the ``core_clk`` port and drives the gate cluster: seven ICGx2 gates in one column with a BUFx24 that starts the ungated branch. Each gate drives a chain of BUFx12f repeaters, at most 100 um apart, to the middle of its region, where a local tree of BUFx12f buffers takes over. The branches were planned on M6 and M7 but route mostly on M4 and M5, with a little M6, because the router applies one clock layer range to the trunk and the upper tree levels alike. On the release run the trunk meets its targets with an insertion delay of 300.6 ps at SS and 207.8 ps at FF and a skew of 41.1 and 36.8 ps (Core clock trunk).
 
 Floorplan and clocking
 ----------------------

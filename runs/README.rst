@@ -141,3 +141,21 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers
      - 16,359 cells
+   * - ``slew_closure`` run F
+     - 59df47d (from run E's tree), d466c21
+     - global route with a 20 % slew margin, detailed route with no marker; the ECO with repair rerouted the whole design; its sign-off run was lost with the machine
+     - +2.9 (flow extraction, before the ECO); -1.2 after the ECO's repair
+     - 0
+     - -2.6 (FF, flow extraction, before the ECO); +9.0 after the ECO's repair
+     - none
+     - 0 router markers
+     - not read
+   * - ``release_run`` run G
+     - 76f0487 (whole flow from a clean checkout), 2edb39c (``make signoff``)
+     - GDS and hand-off views; ``make signoff``: SIGNOFF PASS, 29 checks pass, every own script passes
+     - +2.9 (sign-off, func)
+     - 0
+     - +6.3 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,372 cells

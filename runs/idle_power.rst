@@ -1,16 +1,16 @@
-Idle clock power (run E)
+Idle clock power (run G)
 ========================
 
 ``core_clk`` runs the core at 900 MHz through seven regional clock gates (the fetch region, four frame banks and two engines) and one ungated branch, while ``lnk_clk`` runs at 625 MHz and ``ring_clk`` at 100 MHz (Specification, section Clock gating). This record gives the power of the routed block at TT in three cases: the testbench's sustained workload, idle with every regional gate closed, and the same idle run with every gate forced open. The difference between the two idle cases is what the gates save.
 
-The input is the routed design of run E as it stands in ``build/`` at commit 63094e6: the hand-off netlist ``build/handoff/pulse_sequencer.v`` (133,122 instances, sha256 12114365ea5530c9...), the database ``6_final.odb`` it was written from (66213e36bea80cec...) and the extraction ``build/handoff/pulse_sequencer_slow.spef`` (6431553c94119458...).
+The input is the routed design of run G, the release run (Release run (run G), ``runs/release_run.rst``), as ``make signoff`` left it in ``build/`` at commit 2edb39c: the hand-off netlist ``build/handoff/pulse_sequencer.v`` (133,188 instances, sha256 77616eaea8d54743...), the database ``6_final.odb`` it was written from (080e3c937a441f00...) and the extraction ``build/handoff/pulse_sequencer_slow.spef`` (2ad7c59464f2496a...).
 
 Results
 -------
 
 Power at TT from ``report_power``, in mW. The groups are OpenSTA's. The clock network holds the root and trunk buffers, the seven ICGs and the local trees of all three clocks, and the registers include the internal power of their clock pins.
 
-.. list-table:: Power at TT (commit 63094e6, run E's routed design, ``scripts/idle_power``)
+.. list-table:: Power at TT (commit 2edb39c, run G's routed design, ``scripts/idle_power``)
    :header-rows: 1
 
    * - Case
@@ -21,33 +21,35 @@ Power at TT from ``report_power``, in mW. The groups are OpenSTA's. The clock ne
      - Total
      - Leakage in the total
    * - Workload (``+test=workload``)
-     - 13.259
-     - 14.782
-     - 13.825
+     - 13.249
+     - 14.781
+     - 13.829
      - 38.958
-     - 80.824
+     - 80.817
      - 1.599
    * - Idle, gates closed
-     - 3.042
+     - 3.037
      - 2.923
      - 0.365
      - 14.739
-     - 21.069
+     - 21.064
      - 1.599
    * - Idle, gates forced open
-     - 13.259
+     - 13.249
      - 13.700
-     - 0.401
+     - 0.403
      - 38.951
-     - 66.312
+     - 66.303
      - 1.566
    * - Saving of the gates in idle
-     - 10.217
+     - 10.212
      - 10.777
-     - 0.036
+     - 0.038
      - 24.212
-     - 45.243
+     - 45.239
      -
+
+Run E's routed design, measured the same way at commit 63094e6, gave totals of 80.824, 21.069 and 66.312 mW, within 0.01 mW of run G's in every case.
 
 In idle the regional gates save 45.2 mW, 68.2 % of the idle power with the gates open. Of this, 21.0 mW is in the standard cells, in the trees behind the gates and the clock pins of the 84.0 % of the core's flops that stand behind them (Core clock trunk, section Insertion delay and skew). That is 76.9 % of the cells' idle power with the gates open. The remaining 24.2 mW is the clock-pin power of the macros on gated clocks, the stream buffers' read ports and the engine libraries, and it is an estimate (see Estimates). In the workload every regional gate is open all the time, so its clock network power equals that of the idle run with the gates forced open.
 
@@ -63,7 +65,7 @@ The cells' 6.3 mW of idle power with the gates closed is the ungated branch and 
 How the activity is made
 ------------------------
 
-Every case takes its activity from a simulation of the hand-off netlist, with the ASAP7 models that ``scripts/cell_models.py`` builds and the behavioural macro models in ``models/``, so the gated clock nets carry the toggles they had in the simulation. The benches dump the nets of the netlist's top level over a window of 1000 core cycles. ``report_activity_annotation`` then finds 468,996 pins annotated from the dump and 913 unannotated, the same in each case:
+Every case takes its activity from a simulation of the hand-off netlist, with the ASAP7 models that ``scripts/cell_models.py`` builds and the behavioural macro models in ``models/``, so the gated clock nets carry the toggles they had in the simulation. The benches dump the nets of the netlist's top level over a window of 1000 core cycles. ``report_activity_annotation`` then finds 469,128 pins annotated from the dump and 913 unannotated, the same in each case:
 
 .. list-table:: Pins without annotation
    :header-rows: 1
@@ -96,20 +98,20 @@ You run the measurement from the repository root:
 
    scripts/idle_power --work <run folder>
 
-By default it reads the hand-off netlist, SPEF and functional SDC from ``build/handoff`` and the database from the flow's ``6_final.odb``. It compares the slow and fast SPEF first. ASAP7 has one extraction corner in this flow, and run E's two files differ only in their date line, so the slow one is used for TT. The libraries are the TT entry of ``flow/scripts/read_corner.tcl``. The run prints each step and ends with one line per case::
+By default it reads the hand-off netlist, SPEF and functional SDC from ``build/handoff`` and the database from the flow's ``6_final.odb``. It compares the slow and fast SPEF first. ASAP7 has one extraction corner in this flow, and run G's two files differ only in their date line, so the slow one is used for TT. The libraries are the TT entry of ``flow/scripts/read_corner.tcl``. The run prints each step and ends with one line per case::
 
-   idle_power: the regional gates save 45.243 mW in idle, 68.2 % of the idle power with the gates open
-   idle_power: done in 658 s
-   idle_power: workload: 80.824 mW (clock 13.259, registers 14.782, combinational 13.825, macros 38.958, leakage 1.599); testbench +test=workload, replayed on the netlist
-   idle_power: idle_closed: 21.069 mW (clock 3.042, registers 2.923, combinational 0.365, macros 14.739, leakage 1.599); idle, regional gates closed
-   idle_power: idle_open: 66.312 mW (clock 13.259, registers 13.700, combinational 0.401, macros 38.951, leakage 1.566); idle, regional gates forced open
+   idle_power: the regional gates save 45.239 mW in idle, 68.2 % of the idle power with the gates open
+   idle_power: done in 392 s
+   idle_power: workload: 80.817 mW (clock 13.249, registers 14.781, combinational 13.829, macros 38.958, leakage 1.599); testbench +test=workload, replayed on the netlist
+   idle_power: idle_closed: 21.064 mW (clock 3.037, registers 2.923, combinational 0.365, macros 14.739, leakage 1.599); idle, regional gates closed
+   idle_power: idle_open: 66.303 mW (clock 13.249, registers 13.700, combinational 0.403, macros 38.951, leakage 1.566); idle, regional gates forced open
 
 It exits non-zero when an input or tool is missing, a build or simulation fails, a bench reports a failure, the replay differs from the RTL run, the window leaves the bench's occupancy window, a report row is missing or the cases annotate different pin counts. With a SPEF that does not exist it stops at once::
 
    $ scripts/idle_power --spef build/handoff/pulse_sequencer_typical.spef
    idle_power: FAIL: SPEF build/handoff/pulse_sequencer_typical.spef does not exist
 
-The run takes 11 to 14 minutes with two processes at a time, 658 s and 802 s in two runs on the same inputs with the same figures. The replay (464 and 571 s) is the longest step. The Verilator build of the testbench takes about 110 s, and the OpenROAD session, which starts once the idle cases are simulated, 363 and 472 s, most of it reading the database and the SPEF.
+The run takes 7 to 14 minutes with two processes at a time: 392 s on run G beside the sign-off run, and 658 s and 802 s in two runs on run E's inputs with the same figures. The replay (264 s on run G, 464 and 571 s on run E) is the longest step. The OpenROAD session, which starts once the idle cases are simulated, took 220 s on run G, most of it reading the database and the SPEF.
 
 The netlist is simulated in Icarus rather than Verilator. With the kit's models Verilator took 5 minutes to convert the netlist into 166 MB of C++, 348 MB with tracing, and a trial build with two jobs had compiled 78 of its 287 files after 12 minutes. The testbench's own model needs Verilator, so its run is recorded at RTL and replayed.
 

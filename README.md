@@ -4,47 +4,53 @@
 
 ![Routed layout](runs/img/routed.png)
 
-The picture is the routed design of run E in `runs/eco_closure.rst` (tree to GDS at c3ffd66, finished at 96b9af0), 271.1 x 135.5 um: stream buffers in two rows of four at the west end, the envelope libraries at the east end, drive and measurement pins on the east edge, the M7 supply straps running north to south. The design is not signed off.
+The picture is the routed design of run G, the release run (`runs/release_run.rst`), 271.1 x 135.5 um: stream buffers in two rows of four at the west end, the envelope libraries at the east end, drive and measurement pins on the east edge, the M7 supply straps running north to south.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Run G built it from a clean clone with an empty `build/`: `make handoff` at 76f0487, the views committed from that build at 11888e7, then `make signoff` in the same clone at 2edb39c, which gave SIGNOFF PASS with every own script passing, and `make release` (`signoff run --release`) on the same build, which passed its release bars with nothing open (SIGNOFF PASS, 29 checks). The commits after 76f0487 change no input of a flow stage, and the commits after 2edb39c change only documents and records, so a clean `make signoff` at `v1.0` rebuilds the same design. That run at the tag itself was not made.
 
 ## Targets and results
 
-Run E (`runs/eco_closure.rst`) is the latest routed design: floorplan and placement at 2cb74df (as run D), the tree and routing at c3ffd66 on 11 threads. Its GDS and database come from `make final` at 96b9af0, whose ECO stage reports the misses on the extracted design and passes the routed database through without repair (`flow/eco.mk`). The sign-off figures below are from the whole `signoff run --record` on that GDS and database (`build/signoff/full`), made at 4a76a1c, and its figures are in `runs/signoff.csv`, which that command writes. It ended in SIGNOFF OPEN: 27 checks pass and slew, on its pending row, is the one open item. The same run at 96b9af0 gave the same figures and failed only on a stale routing row of its pending list.
+Every figure below comes from run G: the flow at 76f0487 and `make signoff` at 2edb39c (`build/signoff/full`, `build/own_checks`). `runs/signoff.csv` holds run E's figures, and the record check found run G's within 2% of them, so it was not renewed.
 
 | Target | Bound | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +4.1 ps (func, SS), worst hold +6.2 ps (FF); shift mode +853.1 ps setup | run E | 96b9af0 |
-| Release latency | at most 13 cycles | 12 | bench `latency` | 1343ec5 |
-| Branch latency | at most 20 cycles | 15 | bench `latency` | 1343ec5 |
-| Engine use in the workload | at least 98% | 100% | bench `workload` | 1343ec5 |
-| Line and branch coverage | at least 90% | 100% of 875 lines, 99.7% of 319 branches | `signoff run --only coverage` | 1343ec5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants` | 1343ec5 |
-| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 130,504 after synthesis in the flow | `first_synthesis`, run E | 3aa59a5, 96b9af0 |
-| Utilization | 53% | 53.08% of the frozen core after synthesis, 52.35% placed | `frozen_rtl_flow` run C, equal in runs D and E | cfbe74e |
-| Insertion delay at SS and FF | at most 350 ps | 301.1 and 208.5 ps, extracted routed design | run E | 96b9af0 |
-| Skew over core flops and macro clock pins | at most 80 ps | 42.5 ps (SS), 38.4 ps (FF), extracted routed design | run E | 96b9af0 |
-| Core flops behind a regional gate | at least 70% | 84.0% (9,738 of 11,599), routed netlist | run E | 96b9af0 |
-| Gate enables at their own clock arrival | closed | worst +598.2 ps (SS), +800.3 ps (FF), extracted routed design | run E | 96b9af0 |
-| SLVT share | at most 35% of cells | 18.14% of 133,112 routed cells | run E | 96b9af0 |
-| Static IR drop | 2.5% | 1.62% (11.4 mV on VSS, 1.59% on VDD), on the chip's feed points at 45.03 mW (TT, bench workload) | run E | 96b9af0 |
-| Slew | 320 ps | 12 pins over at SS, worst 334.3 ps (5 pins at TT and FF) | run E | 96b9af0 |
-| Clock slew at TT | 60 ps | 54.1 ps, no clock pin over | run E | 96b9af0 |
-| Scan chains | ten, flushed | PASS: all 10 chains, 12,651 flops, on the routed netlist | run E | 96b9af0 |
-| Control outputs after reset | known | PASS, four-state simulation of the routed netlist | run E | 96b9af0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slew open; not signed off | run E | 4a76a1c |
+| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +2.9 ps (func, SS), worst hold +6.3 ps (FF); shift mode +853.8 ps setup | run G | 2edb39c |
+| Release latency | at most 13 cycles | 12 | bench `latency` in run G's sign-off | 2edb39c |
+| Branch latency | at most 20 cycles | 15 | bench `latency` in run G's sign-off | 2edb39c |
+| Engine use in the workload | at least 98% | 100% | bench `workload` in run G's sign-off | 2edb39c |
+| Line and branch coverage | at least 90% | 100% of lines, 99.7% of branches | run G's sign-off | 2edb39c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | run G's sign-off | 2edb39c |
+| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 130,494 cells and 10 macros after synthesis, 133,178 placed cells after routing | `first_synthesis`, run G | 3aa59a5, 76f0487 |
+| Utilization | 53% | 53.08% of the frozen core after synthesis with scan flops and macros | run G's floorplan check | 2edb39c |
+| Insertion delay at SS and FF | at most 350 ps | 300.6 and 207.8 ps, extracted routed design | run G, trunk report | 2edb39c |
+| Skew over core flops and macro clock pins | at most 80 ps | 41.1 ps (SS), 36.8 ps (FF), extracted routed design | run G, trunk report | 2edb39c |
+| Core flops behind a regional gate | at least 70% | 84.0% (9,738 of 11,599), routed netlist | run G, trunk report | 2edb39c |
+| Gate enables at their own clock arrival | closed | worst +599.8 ps (SS), +802.7 ps (FF), extracted routed design | run G, trunk report | 2edb39c |
+| SLVT share | at most 35% of cells | 18.13% of 133,178 routed cells | run G, `scripts/slvt_share` | 2edb39c |
+| Static IR drop | 2.5% | 1.62% (11.4 mV on VSS, 1.59% on VDD), on the chip's feed points at 45.02 mW (TT, bench workload) | run G | 2edb39c |
+| Slew | 320 ps | no pin over, worst 301.1 ps at SS | run G | 2edb39c |
+| Clock slew at TT | 60 ps | 54.2 ps, no clock pin over | run G | 2edb39c |
+| Idle clock power at TT | not bounded | idle 21.06 mW with the gates closed, 66.30 mW forced open, workload 80.82 mW; the gates save 45.2 mW (macro share estimated) | `runs/idle_power.rst` on run G | 2edb39c |
+| Scan chains | ten, flushed | PASS: all 10 chains, 12,651 flops, on the routed netlist | run G, `scripts/scan_flush` | 2edb39c |
+| Control outputs after reset | known | PASS, four-state simulation of the routed netlist | run G, `scripts/four_state_reset` | 2edb39c |
+| Hand-off views | built and equal to `views/` | GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDC for both modes; the five committed views equal the rebuilt ones | run G | 2edb39c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; lock, frozen, antenna, levels and faults not applicable | run G | 2edb39c |
 
-Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws.
+Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws. In the clone that run G used, the lock check had no locked limits beside it to compare, and `signoff lock` in the working checkout at 2edb39c passed.
 
 ## Status
 
-Closed: specification, interface and review table; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (11 runs, all passing), coverage and mutants in CI; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk with every target met on the extracted routed design; and, in sign-off on run E, setup and hold in both modes at every corner, DRC (no error in the judged rules), LVS, routing (no marker), clock slew and port skew, structure, equivalence, the comparison with the RTL, the gate-level bench, crossings, grid, power and IR drop; the project's scan flush, four-state reset, SLVT share and trunk report pass on the same design.
+Closed: the specification, interface and review tables; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (12 runs, all passing), coverage and mutants; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk with every target met on the extracted routed design; and whole sign-off with SIGNOFF PASS on run G, with the project's trunk report, clock report, scan flush, four-state reset, SLVT share and floorplan check passing on the same design. `signoff/pending` holds no row.
 
-Open, each with its row in `signoff/pending`:
+Open and known limits:
 
-- Slew: 12 pins over the 320 ps limit at SS, worst 334.3 ps at `_200334_/B`, and 5 pins at TT and FF (run E). The ECO stage repaired them in its first run on run E (20 buffers on 13 nets) but lost the router's patches (below); its repair is off until its route is judged again.
-
-The ECO stage repaired run E's slew and hold misses and routed the whole design again with no router marker, but it wrote its database after extracting the new wires, and extraction drops the router's patches. Its sign-off run failed DRC (30,420 deck errors) and routing (42,572 markers) on that database. `eco.tcl` now writes before extracting; repair stays off until its route is judged again (`runs/eco_closure.rst`).
-
-The design is 2.6 times the first estimate of about 50,000 cells in the flow and 1.8 times with Yosys and ABC alone (`runs/first_synthesis.rst`); nothing was padded or cut, and the specification gives the corrected planned size with its reason. CI takes longer than its 20-minute aim, mainly synthesis and placement of 130,000 cells and the mutants check. The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net.
+- CI takes about 23 minutes against its 20-minute aim, from its parts timed on run G's commits: synthesis and placement of 130,000 cells alone take 18 min 20 s (`runs/release_run.rst`, section CI time). The whole `.ci/run` was not timed.
+- The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net.
+- The ECO stage's repair is off. On run F it could repair one 2.6 ps hold miss only with a full detailed route, which left setup at -1.2 ps (`runs/slew_closure.rst`).
+- The design is 2.6 times the first estimate of about 50,000 cells in the flow and 1.8 times with Yosys and ABC alone (`runs/first_synthesis.rst`). Nothing was padded or cut, and the specification gives the corrected planned size with its reason.
+- In a four-state netlist simulation without initial flop values, the fetch gate's enable goes unknown and holds the gate open; the idle power measurement starts every flop at 0 for that reason (`runs/idle_power.rst`).
 
 ## Using it
 
@@ -61,7 +67,7 @@ The tools are the installed ones: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys w
 | `make record` | `signoff run --record` on what `make signoff` built, to renew `runs/signoff.csv` after a change that moves the figures |
 | `make release` | `signoff run --release` on what `make signoff` built: nothing may be open |
 
-The flow runs on 11 threads (`NUM_CORES`). Placement and the tree gave the same figures on 8 and 14 threads; detailed routing is only known to repeat at one thread count. `build/` should be a link to a folder outside the checkout. Every stage reruns when the content of its inputs changes.
+The flow runs on 11 threads (`NUM_CORES`). Placement and the tree gave the same figures on 8 and 14 threads; detailed routing is only known to repeat at one thread count. At 11 threads run G repeated run E's placement and tree and run F's routing from a clean checkout. `build/` should be a link to a folder outside the checkout. Every stage reruns when the content of its inputs changes.
 
 ## Documents
 
