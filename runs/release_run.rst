@@ -171,7 +171,25 @@ Release check
 CI time
 -------
 
-CI runs the RTL and bench checks beside the flow through placement. Their parts were timed in this session on the same commits: the RTL and bench checks (``make ci-checks`` in a clean clone with an empty ``HOME``) took 4 min 58 s beside synthesis, and the flow through placement took 19 min 45 s (synthesis, floorplan and placement above). ``signoff run --early`` and the floorplan check on the placed database took 3 min 24 s on 4 threads while the clock tree was built. CI should therefore take about 23 minutes, over its 20-minute aim, because synthesis and placement of 130,000 cells alone take 18 min 20 s. The complete ``.ci/run`` was not timed in this session.
+CI runs the RTL and bench checks beside the flow through placement (``make ci``, two jobs). ``.ci/run`` in a clean clone at 5d7c9c8 with an empty ``HOME`` passed in 19 min 5 s (1,145 s), while a 4-thread ECO trial shared the machine. Its parts:
+
+.. list-table:: Parts of CI at 5d7c9c8
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - RTL and bench checks (lock, design, bench, coverage, mutants)
+     - 3 min 46 s, beside synthesis
+   * - Synthesis
+     - about 3 min 20 s
+   * - Floorplan
+     - 1 min 12 s
+   * - Placement and its checks
+     - 12 min 48 s
+   * - ``signoff run --early`` and the floorplan check
+     - the rest, about 1 min 40 s
+
+Synthesis, floorplan and placement of 130,000 cells take about 17 min 20 s of the 19 min 5 s, so the flow alone sets the CI time. The parts come from the stage stamps and the sign-off log of that run.
 
 Not checked
 -----------

@@ -42,11 +42,10 @@ Figures that involve the SRAM macros rest on their typical-only timing views, de
 
 ## Status
 
-Closed: the specification, interface and review tables; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (12 runs, all passing), coverage and mutants; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk with every target met on the extracted routed design; and whole sign-off with SIGNOFF PASS on run G, with the project's trunk report, clock report, scan flush, four-state reset, SLVT share and floorplan check passing on the same design. `signoff/pending` holds no row.
+Closed: CI within its 20-minute aim (`.ci/run` in a clean clone with an empty `HOME` at 5d7c9c8 took 19 min 5 s, with the RTL and bench checks beside synthesis and placement; `runs/release_run.rst`, section CI time); the specification, interface and review tables; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (12 runs, all passing), coverage and mutants; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk with every target met on the extracted routed design; and whole sign-off with SIGNOFF PASS on run G, with the project's trunk report, clock report, scan flush, four-state reset, SLVT share and floorplan check passing on the same design. `signoff/pending` holds no row.
 
 Open and known limits:
 
-- CI takes about 23 minutes against its 20-minute aim, from its parts timed on run G's commits: synthesis and placement of 130,000 cells alone take 18 min 20 s (`runs/release_run.rst`, section CI time). The whole `.ci/run` was not timed.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net.
 - The ECO stage's repair is off. On run F it could repair one 2.6 ps hold miss only with a full detailed route, which left setup at -1.2 ps (`runs/slew_closure.rst`).
 - The design is 2.6 times the first estimate of about 50,000 cells in the flow and 1.8 times with Yosys and ABC alone (`runs/first_synthesis.rst`). Nothing was padded or cut, and the specification gives the corrected planned size with its reason.
