@@ -173,12 +173,7 @@ The figures below are from the trunk report (``scripts/trunk_report.tcl``) on ru
 
 The trunk report gives the gated share for the whole core only, not by region.
 
-The trunk report covers ``core_clk`` only. The clock report gives the latest insertion and the skew of every clock over all its flops and macro clock pins, with the corner, constraints and SPEF read as the trunk report reads them, and its ``core_clk`` figures for run G equal the trunk report's above. It checks no target, because the insertion and skew targets cover ``core_clk`` only (README, section Targets and results). The skew of the port registers comes from the whole sign-off run of run G at 2edb39c. You run the clock report once for each corner:
-
-.. code-block:: sh
-
-   CLOCK_ODB=build/pulse_sequencer/results/6_final.odb CLOCK_CORNER=slow \
-     CLOCK_SPEF=build/handoff/pulse_sequencer_slow.spef openroad -exit -no_init scripts/clock_report.tcl
+The clock report (``scripts/clock_report.tcl``, Flow, section Clock report) times ``lnk_clk`` and ``ring_clk`` the same way. Its ``core_clk`` figures for run G equal the trunk report's. The skew of the port registers comes from the whole sign-off run of run G at 2edb39c.
 
 .. list-table:: ``lnk_clk`` (run G)
    :header-rows: 1

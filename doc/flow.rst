@@ -321,6 +321,16 @@ Trunk report
 
 The report covers ``core_clk`` only. Its limits are 350 ps of insertion, 80 ps of skew, 70 % of the core flops behind a regional gate and a non-negative enable slack at all seven gates.
 
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` gives the latest insertion and the skew of all three clocks over their flops and macro clock pins, and the routed clock wire by layer, one corner a session. It reads the corner, constraints and SPEF as the trunk report does, checks no target and exits non-zero when a file is missing or the annotation report cannot be read. ``make signoff`` runs it at both corners into ``build/own_checks``:
+
+.. code-block:: sh
+
+   CLOCK_ODB=build/pulse_sequencer/results/6_final.odb CLOCK_CORNER=slow \
+     CLOCK_SPEF=build/handoff/pulse_sequencer_slow.spef openroad -exit -no_init scripts/clock_report.tcl
+
 Hand-off views
 --------------
 
