@@ -96,6 +96,24 @@ The ECO stage then ran with repair on (``ECO_REPAIR=1``). It added 1 slew buffer
 
 Run F's ECO database was lost with the machine before its whole ``signoff run``, so its routing markers, DRC and LVS were not judged. Its figures above come from the run's own log read at the time.
 
+The ECO with repair on was then run again on run G's routed database, in a clone with ``ECO_REPAIR`` set to 1 and on 4 threads, and judged with ``signoff run --only routing,drc,lvs,slack,electrical``. It made the same change as in run F (4,575 instances, 133,176 nets routed again, 33,804 violations to none in 8 iterations) and the same figures. Its route is clean, so the write-before-extract fix holds, but the repair trades the hold miss for a setup miss:
+
+.. list-table:: ECO with repair on run G's database, sign-off checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - PASS: 0 violations, 0 opens, 0 shorts on 133,264 nets
+   * - DRC, LVS
+     - PASS, PASS
+   * - electrical
+     - PASS: no slew or capacitance miss
+   * - slack
+     - FAIL: setup -1.2 ps at SS (func) from ``u_arbiter.release_qubit[2]`` to ``u_fetch.read_pointer[4][0]``, 1 of 26,039 endpoints; hold +17.5 ps (SS) and +9.0 ps (FF)
+
+Without repair the same database signs off with setup +2.9 ps and hold +6.3 ps (FF), so the ECO stage stays a pass-through, and its repair is kept for a design that misses at sign-off.
+
 Result on the release run
 -------------------------
 

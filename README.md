@@ -47,7 +47,7 @@ Closed: CI within its 20-minute aim (`.ci/run` in a clean clone with an empty `H
 Open and known limits:
 
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net.
-- The ECO stage's repair is off. On run F it could repair one 2.6 ps hold miss only with a full detailed route, which left setup at -1.2 ps (`runs/slew_closure.rst`).
+- The ECO stage's repair is off. It repairs the one hold endpoint that the flow's extraction reads at -2.6 ps (FF) only with a full detailed route, and on run G's database that route passes routing, DRC and LVS at sign-off but leaves setup at -1.2 ps (`runs/slew_closure.rst`). The database without repair signs off.
 - The design is 2.6 times the first estimate of about 50,000 cells in the flow and 1.8 times with Yosys and ABC alone (`runs/first_synthesis.rst`). Nothing was padded or cut, and the specification gives the corrected planned size with its reason.
 - In a four-state netlist simulation without initial flop values, the fetch gate's enable goes unknown and holds the gate open; the idle power measurement starts every flop at 0 for that reason (`runs/idle_power.rst`).
 
