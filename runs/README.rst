@@ -159,3 +159,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers
      - 16,372 cells
+   * - ``release_run`` run H
+     - 0e893dd (``v1.0``)
+     - one ``make signoff`` from a clean checkout of the release commit: SIGNOFF PASS, every own script passes, database equal to run G's
+     - +2.9 (sign-off, func)
+     - 0
+     - +6.3 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,372 cells

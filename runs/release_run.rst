@@ -168,6 +168,24 @@ Release check
 
    SIGNOFF PASS pulse_sequencer: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
+Run H
+-----
+
+Run H repeated the check on the release commit itself: one ``make signoff`` in a fresh clone at ``v1.0`` (0e893dd) with an empty ``build/``, on 11 threads, followed by ``make release``. A 4-thread ECO trial (Slew at its cause) ran beside it for most of the time.
+
+.. code-block:: text
+
+   SIGNOFF PASS pulse_sequencer: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   scan_flush: PASS: 10 chains, 12651 flops flushed in 188 s
+   four_state_reset: PASS: stream_tready, ring_out_frame, ring_out_data and drive_* known after reset (34 s)
+   slvt_share: PASS: SLVT share 18.13% of cells, limit 35%
+   check_floorplan: all checks passed
+   run_h: make signoff exit 0 after 8131 s
+   SIGNOFF PASS pulse_sequencer: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   run_h: make release exit 0 after 9418 s
+
+The trunk report met every target at SS and FF, and the committed views equalled the rebuilt ones. ``6_final.odb`` has the same sha256 as run G's, and every figure of the sign-off report equals run G's except the RTL simulation time. Only the GDS file differs in its bytes. Its content was not compared further. ``make release`` on the same build then passed with nothing open (``"release": true``), and exited 0 after 9,418 s from the start.
+
 CI time
 -------
 

@@ -8,7 +8,7 @@ The picture is the routed design of run G, the release run (`runs/release_run.rs
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Run G built it from a clean clone with an empty `build/`: `make handoff` at 76f0487, the views committed from that build at 11888e7, then `make signoff` in the same clone at 2edb39c, which gave SIGNOFF PASS with every own script passing, and `make release` (`signoff run --release`) on the same build, which passed its release bars with nothing open (SIGNOFF PASS, 29 checks). The commits after 76f0487 change no input of a flow stage, and the commits after 2edb39c change only documents, records and one comment in the sign-off configuration, so a clean `make signoff` at `v1.0` rebuilds the same design. That run at the tag itself was not made.
+Release 1.0 is commit 0e893dd, tagged `v1.0`. Run G built it from a clean clone with an empty `build/`: `make handoff` at 76f0487, the views committed from that build at 11888e7, then `make signoff` in the same clone at 2edb39c, which gave SIGNOFF PASS with every own script passing, and `make release` (`signoff run --release`) on the same build, which passed its release bars with nothing open (SIGNOFF PASS, 29 checks). The commits after 76f0487 change no input of a flow stage, and the commits after 2edb39c change only documents, records and one comment in the sign-off configuration, so a clean `make signoff` at `v1.0` rebuilds the same design. Run H then made one `make signoff` from a clean clone at `v1.0` with an empty `build/`: it rebuilt the whole flow, gave SIGNOFF PASS with every own script passing and the committed views equal to the rebuilt ones, and exited 0 after 2 h 15 min, with an ECO trial sharing the machine. `make release` on that build passed as well. Its database equals run G's byte for byte, and its sign-off figures equal run G's (`runs/release_run.rst`, section Run H).
 
 ## Targets and results
 
