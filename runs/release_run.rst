@@ -189,9 +189,9 @@ The trunk report met every target at SS and FF, and the committed views equalled
 CI time
 -------
 
-CI runs the RTL and bench checks beside the flow through placement (``make ci``, two jobs). ``.ci/run`` in a clean clone at 5d7c9c8 with an empty ``HOME`` passed in 19 min 5 s (1,145 s), while a 4-thread ECO trial shared the machine. Its parts:
+CI runs the RTL and bench checks beside the flow through placement (``make ci``, two jobs). ``.ci/run`` in a clean clone at c7edccd with an empty ``HOME`` passed in 19 min 5 s (1,145 s), while a 4-thread ECO trial shared the machine. Its parts:
 
-.. list-table:: Parts of CI at 5d7c9c8
+.. list-table:: Parts of CI at c7edccd
    :header-rows: 1
 
    * - Part

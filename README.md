@@ -42,7 +42,7 @@ Figures that involve the SRAM macros rest on their typical-only timing views, de
 
 ## Status
 
-Closed: CI within its 20-minute aim (`.ci/run` in a clean clone with an empty `HOME` at 5d7c9c8 took 19 min 5 s, with the RTL and bench checks beside synthesis and placement; `runs/release_run.rst`, section CI time); the specification, interface and review tables; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (12 runs, all passing), coverage and mutants; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk with every target met on the extracted routed design; and whole sign-off with SIGNOFF PASS on run G, with the project's trunk report, clock report, scan flush, four-state reset, SLVT share and floorplan check passing on the same design. `signoff/pending` holds no row.
+Closed: CI within its 20-minute aim (`.ci/run` in a clean clone with an empty `HOME` at c7edccd took 19 min 5 s, with the RTL and bench checks beside synthesis and placement; `runs/release_run.rst`, section CI time); the specification, interface and review tables; the RTL at `ENGINES` = 2, frozen at commit eb156b2 with the outline of 271.08 x 135.54 um; the testbench (12 runs, all passing), coverage and mutants; constraints by mode passing `signoff run --early`; the floorplan check; the clock trunk with every target met on the extracted routed design; and whole sign-off with SIGNOFF PASS on run G, with the project's trunk report, clock report, scan flush, four-state reset, SLVT share and floorplan check passing on the same design. `signoff/pending` holds no row.
 
 Open and known limits:
 
