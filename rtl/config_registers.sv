@@ -4,7 +4,9 @@ module config_registers #(
   parameter int ENGINES = 3
 ) (
   input  logic                  clock,
+  input  logic                  config_clock,
   input  logic                  reset,
+  output logic                  config_gate_enable,
 
   input  logic                  ring_request,
   input  logic [15:0]           ring_address,
@@ -170,6 +172,10 @@ module config_registers #(
 
   assign perform_write = perform && write;
 
+  // Open the register clock from the start of an access until it finishes
+  // The gate registers this, so it passes the edge that ends the perform step.
+  assign config_gate_enable = start || step != 4'd0;
+
   // Judge whether the libraries may be accessed
   assign all_idle = pipeline_empty && &engine_idle;
   assign library_open = all_idle && !run;
@@ -198,7 +204,7 @@ module config_registers #(
   assign library_write_data = write_data;
 
   // Write the registers
-  always_ff @(posedge clock) begin
+  always_ff @(posedge config_clock) begin
     if (reset) begin
       run <= 1'b0;
       lead <= 32'd12;

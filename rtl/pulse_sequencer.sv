@@ -57,6 +57,10 @@ module pulse_sequencer #(
   logic [3:0]         bank_gate_enable;
   logic [ENGINES-1:0] engine_clock;
   logic [ENGINES-1:0] engine_gate_enable;
+  logic               config_clock;
+  logic               config_gate_enable;
+  logic [7:0]         write_clock;
+  logic [7:0]         write_gate_enable;
 
   // Stream buffers
   logic [7:0]         buffer_write_enable;
@@ -168,6 +172,7 @@ module pulse_sequencer #(
   clock_gate u_fetch_gate (
     .clock       (core_clk),
     .enable      (fetch_gate_enable),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clock (fetch_clock)
   );
@@ -176,6 +181,7 @@ module pulse_sequencer #(
     clock_gate u_bank_gate (
       .clock       (core_clk),
       .enable      (bank_gate_enable[k]),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clock (bank_clock[k])
     );
@@ -185,14 +191,24 @@ module pulse_sequencer #(
     clock_gate u_engine_gate (
       .clock       (core_clk),
       .enable      (engine_gate_enable[e]),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clock (engine_clock[e])
     );
   end
 
+  clock_gate u_config_gate (
+    .clock       (core_clk),
+    .enable      (config_gate_enable),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clock (config_clock)
+  );
+
   // Stream input, buffers and pointer crossings
   stream_input u_stream_input (
     .clock                (lnk_clk),
+    .write_clock          (write_clock),
     .reset                (lnk_reset),
     .ready_clear_n        (lnk_ready_clear_n),
     .ready_hold           (lnk_ready_hold),
@@ -202,14 +218,22 @@ module pulse_sequencer #(
     .stream_tready        (stream_tready),
     .read_pointer_gray    (lnk_read_pointer_gray),
     .write_pointer_gray   (lnk_write_pointer_gray),
+    .write_gate_enable    (write_gate_enable),
     .buffer_write_enable  (buffer_write_enable),
     .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data)
   );
 
   for (genvar b = 0; b < 8; b++) begin : g_buffer
+    write_clock_gate u_write_gate (
+      .clock       (lnk_clk),
+      .enable      (write_gate_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (write_clock[b])
+    );
+
     stream_buffer u_buffer (
-      .write_clock   (lnk_clk),
+      .write_clock   (write_clock[b]),
       .write_enable  (buffer_write_enable[b]),
       .write_address (buffer_write_address),
       .write_data    (buffer_write_data),
@@ -415,7 +439,9 @@ module pulse_sequencer #(
     .ENGINES (ENGINES)
   ) u_config (
     .clock               (core_clk),
+    .config_clock        (config_clock),
     .reset               (core_reset),
+    .config_gate_enable  (config_gate_enable),
     .ring_request        (ring_request),
     .ring_address        (ring_address),
     .ring_write_data     (ring_write_data),

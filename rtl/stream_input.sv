@@ -2,6 +2,7 @@
 
 module stream_input (
   input  logic             clock,
+  input  logic [7:0]       write_clock,
   input  logic             reset,
   input  logic             ready_clear_n,
   input  logic             ready_hold,
@@ -11,6 +12,7 @@ module stream_input (
   output logic             stream_tready,
   input  logic [32*6-1:0]  read_pointer_gray,
   output logic [32*6-1:0]  write_pointer_gray,
+  output logic [7:0]       write_gate_enable,
   output logic [7:0]       buffer_write_enable,
   output logic [6:0]       buffer_write_address,
   output logic [63:0]      buffer_write_data
@@ -37,6 +39,7 @@ module stream_input (
   logic        push;
   logic        accept;
   logic [1:0]  count_after;
+  logic [7:0]  written;
   logic        port_held;
   logic        ready_next;
 
@@ -110,20 +113,48 @@ module stream_input (
     end
   end
 
-  // Advance and publish the write pointers
+  // Remember the buffers written in this cycle
   always_ff @(posedge clock) begin
-    for (int q = 0; q < 32; q++) begin
-      if (reset) begin
-        write_pointer[q] <= 6'd0;
-        write_pointer_gray[6*q +: 6] <= 6'd0;
-      end else begin
-        if (pop && head_qubit == 5'(q)) begin
-          write_pointer[q] <= write_pointer[q] + 6'd1;
+    if (reset) begin
+      written <= '0;
+    end else begin
+      written <= buffer_write_enable;
+    end
+  end
+
+  // Open a buffer's write clock for a head word, a pointer to publish or a reset
+  // The reset comes straight from its synchronizer, so the pointers clear at its first edge.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      write_gate_enable[b] = (queue_count != 2'd0 && head_qubit[4:2] == 3'(b)) || written[b] || reset;
+    end
+  end
+
+  // Advance and publish the write pointers on each buffer's write clock
+  for (genvar b = 0; b < 8; b++) begin : g_pointers
+    logic [5:0]  pointer [4];
+    logic [23:0] pointer_gray;
+
+    always_ff @(posedge write_clock[b]) begin
+      for (int n = 0; n < 4; n++) begin
+        if (reset) begin
+          pointer[n] <= 6'd0;
+          pointer_gray[6*n +: 6] <= 6'd0;
+        end else begin
+          if (pop && head_qubit == 5'(4*b+n)) begin
+            pointer[n] <= pointer[n] + 6'd1;
+          end
+          // Publish one cycle after the write, so the word is in the buffer
+          pointer_gray[6*n +: 6] <= to_gray(pointer[n]);
         end
-        // Publish one cycle after the write, so the word is in the buffer
-        write_pointer_gray[6*q +: 6] <= to_gray(write_pointer[q]);
       end
     end
+
+    for (genvar n = 0; n < 4; n++) begin : g_qubit
+      assign write_pointer[4*b+n] = pointer[n];
+    end
+
+    assign write_pointer_gray[24*b +: 24] = pointer_gray;
   end
 
   // Raise ready only when the port word can move on at the next edge

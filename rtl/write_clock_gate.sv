@@ -1,0 +1,18 @@
+// Buffer write clock gate
+
+module write_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  // The enable is formed from flops in the cycle ahead of the edge, with no register here
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
