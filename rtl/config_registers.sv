@@ -172,9 +172,10 @@ module config_registers #(
 
   assign perform_write = perform && write;
 
-  // Open the register clock from the start of an access until it finishes
-  // The gate registers this, so it passes the edge that ends the perform step.
-  assign config_gate_enable = start || step != 4'd0;
+  // Open the register clock for the perform step
+  // The gate registers the enable, so the announce step opens it for the
+  // edge that ends the perform step, which is the only edge that writes.
+  assign config_gate_enable = announce;
 
   // Judge whether the libraries may be accessed
   assign all_idle = pipeline_empty && &engine_idle;
