@@ -87,7 +87,7 @@ Idle
 
 Every qubit is disabled because a bank gate stays open while any qubit of its bank is enabled (Specification, section Clock gating), since the bank's phase accumulator advances every cycle for an enabled qubit. The closed-gate figure therefore applies to a block whose qubits are all disabled.
 
-In both benches every flop starts at 0, as in the two-state RTL run. The script adds an ``initial`` value to the kit's sequential primitives. Without it the flops that no reset reaches stay unknown in Icarus, and the unknown reaches the fetch gate's enable through the datapath gates and holds the gate open.
+In both benches every flop starts at 0, as in the two-state RTL run. The script adds an ``initial`` value to the kit's sequential primitives. Without it the fetch gate's enable goes unknown in Icarus after reset and holds the gate open. The unknown comes from bit 0 of ten of the fetch read pointers, which are reset, but whose netlist logic takes the flop's own output on both branches of the reset, so a four-state simulation cannot resolve it (Idle and standby power on release 1.0, ``runs/idle_power_baseline.rst``, section Four-state unknown).
 
 Running it
 ----------

@@ -88,6 +88,7 @@ module idle_power_bench;
   int window_first = 3000;
   int window_cycles = 1000;
   bit gates_open = 0;
+  bit standby = 0;
   string vcd_file = "";
 
   function automatic void fail(string reason);
@@ -100,34 +101,20 @@ module idle_power_bench;
     $fflush();
   endfunction
 
-  // Gated clock edges
-  int fetch_edges = 0;
-  int bank_edges[4] = '{0, 0, 0, 0};
-  int engine_edges[2] = '{0, 0};
+  // Clock edges in the window
   bit counting = 0;
-  int edges[7];
+  int core_edges = 0;
+  int link_edges = 0;
   int expected_edges;
-  string gate_names[7] = '{"fetch gate", "bank gate 0", "bank gate 1", "bank gate 2", "bank gate 3",
-                           "engine gate 0", "engine gate 1"};
+  int misses = 0;
 
-  always @(posedge dut.\u_fetch_gate.u_icg .GCLK) if (counting) fetch_edges++;
-  always @(posedge dut.\g_bank_gate[0].u_bank_gate.u_icg .GCLK) if (counting) bank_edges[0]++;
-  always @(posedge dut.\g_bank_gate[1].u_bank_gate.u_icg .GCLK) if (counting) bank_edges[1]++;
-  always @(posedge dut.\g_bank_gate[2].u_bank_gate.u_icg .GCLK) if (counting) bank_edges[2]++;
-  always @(posedge dut.\g_bank_gate[3].u_bank_gate.u_icg .GCLK) if (counting) bank_edges[3]++;
-  always @(posedge dut.\g_engine_gate[0].u_engine_gate.u_icg .GCLK) if (counting) engine_edges[0]++;
-  always @(posedge dut.\g_engine_gate[1].u_engine_gate.u_icg .GCLK) if (counting) engine_edges[1]++;
+  always @(posedge core_clk) if (counting) core_edges++;
+  always @(posedge lnk_clk) if (counting) link_edges++;
 
-  // Open every regional gate at its enable pin
-  task automatic force_gates_open();
-    force dut.\u_fetch_gate.u_icg .ENA = 1'b1;
-    force dut.\g_bank_gate[0].u_bank_gate.u_icg .ENA = 1'b1;
-    force dut.\g_bank_gate[1].u_bank_gate.u_icg .ENA = 1'b1;
-    force dut.\g_bank_gate[2].u_bank_gate.u_icg .ENA = 1'b1;
-    force dut.\g_bank_gate[3].u_bank_gate.u_icg .ENA = 1'b1;
-    force dut.\g_engine_gate[0].u_engine_gate.u_icg .ENA = 1'b1;
-    force dut.\g_engine_gate[1].u_engine_gate.u_icg .ENA = 1'b1;
-  endtask
+  // Gate table, counters and forces
+  // The power script writes this file from the ICG cells it finds in the
+  // netlist, so the bench follows the netlist's own set of gates.
+  `include "clock_gates.svh"
 
   // Send one request frame and wait for the response
   task automatic ring_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] value);
@@ -179,6 +166,8 @@ module idle_power_bench;
     void'($value$plusargs("window_first=%d", window_first));
     void'($value$plusargs("window_cycles=%d", window_cycles));
     gates_open = $test$plusargs("gates_open");
+    standby = $test$plusargs("standby");
+    if (gates_open && standby) fail("+gates_open and +standby exclude each other");
     void'($value$plusargs("vcd=%s", vcd_file));
 
     // Release the resets, core last at a falling edge
@@ -207,17 +196,23 @@ module idle_power_bench;
     for (int bank = 0; bank < 4; bank++)
       ring_write(16'h0100 + 16'(8 * bank), 32'h0001_2345 + 32'(bank));
 
-    // Leave every qubit disabled, since an enabled qubit keeps its bank clocked
-    ring_write(16'h0002, 32'd0);
+    // Enable every qubit for standby, else leave them disabled
+    // An enabled qubit keeps its bank clocked, so only standby opens the bank gates.
+    if (standby) begin
+      ring_write(16'h0002, 32'hFFFF_FFFF);
+      ring_expect(16'h0002, 32'hFFFF_FFFF);
+    end
+    else ring_write(16'h0002, 32'd0);
     ring_write(16'h0000, 32'd1);
     ring_expect(16'h0004, 32'd1);
-    note("configured, run set, pipeline empty");
+    if (standby) note("configured, every qubit enabled, run set, pipeline empty");
+    else note("configured, run set, pipeline empty");
     if (cycle >= window_first - 100)
       fail($sformatf("configuration ended at cycle %0d, too close to the window at %0d", cycle, window_first));
 
     if (gates_open) begin
       force_gates_open();
-      note("every regional gate forced open");
+      note($sformatf("all %0d clock gates forced open", GATES));
     end
 
     // Count gated edges and dump the nets over the window
@@ -234,19 +229,26 @@ module idle_power_bench;
     while (cycle < window_first + window_cycles) @(posedge core_clk);
     #0.2;
     counting = 0;
-    note($sformatf("gated edges: fetch %0d, banks %0d %0d %0d %0d, engines %0d %0d", fetch_edges,
-                   bank_edges[0], bank_edges[1], bank_edges[2], bank_edges[3], engine_edges[0], engine_edges[1]));
+    note($sformatf("clock edges in the window: core_clk %0d, lnk_clk %0d", core_edges, link_edges));
+    if (core_edges != window_cycles)
+      fail($sformatf("core_clk gave %0d edges in a window of %0d cycles", core_edges, window_cycles));
 
     // Judge the gates
-    expected_edges = gates_open ? window_cycles : 0;
-    edges = '{fetch_edges, bank_edges[0], bank_edges[1], bank_edges[2], bank_edges[3], engine_edges[0],
-              engine_edges[1]};
-    foreach (edges[g])
-      if (edges[g] != expected_edges)
-        fail($sformatf("%s gave %0d edges in the window, expected %0d", gate_names[g], edges[g], expected_edges));
+    // Forced open, a gate passes every edge of its own clock. In standby the
+    // bank gates stay open for the enabled qubits and every other gate stays closed.
+    foreach (gate_edges[g]) begin
+      if (gates_open) expected_edges = gate_on_link[g] ? link_edges : core_edges;
+      else if (standby) expected_edges = gate_in_bank[g] ? core_edges : 0;
+      else expected_edges = 0;
+      note($sformatf("gated edges at %s: %0d, expected %0d", gate_names[g], gate_edges[g], expected_edges));
+      if (gate_edges[g] != expected_edges) misses++;
+    end
+    if (misses != 0) fail($sformatf("%0d of %0d gates gave an unexpected edge count", misses, GATES));
     if (drive_0_i !== 0 || drive_0_q !== 0 || drive_1_i !== 0 || drive_1_q !== 0)
       fail("drive lines not at zero");
     if (gates_open) $display("idle_power_bench: PASS: every gate open for %0d cycles", window_cycles);
+    else if (standby)
+      $display("idle_power_bench: PASS: bank gates open, every other gate closed for %0d cycles", window_cycles);
     else $display("idle_power_bench: PASS: every gate closed for %0d cycles", window_cycles);
     $finish;
   end
