@@ -304,7 +304,9 @@ if {$fetch_count > 0} {
 }
 
 # Check the clock gates
-# The RTL has one for fetch, four for the frame banks and one for each engine.
+# The RTL has one for fetch, four for the frame banks, one for the
+# configuration registers, one for each engine and a write gate for each
+# stream buffer.
 set gates {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -316,7 +318,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set expected [expr {5 + [llength [::plan::macros_of $::plan::library_master]]}]
+set expected [expr {6 + [llength [::plan::macros_of $::plan::library_master]] + [llength [::plan::macros_of $::plan::stream_master]]}]
 verdict "clock gates" [expr {[llength $gates] == $expected && [llength $resized] == 0}] \
   [expr {[llength $resized] ? "[llength $resized] changed, such as [lindex $resized 0]" : "[llength $gates] ICGx2_ASAP7_75t_R gates named u_icg, $expected planned"}]
 

@@ -1,8 +1,8 @@
-# Core clock trunk
+# Clock trunks
 
 # ORFS sources this hook inside a procedure, so what the procedures below
 # share is declared global.
-global block core row_height
+global block core row_height repeater_master repeater_step
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,31 +40,42 @@ proc gate_region {name} {
   if {[regexp {g_engine_gate\\?\[(\d+)\\?\]} $name -> index]} {
     return engine$index
   }
+  if {[regexp {u_config_gate} $name]} {
+    return config
+  }
   return ""
 }
 
-# Return the register behind an enable and the buffers and inverters
-# between them
-proc enable_chain {net} {
-  set chain {}
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# Return the register behind an enable and the cells between them
+# A chain passes buffers and inverters. The configuration gate ORs its reset
+# in after the register, so a chain may also pass a logic gate, and then it
+# must end at a gate's enable register.
+proc enable_chain {net {depth 0} {through_logic 0}} {
+  if {$depth >= 4} {
+    return {}
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
-    if {$driver eq ""} {
-      return {}
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  if {[$driver findITerm CLK] ne "NULL"} {
+    return [expr {!$through_logic || [string match *enable_q* [$driver getName]] ? [list $driver] : {}}]
+  }
+  if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    set chain [enable_chain [[$driver findITerm A] getNet] [expr {$depth + 1}] $through_logic]
+    return [expr {[llength $chain] ? [concat $chain [list $driver]] : {}}]
+  }
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set chain [enable_chain [$iterm getNet] [expr {$depth + 1}] 1]
+    if {[llength $chain]} {
+      return [concat $chain [list $driver]]
     }
-    lappend chain $driver
-    if {[$driver findITerm CLK] ne "NULL"} {
-      return [lreverse $chain]
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return {}
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return {}
 }
@@ -192,40 +203,21 @@ dict for {region loads} $region_loads {
   dict set targets $region [centroid $loads]
 }
 
-# Build each branch along an L from the cluster to its loads
-set ::clock_trunk_local_nets {}
-set ::clock_trunk_branches {}
-set trunk_nets [list $root_net]
-dict for {region loads} $region_loads {
-  lassign [dict get $targets $region] target_x target_y
-  if {$region eq "ungated"} {
-    set source [odb::dbInst_create $block $root_master clock_trunk_ungated]
-    [$source findITerm A] connect $root_net
-    place_at $source $cluster_x [expr {$port_y - 4 * $row_height}]
-    set local_net [odb::dbNet_create $block clock_trunk_ungated_local]
-    $local_net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $local_net
-    }
-  } else {
-    set source [dict get $gates $region]
-    set local_net [[$source findITerm GCLK] getNet]
-    [$source findITerm GCLK] disconnect
-  }
+# Build a branch along an L from its source to the middle of its loads
+# The first repeater stands at the source, since an ICGx2 is too weak to
+# drive a branch. Branches differ in depth here; post_cts.tcl balances them.
+proc build_branch {region source output_pin local_net target} {
+  global block repeater_master repeater_step
+  lassign $target target_x target_y
   lassign [$source getLocation] from_x from_y
   set length_x [expr {$target_x - $from_x}]
   set length_y [expr {$target_y - $from_y}]
   set length [expr {abs($length_x) + abs($length_y)}]
-
-  # Space the repeaters at most repeater_step apart
-  # The first stands at the gate, whose ICGx2 is too weak to drive a branch.
-  # Branches differ in depth here; post_cts.tcl balances them.
   set repeaters [expr {1 + max(1, int(ceil(double($length) / $repeater_step)))}]
   set net [odb::dbNet_create $block clock_trunk_net_${region}_0]
   $net setSigType CLOCK
-  [$source findITerm [expr {$region eq "ungated" ? "Y" : "GCLK"}]] connect $net
-  lappend trunk_nets $net
+  [$source findITerm $output_pin] connect $net
+  set nets [list $net]
   for {set index 1} {$index <= $repeaters} {incr index} {
     set along [expr {double($index - 1) / ($repeaters - 1) * $length}]
     if {$along <= abs($length_x)} {
@@ -240,16 +232,107 @@ dict for {region loads} $region_loads {
     if {$index < $repeaters} {
       set net [odb::dbNet_create $block clock_trunk_net_${region}_$index]
       $net setSigType CLOCK
-      lappend trunk_nets $net
+      lappend nets $net
     } else {
       set net $local_net
     }
     [$inst findITerm Y] connect $net
     place_at $inst $x $y
   }
+  trunk_info "branch $region: [llength [$local_net getITerms]] loads at ([um $target_x], [um $target_y]) um, [um $length] um from [$source getName], $repeaters repeaters"
+  return [list [list [$inst getName] [$local_net getName]] $nets]
+}
+
+# Build the core branches
+set ::clock_trunk_local_nets {}
+set ::clock_trunk_branches {}
+set trunk_nets [list $root_net]
+dict for {region loads} $region_loads {
+  if {$region eq "ungated"} {
+    set source [odb::dbInst_create $block $root_master clock_trunk_ungated]
+    [$source findITerm A] connect $root_net
+    place_at $source $cluster_x [expr {$port_y - 5 * $row_height}]
+    set local_net [odb::dbNet_create $block clock_trunk_ungated_local]
+    $local_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+    set output_pin Y
+  } else {
+    set source [dict get $gates $region]
+    set local_net [[$source findITerm GCLK] getNet]
+    [$source findITerm GCLK] disconnect
+    set output_pin GCLK
+  }
+  lassign [build_branch $region $source $output_pin $local_net [dict get $targets $region]] branch nets
   lappend ::clock_trunk_local_nets [$local_net getName]
-  dict set ::clock_trunk_branches $region [list [$inst getName] [$local_net getName]]
-  trunk_info "branch $region: [llength $loads] loads at ([um $target_x], [um $target_y]) um, [um $length] um from [$source getName], $repeaters repeaters"
+  dict set ::clock_trunk_branches $region $branch
+  lappend trunk_nets {*}$nets
+}
+
+# Find the link clock port and the buffers' write gates
+set lnk_port [$block findBTerm lnk_clk]
+if {$lnk_port eq "NULL" || [$lnk_port getNet] eq "NULL"} {
+  utl::error FLW 954 "clock_trunk: lnk_clk is not a connected port"
+}
+set lnk_net [$lnk_port getNet]
+set lnk_box [$lnk_port getBBox]
+set lnk_y [expr {([$lnk_box yMin] + [$lnk_box yMax]) / 2}]
+set write_gates {}
+set lnk_ungated_loads {}
+foreach iterm [$lnk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {g_buffer\\?\[(\d+)\\?\]\.u_write_gate} [$inst getName] -> index]} {
+    dict set write_gates write$index $inst
+  } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    lappend lnk_ungated_loads $iterm
+  }
+}
+trunk_info "lnk_clk enters at ([um [expr {([$lnk_box xMin] + [$lnk_box xMax]) / 2}]], [um $lnk_y]) um, [dict size $write_gates] write gates, [llength $lnk_ungated_loads] ungated loads"
+
+# Place the link root below the core cluster, with the write gates in a column beside it
+# The core cluster takes five rows below the core port, and the link port is
+# one pin pitch from it, so the link column starts eight rows lower.
+set lnk_top [expr {min($lnk_y, $port_y - 8 * $row_height)}]
+set lnk_root [odb::dbInst_create $block $repeater_master clock_trunk_lnk_root]
+[$lnk_root findITerm A] connect $lnk_net
+set lnk_root_net [odb::dbNet_create $block clock_trunk_net_lnk_root]
+$lnk_root_net setSigType CLOCK
+[$lnk_root findITerm Y] connect $lnk_root_net
+place_at $lnk_root $root_x [expr {$lnk_top - 4 * $row_height}]
+lappend trunk_nets $lnk_root_net
+set slot 0
+dict for {region gate} [lsort -stride 2 -dictionary $write_gates] {
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $lnk_root_net
+  place_at $gate $cluster_x [expr {$lnk_top - $slot * $row_height}]
+  incr slot
+}
+
+# Build the link branches
+set ::clock_trunk_lnk_branches {}
+set lnk_ungated [odb::dbInst_create $block $repeater_master clock_trunk_lnk_ungated]
+[$lnk_ungated findITerm A] connect $lnk_root_net
+place_at $lnk_ungated $cluster_x [expr {$lnk_top - 9 * $row_height}]
+set lnk_local_net [odb::dbNet_create $block clock_trunk_lnk_ungated_local]
+$lnk_local_net setSigType CLOCK
+foreach iterm $lnk_ungated_loads {
+  $iterm disconnect
+  $iterm connect $lnk_local_net
+}
+lassign [build_branch lnk_ungated $lnk_ungated Y $lnk_local_net [centroid $lnk_ungated_loads]] branch nets
+lappend ::clock_trunk_local_nets [$lnk_local_net getName]
+dict set ::clock_trunk_lnk_branches lnk_ungated $branch
+lappend trunk_nets {*}$nets
+dict for {region gate} $write_gates {
+  set local_net [[$gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$local_net getITerms] [$gate findITerm GCLK]]
+  [$gate findITerm GCLK] disconnect
+  lassign [build_branch $region $gate GCLK $local_net [centroid $loads]] branch nets
+  lappend ::clock_trunk_local_nets [$local_net getName]
+  dict set ::clock_trunk_lnk_branches $region $branch
+  lappend trunk_nets {*}$nets
 }
 
 # Route the trunk at double spacing
@@ -276,7 +359,7 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set name [get_full_name $source]
     set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || $name eq "core_clk"} continue
+    if {$bterm eq "NULL" || $name in {core_clk lnk_clk}} continue
     lappend ::clock_trunk_local_nets [[$bterm getNet] getName]
   }
 }

@@ -154,44 +154,51 @@ proc arrival_middle {pins} {
   return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
 }
 
-# Balance the branches
+# Balance the branches of one clock
 # The local trees differ in depth, so a branch whose registers are clocked
 # early gets delay buffers ahead of its tree until the middle of its
-# arrivals is within CTS_BALANCE_STEP of the latest region's before balancing.
+# arrivals is within CTS_BALANCE_STEP of the latest branch's before balancing.
+proc balance_branches {branches_name} {
+  upvar #0 $branches_name branches
+  set block [ord::get_db_block]
+  set region_sinks {}
+  dict for {region branch} $branches {
+    dict set region_sinks $region [tree_sinks [lindex $branch 1]]
+  }
+  set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    set middles [dict map {region pins} $region_sinks {arrival_middle $pins}]
+    if {$round == 1} {
+      set latest [tcl::mathfunc::max {*}[dict values $middles]]
+    }
+    utl::info FLW 964 "post_cts: round $round, middles [join [lmap {region middle} $middles {format %s=%.0f $region $middle}]] ps"
+    set added 0
+    dict for {region middle} $middles {
+      if {$latest - $middle < $::env(CTS_BALANCE_STEP)} continue
+      lassign [dict get $branches $region] last_name local_name
+      set last [$block findInst $last_name]
+      set net [odb::dbNet_create $block clock_trunk_net_${region}_delay$round]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $delay_master clock_trunk_${region}_delay$round]
+      [$last findITerm Y] disconnect
+      [$last findITerm Y] connect $net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect [$block findNet $local_name]
+      lassign [$last getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set branches $region [list [$buffer getName] $local_name]
+      incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set region_sinks {}
-dict for {region branch} $::clock_trunk_branches {
-  dict set region_sinks $region [tree_sinks [lindex $branch 1]]
-}
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
-  set middles [dict map {region pins} $region_sinks {arrival_middle $pins}]
-  if {$round == 1} {
-    set latest [tcl::mathfunc::max {*}[dict values $middles]]
-  }
-  utl::info FLW 964 "post_cts: round $round, middles [join [lmap {region middle} $middles {format %s=%.0f $region $middle}]] ps"
-  set added 0
-  dict for {region middle} $middles {
-    if {$latest - $middle < $::env(CTS_BALANCE_STEP)} continue
-    lassign [dict get $::clock_trunk_branches $region] last_name local_name
-    set last [$block findInst $last_name]
-    set net [odb::dbNet_create $block clock_trunk_net_${region}_delay$round]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $delay_master clock_trunk_${region}_delay$round]
-    [$last findITerm Y] disconnect
-    [$last findITerm Y] connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect [$block findNet $local_name]
-    lassign [$last getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set ::clock_trunk_branches $region [list [$buffer getName] $local_name]
-    incr added
-  }
-  if {$added == 0} break
-  estimate_parasitics -placement
-}
+balance_branches ::clock_trunk_branches
+balance_branches ::clock_trunk_lnk_branches
 
 # Buffer the scan ports
 source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] plan.tcl]
 
+# Move the write pointers to their buffers first, since chains are stitched by location
+source [file join [file dirname [file normalize [info script]]] place_pointers.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr {round(5.4 * $dbu)}]
