@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pulse_sequencer.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-checks ci-flow bench mutants coverage early check-floorplan signoff record release feed-points clean
+.PHONY: all ci ci-checks ci-flow bench mutants coverage review-cases early check-floorplan signoff record release feed-points clean
 
 all: place
 
@@ -20,6 +20,10 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+# Run the review benches at RTL, each also on its faulty copy
+review-cases:
+	scripts/review_cases --faults
+
 # Check the placed database against the constraints and the floorplan
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
@@ -34,6 +38,7 @@ ci:
 
 ci-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	scripts/review_cases --faults
 
 ci-flow: place early check-floorplan
 

@@ -113,3 +113,33 @@ Second review
      - high
      - A qubit has a pulse in progress for ``D`` cycles from its release cycle, counted in cycles and never compared with ``T``. A follow with no pulse in progress takes the cycle of its head load as its release time.
      - bench ``idle_follow`` (follow after a ``TIME`` write 0x80001000 ahead, plain word on a second qubit on time)
+
+Release 1.1 review
+------------------
+
+The change that gates the stream buffers' write clocks and the configuration registers (section Clock gating of the Specification) was reviewed in the same way before its RTL was written. The reviewer's failing cases are given as found. The benches in ``tests/cases`` that cover them, and the faulty copies of the RTL on which each bench fails, are described in Verification, section Clock gating cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the ring-access sequencer behind the configuration gate, the gate's registered enable first passes the edge after the request is synchronized, so every access starts one core cycle late. The acknowledge and every register write move by a cycle, and a frequency word, qubit enable or ``run`` takes effect a cycle later. The reviewer also expected the ring reply to move by a ``ring_clk`` cycle in about one access of nine, which the bench did not show with these clocks.
+     - high
+     - The sequencer (request synchronizer, steps, acknowledge, address and data capture, status and read data) stays on the ungated branch. The gate's enable register samples the announce step, so the gate passes only the edge that ends the perform step, and core reset is ORed in after the register.
+     - bench ``ring_timing_bench`` (77 accesses after 4,000 idle cycles, at 77 request phases, traced cycle by cycle against release 1.0's trace), fails on the copy ``sequencer_gated``
+   * - P2
+     - A status counter behind the configuration gate misses a single release, because the release register has cleared before the gate passes its first edge, so ``RELEASED`` reads one low. A single drop is lost the same way.
+     - medium
+     - The ``RELEASED``, ``DROPPED`` and refused-write counters stay on the ungated branch.
+     - bench ``status_count_bench`` (single releases and drops after idle spells, counters read after each), fails on the copy ``counters_gated``
+   * - P3
+     - With the link-side buffer reset taken into the write-gate enable through a register, a short core reset alone clears the published write pointers one ``lnk_clk`` cycle late. The reviewer expected the core side to sample the old pointers and replay old words. In this design the core's buffer reset lasts at least 17.8 ns and still covers the late clear, so the bench saw no replay at eight phases.
+     - medium
+     - The reset enters the write-gate enable straight from the synchronizer's output, so the pointers clear at the first ``lnk_clk`` edge of the reset.
+     - bench ``short_core_reset_bench`` (0.3 ns core reset alone at eight link phases, words held, every write gate closed, no old word after it, pointers clear at the first edge), fails on the copy ``reset_registered`` through its check that the pointers clear at the first edge

@@ -3,6 +3,8 @@ Interface
 
 This document lists what is seen at the ports and registers of ``pulse_sequencer``. Cycle numbers count edges of the named clock. Where two requests can meet on one address or resource, the outcome is given in the last section.
 
+The block's clock gates are not visible at this interface. Release 1.1 added a gate for the configuration registers and a write-clock gate for each stream buffer, and it adds nothing to this document: every port, register and cycle given here is the same as in release 1.0.
+
 Ports
 -----
 

@@ -326,13 +326,28 @@ core_clk runs from its port to a root buffer and a cluster of regional clock gat
    * - engine 0 to ``ENGINES - 1``
      - the engine and its library
      - from a stage-3 candidate while the engine is the lowest free one until its last sample has left stage 10, a library access, core reset
+   * - configuration
+     - ``CONTROL``, ``LEAD``, ``QUBIT_ENABLE``, ``DRIVE_MAP`` and the slot table
+     - a ring access from its first step until it finishes, core reset after the register
    * - none
-     - time counter, measurement input, combiner, configuration, core ends of the crossings
+     - time counter, measurement input, combiner, ring-access sequencer, status counters, reset control, gate enable registers, core ends of the crossings
      - always running
 
 Because the fetch enable is registered, a word that arrives while the fetch region is idle is read one cycle later than a word that arrives while the region runs. Only a word that is already due when it arrives shows this, and it plays one cycle later.
 
 The engine gate's enable register is loaded in the same cycle as the release register, so the engine's first gated edge loads its event. The bank and engine enables take the stage-3 candidate without the winner's compare, which is the longest path of that stage, so a gate can open for a cycle in which nothing is released. Such an edge changes no register that a sample or a ring read depends on. The combiner adds an engine's output only while that engine's valid bit is set.
+
+The configuration gate holds the registers that only a ring write changes. Its enable register samples the announce step, the first step of an access, so the gate passes exactly the edge that ends the perform step. That is the one edge at which a ring write changes these registers, the same edge as in release 1.0. The synchronized core reset is ORed in after the register, so the gate passes every edge of a core reset from the first. The ring-access sequencer and the status counters stay on the ungated branch. A sequencer behind the gate would see every request one cycle late, because a registered enable opens its gate one cycle after the signal that it samples. That would move the acknowledge and every register update by one core cycle, and a pulse released by a ``CONTROL.run`` write would play one cycle later. A counter behind the gate would lose the last release or drop of a burst, because the release register has cleared before the gate passes its first edge.
+
+Each stream buffer has a write gate on ``lnk_clk`` (``g_buffer[b].u_write_gate``). It clocks the buffer's write port and the write pointers and published Gray write pointers of its four qubits. Its enable has no register, so it is formed in the cycle before the edge from flops of the stream input, and it is true for any of these:
+
+- a word for the buffer at the head of the queue, whether or not the buffer has room;
+- a write into the buffer in the previous cycle, because the Gray pointer is published one cycle after the write and the core would otherwise never see the last word;
+- the link-side buffer reset, taken straight from its synchronizer, so that the pointers clear at the first ``lnk_clk`` edge of the reset, as they did without the gate.
+
+A registered reset term would clear the pointers one ``lnk_clk`` cycle later. The core's buffer reset, held for at least 17.8 ns, would still cover that, but the link side's clearing time of section Resets would no longer hold, so the term is taken straight. The port registers, the two-word queue, ``stream_tready``, the read-pointer synchronizers and the reset synchronizers stay on the ungated ``lnk_clk`` tree, because the queue's full test reads the synchronized read pointers, which must follow the core's reads while a buffer is not written.
+
+No port shows the gates. Every port cycle, register access and latency is the same as without them.
 
 As built, a BUFx24 root buffer stands next to the ``core_clk`` port and drives the gate cluster: seven ICGx2 gates in one column with a BUFx24 that starts the ungated branch. Each gate drives a chain of BUFx12f repeaters, at most 100 um apart, to the middle of its region, where a local tree of BUFx12f buffers takes over. The branches were planned on M6 and M7 but route mostly on M4 and M5, with a little M6, because the router applies one clock layer range to the trunk and the upper tree levels alike. On the release run the trunk meets its targets with an insertion delay of 300.6 ps at SS and 207.8 ps at FF and a skew of 41.1 and 36.8 ps (Core clock trunk).
 
@@ -369,7 +384,7 @@ The margins between die and core are 2.16 um on the east and west edges and 1.08
      - Contents
    * - West
      - 0 to 30%
-     - stream buffers in two rows of four along the north and south edges, stream input, pointer crossings, clock port and gate cluster
+     - stream buffers in two rows of four along the north and south edges, with the write pointers of each buffer beside its write pins, stream input, pointer crossings, clock ports, the core gate cluster and the column of write gates
    * - West center
      - 25 to 55%
      - fetch, heads, deadline arbiter, latest results, time counter

@@ -246,6 +246,77 @@ The three surviving mutants change nothing that a port-level test can see. Each 
      - bank 1's reset no longer masks a frame change of qubit 10's offset
      - A frame change reaches the bank only from the release register, which the first reset edge clears. The synchronized reset lasts at least two edges and keeps bank 1's gate open, so the second edge clears the offset. A run that aimed a core reset at qubit 10's frame change read ``OFFSET[10]`` as 0 after it, and the next pulse of qubit 10 matched the model.
 
+Clock gating cases
+------------------
+
+Release 1.1 adds a write-clock gate on ``lnk_clk`` for each stream buffer and a configuration gate on ``core_clk`` for ``CONTROL``, ``LEAD``, ``QUBIT_ENABLE``, ``DRIVE_MAP`` and the slot table. No port cycle may move with them. Three benches in ``tests/cases`` cover the failing cases P1 to P3 of the Design review. Each instantiates ``pulse_sequencer`` directly, with the clocks and clock phases of the top-level bench and a shared ring master and stream driver (``tests/cases/slice_harness.svh``). They are built with Verilator as the sign-off command builds the top-level bench, with unknown state drawn from seed 1.
+
+You run them with ``scripts/review_cases`` from the project's root. It builds each bench, runs it, prints every phase line and compares the ring timing trace with its reference. With ``--faults`` it also builds each case on its faulty copy of the RTL and requires it to fail there, and ``make review-cases`` runs it so. ``--cross`` runs every case on every faulty copy and reports the cases that a copy is not made for without judging them. ``--record`` renews the reference from the RTL and models of commit 0e893dd (release 1.0), which it unpacks with ``git archive`` into the run folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it checks
+     - Specification rules
+   * - ``ring_timing_bench``
+     - After 4,000 idle core cycles with every regional gate closed, 77 ring accesses in three rounds: writes of ``CONTROL``, ``LEAD``, ``QUBIT_ENABLE``, ``DRIVE_MAP``, six slot entries, ``FREQUENCY`` and ``OFFSET``, ``FLUSH``, ``TIME`` and a library word, and reads of ``LEAD``, ``FREQUENCY``, ``OFFSET``, ``CONTROL``, ``FLUSH``, ``TIME``, the library word, ``STATUS``, ``RELEASED``, ``RING_ID`` and an unmapped address. Before each access the ring clock is moved 0.05 ns against ``core_clk``, so each round meets every request phase. A late word of qubit 3 waits for each ``CONTROL.run`` write. The bench writes a trace of the core cycle of every acknowledge edge and register update (``u_config.run``, ``lead``, ``qubit_enable``, ``drive_map``, ``slot_table``, frequency and offset words, the start of qubit 3's accumulator), every ``TIME`` jump, head change and drive sample, and the ring cycle, status and data of every response frame. The script compares it line by line with ``tests/cases/ring_timing_reference.txt``, the same bench's trace on release 1.0.
+     - register ring, frame unit, pulse pipeline, time counter
+   * - ``status_count_bench``
+     - Releases and drops apart, each after 2,500 idle core cycles: three single releases, three single drops (a branch that plays on result 1, due and waiting, dropped by a result 0), two releases in consecutive cycles and two drops in one cycle. After each event ``RELEASED`` and ``DROPPED`` must equal the events made, every release must show on its drive line and no drop may play. One refused library write while running is counted in ``REFUSED_WRITES``.
+     - due rule and arbitration, configuration registers, envelope library
+   * - ``short_core_reset_bench``
+     - Eight times: 47 words held for qubits 0, 1, 6, 14, 27 and 31 (one in each head, the rest in the buffers, 31 for qubit 31) with the qubits disabled, 400 quiet link cycles with every write gate closed, then ``core_rst_n`` low for 0.3 ns alone at a link phase of 0.10 to 1.41 ns, twice across a ``lnk_clk`` edge. ``stream_tready`` must be low in the next link cycle and the reset values must read back. With the qubits enabled and ``run`` set, no head may load, no pulse may play and ``RELEASED`` must stay 0 until ``T`` reaches 6,500, past every old start time, and one new word must then play once. Two internal checks name the cause: the core must see only cleared write pointers after its buffer reset, and the published write pointers must be clear one ``lnk_clk`` cycle after the link-side buffer reset is first high.
+     - resets (core reset alone), buffer reset, buffering
+
+The faulty copies are the patches in ``tests/cases/faults``. Each is a unified diff against ``rtl/`` with a description in its first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Case made for
+   * - ``sequencer_gated``
+     - request steps, acknowledge and address capture of ``u_config`` on ``config_clock``, the gate opened by the synchronized request
+     - P1, ``ring_timing_bench``
+   * - ``counters_gated``
+     - released, dropped and refused counts on ``config_clock``, the gate opened by the event itself
+     - P2, ``status_count_bench``
+   * - ``reset_registered``
+     - the write-gate enable takes the link-side buffer reset from a flop instead of the synchronizer's output
+     - P3, ``short_core_reset_bench``
+
+The results below come from ``scripts/review_cases --record --faults --cross`` with the new benches on the RTL of commit 20b9e2a. The three cases passed on the RTL and each copy failed its own case. The run took 174 s with two builds side by side. Each build took 21 to 31 s and each run under 1 s of Verilator's wall time. Without ``--faults`` the script took 46 s, with ``--faults`` 70 s. Other jobs shared the machine during these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``ring_timing_bench``
+     - ``status_count_bench``
+     - ``short_core_reset_bench``
+   * - release 1.1
+     - pass, 286 trace lines equal to release 1.0
+     - pass, 5 releases and 5 drops, all 9 event cycles with the configuration gate closed
+     - pass, 8 resets
+   * - ``sequencer_gated``
+     - fail, 136 of 286 lines differ
+     - pass
+     - pass
+   * - ``counters_gated``
+     - fail, 3 ``RELEASED`` reads of 0
+     - fail at the first single release, ``RELEASED`` reads 0
+     - fail, ``RELEASED`` reads 0 after the new word
+   * - ``reset_registered``
+     - pass
+     - pass
+     - fail at the first reset, published write pointers not cleared at the first edge
+
+On ``sequencer_gated`` every acknowledge rise and every register update comes one core cycle late. At the ports the four ``TIME`` reads ahead of the ``TIME`` write answer one higher, and each pulse released by a ``run`` write reaches the drive lines one cycle later. No response frame moves by a ``ring_clk`` cycle. The acknowledge rises 6.697 to 7.763 ns after the ring edge that raised the request on the RTL and 7.808 to 8.874 ns on the copy, and the ring node samples it at the next ring edge, 10 ns after that edge. With these clocks a request taken one core cycle late therefore leaves the response where it was.
+
+On ``reset_registered`` no old word plays. The pointers clear one ``lnk_clk`` cycle late but still long before the core side leaves its buffer reset, which lasts at least 17.8 ns (Specification, section Resets). Only the internal check of the published write pointers fails, and with the internal checks off the bench passes on this copy. A copy without the reset term in the write-gate enable, run by hand in the same way, failed with the internal checks off as well ("an old word played after the reset").
+
 Not checked
 -----------
 

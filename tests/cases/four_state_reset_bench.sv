@@ -56,6 +56,7 @@ module four_state_reset_bench;
   );
 
   integer unknown = 0;
+  integer unknown_enables = 0;
   integer cycle;
   reg skip_core, skip_lnk, skip_ring;
 
@@ -72,6 +73,22 @@ module four_state_reset_bench;
         end
     end
   endtask
+
+  // Count an unknown enable of one clock gate
+  task check_enable(input [8*64-1:0] name, input value);
+    begin
+      if (value === 1'bx || value === 1'bz) begin
+        unknown_enables = unknown_enables + 1;
+        if (cycle == 0 || cycle == CHECK_CYCLES - 1)
+          $display("four_state_reset_bench: cycle %0d: gate %0s ENA is %b", cycle, name, value);
+      end
+    end
+  endtask
+
+  // Enable pins of every ICG in the netlist
+  // The script writes this file from the ICG instances it finds, with a
+  // check_enables task that calls check_enable once for each of them.
+  `include "clock_gate_enables.vh"
 
   initial begin
     skip_core = $test$plusargs("no_core_reset");
@@ -106,12 +123,14 @@ module four_state_reset_bench;
       check("drive_0_q", drive_0_q, 14);
       check("drive_1_i", drive_1_i, 14);
       check("drive_1_q", drive_1_q, 14);
+      check_enables;
     end
-    $display("four_state_reset_bench: checked %0d cycles after release", CHECK_CYCLES);
-    if (unknown == 0)
+    $display("four_state_reset_bench: checked %0d cycles after release, %0d clock gate enables", CHECK_CYCLES, GATES);
+    if (unknown == 0 && unknown_enables == 0)
       $display("four_state_reset_bench: RESULT PASS");
     else
-      $display("four_state_reset_bench: RESULT FAIL with %0d unknown output bits over %0d cycles", unknown, CHECK_CYCLES);
+      $display("four_state_reset_bench: RESULT FAIL with %0d unknown output bits and %0d unknown enables over %0d cycles",
+               unknown, unknown_enables, CHECK_CYCLES);
     $finish;
   end
 
