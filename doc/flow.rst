@@ -210,16 +210,17 @@ Each margin's reason is given beside it in its file. The ECO stage extracts the 
 Clock trunk
 -----------
 
-The trunk is built in two hooks around ORFS's ``clock_tree_synthesis``. The structure it gives is described in Core clock trunk.
+The trunks of ``core_clk`` and ``lnk_clk`` are built in two hooks around ORFS's ``clock_tree_synthesis``. The structure they give is described in Clock trunk. One step comes earlier: after global placement, ``place_pointers.tcl`` (sourced by ``scan_stitch.tcl`` before the chains are stitched) moves the 48 pointer registers behind each write gate to a block beside their stream buffer's write pins, and detailed placement legalizes them.
 
 Before the tree builder, ``clock_trunk.tcl``:
 
-1. finds the regional gates on the ``core_clk`` port net (``u_fetch_gate``, ``g_bank_gate[n]``, ``g_engine_gate[n]``) and the enable register behind each,
+1. finds the regional gates on the ``core_clk`` port net (``u_fetch_gate``, ``g_bank_gate[n]``, ``g_engine_gate[n]``, ``u_config_gate``) and the enable register behind each, through buffers and inverters or, for the configuration gate, through the OR with the core reset,
 2. notes the macro clock pins and takes them off their nets,
 3. places the root buffer 1 um inside the core at the port's height, and stacks the gates and their enable registers in a column beside it,
 4. builds each branch from its gate, or from ``clock_trunk_ungated``, along an L to the centroid of its loads, with a repeater at the gate and the rest at most 100 um apart,
-5. gives the trunk nets the rule ``clock_trunk`` (double spacing on M4 to M7),
-6. passes the tree builder the nets that get local trees through ``CTS_ARGS`` (``-clk_nets``), which are the seven gated nets, the ungated one and the ``lnk_clk`` and ``ring_clk`` port nets, with BUFx12f_ASAP7_75t_SL as buffer and root.
+5. places the ``lnk_clk`` root buffer at the west edge eight rows below the core cluster, the eight write gates in a column beside it and ``clock_trunk_lnk_ungated`` below them, and builds a branch from each write gate to its buffer and from ``clock_trunk_lnk_ungated`` to the ungated ``lnk_clk`` loads,
+6. gives the trunk nets of both clocks the rule ``clock_trunk`` (double spacing on M4 to M7),
+7. passes the tree builder the nets that get local trees through ``CTS_ARGS`` (``-clk_nets``), which are the eight gated core nets, the ungated core net, the eight write-gate nets, the ungated ``lnk_clk`` net and the ``ring_clk`` port net, with BUFx12f_ASAP7_75t_SL as buffer and root.
 
 Without the ``-clk_nets`` list the tree builder would buffer the trunk again, and a net behind a gate gets a tree only when it is listed. Clock wires are estimated with the resistance of M5 (19 ohm/um), in place of the platform's clock estimate of 51 ohm/um.
 
@@ -227,7 +228,7 @@ After the tree builder, ``post_cts.tcl``:
 
 1. hangs each macro clock pin on the nearest leaf buffer of its register tree that has no macro pin yet, unless that leaf is more than ``CTS_MACRO_PIN_DISTANCE`` farther than the nearest leaf, in which case the nearest is taken,
 2. moves every register clock pin that lies more than ``CTS_SINK_DISTANCE`` (Manhattan) from its leaf buffer to the nearest leaf of the same tree, when that one is at most half as far,
-3. balances the branches in up to ``CTS_BALANCE_ROUNDS`` rounds. Each round measures the middle of every region's clock arrivals and puts a ``CTS_DELAY_BUFFER`` at the end of each branch whose middle is ``CTS_BALANCE_STEP`` or more before the latest middle of the first round,
+3. balances the branches of each clock in up to ``CTS_BALANCE_ROUNDS`` rounds, the core branches among themselves and the ``lnk_clk`` branches among themselves. Each round measures the middle of every branch's clock arrivals and puts a ``CTS_DELAY_BUFFER`` at the end of each branch whose middle is ``CTS_BALANCE_STEP`` or more before the latest middle of the first round,
 4. buffers the bare scan ports (``port_buffers.tcl``),
 5. reads ``CTS_SDC_FILE`` again, because the port budgets count from the mean clock arrival, which exists only once the tree is built,
 6. writes the tree before repair to ``4_1_tree.odb``, repairs setup and then hold, and legalizes the repair buffers.
@@ -274,8 +275,12 @@ The trunk's buffers and nets carry names of their own, because a Verilog netlist
      - ``clock_trunk_REGION_delayr``, ``clock_trunk_net_REGION_delayr``
    * - root net of the ungated tree
      - ``clock_trunk_ungated_local``
+   * - ``lnk_clk`` root buffer and its output net
+     - ``clock_trunk_lnk_root``, ``clock_trunk_net_lnk_root``
+   * - ``lnk_clk`` ungated branch start and the root net of its tree
+     - ``clock_trunk_lnk_ungated``, ``clock_trunk_lnk_ungated_local``
 
-The last buffer of a branch drives the root net of the region's tree, which keeps its RTL name (``fetch_clock``, for example). ``REGION`` is ``fetch``, ``bank0`` to ``bank3``, ``engine0``, ``engine1`` or ``ungated``. The tree builder names its own buffers and nets ``clkbuf_*`` and ``clknet_*``.
+The last buffer of a branch drives the root net of the region's tree, which keeps its RTL name (``fetch_clock``, for example). ``REGION`` is ``fetch``, ``bank0`` to ``bank3``, ``engine0``, ``engine1``, ``config`` or ``ungated`` on ``core_clk``, and ``write0`` to ``write7`` or ``lnk_ungated`` on ``lnk_clk``. The tree builder names its own buffers and nets ``clkbuf_*`` and ``clknet_*``.
 
 History
 ~~~~~~~
@@ -315,16 +320,22 @@ Trunk report
    * - ``TRUNK_PARASITICS``
      - ``placement``
      - ``global_routing`` times a globally routed database from its routes
+   * - ``TRUNK_CORE_GATES``
+     - 6 and one for each envelope library
+     - regional gates expected on ``core_clk``
+   * - ``TRUNK_WRITE_GATES``
+     - one for each stream buffer
+     - write gates expected on ``lnk_clk``
    * - ``FLOW_HOME``
      - the installed ORFS flow
      - ORFS, for the libraries and the wire estimate
 
-The report covers ``core_clk`` only. Its limits are 350 ps of insertion, 80 ps of skew, 70 % of the core flops behind a regional gate and a non-negative enable slack at all seven gates.
+On ``core_clk`` its limits are 350 ps of insertion, 80 ps of skew, 70 % of the core flops behind a regional gate and a non-negative enable slack at every regional gate. On ``lnk_clk`` it prints the insertion and skew of each branch with no limit, and requires a non-negative enable slack at every write gate. A database with fewer gates than expected fails, so release 1.0's database fails the two gate counts unless they are set to 7 and 0.
 
 Clock report
 ~~~~~~~~~~~~
 
-``scripts/clock_report.tcl`` gives the latest insertion and the skew of all three clocks over their flops and macro clock pins, and the routed clock wire by layer, one corner a session. It reads the corner, constraints and SPEF as the trunk report does, checks no target and exits non-zero when a file is missing or the annotation report cannot be read. ``make signoff`` runs it at both corners into ``build/own_checks``:
+``scripts/clock_report.tcl`` gives the latest insertion and the skew of all three clocks over their flops and macro clock pins, and the routed clock wire by layer, one corner a session. It reads the corner, constraints and SPEF as the trunk report does (``CLOCK_PARASITICS`` set to ``placement`` or ``global_routing`` times an unrouted database and leaves out the wire table), checks no target and exits non-zero when a file is missing or the annotation report cannot be read. ``make signoff`` runs it at both corners into ``build/own_checks``:
 
 .. code-block:: sh
 

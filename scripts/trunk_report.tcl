@@ -342,21 +342,23 @@ set worst_write_enable [print_enables lnk_clk branch $write_gates]
 puts ""
 
 # Count the gates that the targets expect
-# By default every core gate of the netlist must hang on core_clk, and every
-# stream buffer macro must have a write gate on lnk_clk, so a database
-# without write gates fails that target unless TRUNK_WRITE_GATES is 0.
-set netlist_gates 0
+# By default the core has one gate for fetch, four for the banks, one for the
+# configuration registers and one for each envelope library, and every
+# stream buffer macro has a write gate on lnk_clk. A database of an older
+# design fails these targets unless TRUNK_CORE_GATES and TRUNK_WRITE_GATES
+# are set to its counts.
+set planned_core_gates 6
 set stream_buffers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] && [gate_region [$inst getName]] ne ""} {
-    incr netlist_gates
+  if {$master eq "fakeram7_256x32"} {
+    incr planned_core_gates
   }
   if {$master eq "fakeregfile_128x64"} {
     incr stream_buffers
   }
 }
-set core_gates [setting TRUNK_CORE_GATES $netlist_gates]
+set core_gates [setting TRUNK_CORE_GATES $planned_core_gates]
 set expected_write_gates [setting TRUNK_WRITE_GATES $stream_buffers]
 foreach count [list $core_gates $expected_write_gates] {
   if {![string is integer -strict $count] || $count < 0} {
