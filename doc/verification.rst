@@ -317,6 +317,54 @@ On ``sequencer_gated`` every acknowledge rise and every register update comes on
 
 On ``reset_registered`` no old word plays. The pointers clear one ``lnk_clk`` cycle late but still long before the core side leaves its buffer reset, which lasts at least 17.8 ns (Specification, section Resets). Only the internal check of the published write pointers fails, and with the internal checks off the bench passes on this copy. A copy without the reset term in the write-gate enable, run by hand in the same way, failed with the internal checks off as well ("an old word played after the reset").
 
+Four-state reset
+----------------
+
+``scripts/four_state_reset`` simulates a gate netlist in Icarus with the kit's cell models and no initial flop values. The bench ``tests/cases/four_state_reset_bench.sv`` holds all three resets for 40 ``ring_clk`` cycles (they are released at 554 ns), waits 64 more and then checks in 64 core cycles that ``stream_tready``, ``ring_out_frame``, ``ring_out_data``, the four drive outputs and the ``ENA`` pin of every ICG instance are known. The script finds the ICG instances in the netlist. ``make signoff`` runs it on the hand-off netlist. You can give another netlist with ``--netlist``, and ``--skip-reset core``, ``lnk`` or ``ring`` leaves one reset out. The script prints the Icarus it uses. Version 13 must come first in ``PATH``, because with Icarus 12.0 every checked output stays unknown.
+
+The plain four-state run fails on both netlists below. The enable of ``u_fetch_gate.u_icg`` stays unknown, although every flop behind it is reset in the RTL. The cause is bit 0 of some ``read_pointer`` registers of the fetch unit, whose D logic takes the flop's own output on both branches. During the reset D is 0 for either value of the flop, but a four-state gate with an unknown on both inputs gives an unknown (Idle and standby power on release 1.0, section Four-state unknown).
+
+When the plain run fails, the script resolves such flops and runs the bench again:
+
+1. It dumps the top-level nets over a window inside the reset, first from 200.5 to 230.5 ns, and lists the flops whose next state is unknown.
+2. For each of them it evaluates the next-state logic back to flop outputs, ports, macro outputs and constants, with each cell's Liberty function. This is done once with the flop's own output at 0 and once at 1, and every other input of the cone keeps its simulated value, unknown included.
+3. A flop is resolved only when both evaluations give the same known value, every other cone input holds its value over the window, clear and preset are inactive and its clock toggles in the window. The value is then forced on the flop's data net after the scan mux for that window and released at its end.
+4. The next round uses a window 40 ns later and stops when no flop resolves, after six rounds at most. The last window must end before the resets are released.
+
+The step is exact and not a waiver. Where the simulation gives a known value, the silicon has that value, and the cone is evaluated for both values of the flop's own output and for every value of its unknown inputs, which do not change during the window. The forced value is therefore the value that the flop loads at every clock edge in the window, whatever state it powered up in. A flop whose next state depends on any other unknown is left alone, and the check passes only when nothing it watches is unknown after the resolved run. ``--no-resolve`` judges the plain run alone.
+
+The results below come from ``scripts/four_state_reset`` with the bench of this section. A run that resolves flops took 70 to 90 s, with up to three runs side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and resets
+     - Plain run
+     - Resolved flops (all to 0, in round 1)
+     - After resolution
+   * - release 1.1 synthesis result (``1_2_yosys.v``), 16 ICG instances (4 bank, 2 engine, fetch, configuration and 8 write gates)
+     - fetch gate enable unknown
+     - ``u_fetch.read_pointer[q][0]`` for q = 9, 18, 23 and 29
+     - pass, 16 enables known
+   * - release 1.0 hand-off netlist, 7 ICG instances
+     - fetch gate enable unknown
+     - ``u_fetch.read_pointer[q][0]`` for q = 0, 1, 2, 3, 5, 8, 13, 14, 25 and 26
+     - pass, 7 enables known
+   * - release 1.1 synthesis result, ``--skip-reset core``
+     - 4 drive outputs and 7 enables unknown (bank, engine and fetch gates)
+     - the same four as with every reset
+     - fail, the same outputs and enables unknown
+   * - release 1.1 synthesis result, ``--skip-reset ring``
+     - the drive outputs, ``ring_out_frame``, ``ring_out_data`` and 8 enables unknown (bank, engine, configuration and fetch gates)
+     - the same four
+     - fail, the same outputs and enables unknown
+   * - release 1.1 synthesis result, ``--skip-reset lnk``
+     - fetch gate enable unknown
+     - the same four
+     - pass
+
+The ten flops resolved on the hand-off netlist are the ten named in that record. A missing link reset is not a bad input for this check. The link side's buffer reset in ``rtl/reset_control.sv`` is taken from ``core_rst_n`` and ``lnk_rst_n`` together, and the core reset alone leaves nothing unknown that the bench watches.
+
 Not checked
 -----------
 

@@ -46,6 +46,14 @@ class Netlist:
     def masters(self):
         return [master for master, _ in self.instances.values()]
 
+    def source(self, net):
+        """Driving instance and pin of a net, through assigns, and the net reached."""
+        seen = set()
+        while net not in self.drivers and net in self.aliases and net not in seen:
+            seen.add(net)
+            net = self.aliases[net]
+        return self.drivers.get(net), net
+
 
 def write_verilog_from_odb(odb, target, threads=4):
     """Write the netlist of a database with OpenROAD."""

@@ -90,6 +90,30 @@ module four_state_reset_bench;
   // check_enables task that calls check_enable once for each of them.
   `include "clock_gate_enables.vh"
 
+  // Forces on flops whose next state the script resolved
+  // The script writes this file, empty for the plain four-state run. Each
+  // force holds the flop's data net, after its scan mux, for one window
+  // inside the reset.
+  `include "resolved_flops.vh"
+
+  // Dump the top-level nets over one window of the reset, then stop
+  integer dump_from_ps, dump_window_ps;
+  reg [8*256-1:0] dump_file;
+  initial
+    if ($value$plusargs("dump_from_ps=%d", dump_from_ps)) begin
+      if (!$value$plusargs("dump_window_ps=%d", dump_window_ps))
+        dump_window_ps = 0;
+      if (!$value$plusargs("dump_file=%s", dump_file))
+        dump_file = "window.vcd";
+      #(dump_from_ps / 1000.0);
+      $dumpfile(dump_file);
+      $dumpvars(1, dut);
+      #(dump_window_ps / 1000.0);
+      $dumpflush;
+      $display("four_state_reset_bench: dumped %0.1f to %0.1f ns", dump_from_ps / 1000.0, $realtime);
+      $finish;
+    end
+
   initial begin
     skip_core = $test$plusargs("no_core_reset");
     skip_lnk = $test$plusargs("no_lnk_reset");
