@@ -63,6 +63,8 @@ signoff: handoff
 	scripts/scan_flush --odb $(FINAL_ODB) --work $(OWN_CHECKS)/scan_flush || status=1; \
 	scripts/four_state_reset --netlist $(HANDOFF_DIR)/pulse_sequencer.v --work $(OWN_CHECKS)/four_state_reset || status=1; \
 	scripts/slvt_share $(FINAL_ODB) --work $(OWN_CHECKS)/slvt_share || status=1; \
+	scripts/review_cases --faults --work $(OWN_CHECKS)/review_cases || status=1; \
+	scripts/idle_power --work $(OWN_CHECKS)/idle_power || status=1; \
 	PLACED_ODB=$(abspath $(FINAL_ODB)) SYNTH_ODB=$(SYNTH_ODB) FLOW_CONFIG=$(abspath flow/config.mk) \
 	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
