@@ -6,23 +6,25 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view and every measured figure in this document comes from run G, a clean build of the whole flow (Release run (run G), ``runs/release_run.rst``). When the design is run again, the tables are refreshed from the new run.
+Every view and every measured figure in this document comes from run I, a clean clone of the repository at bb5e55e built with ``make handoff`` on 11 threads. The commit that releases the views is named in the README. When the design is run again, the tables are refreshed from the new run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run G
-   * - Synthesis to detailed routing, from a clean checkout on 11 threads
-     - commit 76f0487
-   * - ECO stage (passed through with repair off), GDS and hand-off views
-     - commit 76f0487, ``make handoff``
-   * - Views in ``views/`` (LEF unchanged, both timing models and both SDC files refreshed)
-     - commit 11888e7
-   * - Whole sign-off run and own checks on that GDS and database
-     - commit 2edb39c, ``make signoff``, SIGNOFF PASS with 29 checks passed and every own check passed
+     - Run I
+   * - Synthesis to detailed routing, from a clean clone on 11 threads
+     - commit bb5e55e
+   * - ECO stage (nothing to repair), GDS and hand-off views
+     - commit bb5e55e, ``make handoff``
+   * - Views in ``views/`` (LEF with a lower obstruction, both timing models and both SDC files refreshed)
+     - copied from run I's ``build/handoff``
+   * - Whole sign-off run on that GDS and database
+     - the sign-off command of ``make signoff``, run in the same clone with ``signoff/pulse_sequencer.toml`` of 605a347 (the crossing list), SIGNOFF FAIL with 27 checks passed and two failed
+   * - Own checks on the same database (trunk report, clock report, scan flush, four-state reset, SLVT share, floorplan check, review cases)
+     - scripts of f7449ab, every check passed
 
-The block is signed off, with the results listed in Status below.
+Run I is not signed off. Its sign-off run failed only the two checks that compare it with files of release 1.0, the committed views and the recorded figures (Status, below).
 
 Views
 -----
@@ -69,9 +71,9 @@ The SDC files time the block on its own netlist and SPEF. They hold the port bud
 Pins
 ----
 
-Each pin's layer runs across its edge. Pins on the west and east edges alternate between M4 and M6, and pins on the south edge between M5 and M7. The north edge has no pin. Every pin is 0.192 um deep. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, and neighbouring pins are 0.480 um apart. The tables give positions of pin centres in block coordinates, along the edge from its south end (west and east edges) or its west end (south edge).
+Each pin's layer runs across its edge. Pins on the west and east edges alternate between M4 and M6, and pins on the south edge between M5 and M7. The north edge has no pin. Every pin is 0.192 um deep. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, and neighbouring pins are 0.480 um apart. The tables give positions of pin centres in block coordinates, along the edge from its south end (west and east edges) or its west end (south edge). The pins are those of release 1.0.
 
-.. list-table:: Pins by edge (run G, LEF and floorplan log)
+.. list-table:: Pins by edge (run I, LEF)
    :header-rows: 1
 
    * - Edge
@@ -90,7 +92,7 @@ Each pin's layer runs across its edge. Pins on the west and east edges alternate
      - 0
      -
 
-.. list-table:: Pin positions (run G, LEF)
+.. list-table:: Pin positions (run I, LEF)
    :header-rows: 1
 
    * - Ports
@@ -129,15 +131,15 @@ Routing over the block
 
 The block's LEF blocks every layer that the block uses and leaves the layers above free. The chip's M8 supply straps must cross the block at the feed rows given under Power.
 
-.. list-table:: Layers over the block (run G)
+.. list-table:: Layers over the block (run I)
    :header-rows: 1
 
    * - Layers
      - Over the block
      - Source
    * - M1 to M7
-     - blocked from the south edge up to 135.167 um, the top of the block's highest wire, against a die height of 135.54 um
-     - LEF obstruction, and a search of the routed database for its highest shape
+     - blocked from the south edge up to 135.095 um, the top of the block's highest wire, against a die height of 135.54 um (135.167 um in release 1.0)
+     - LEF obstruction, which covers the shapes of the routed database
    * - M8, M9
      - free, no wire of the block
      - sign-off routing check (no net above M7, no wire on M8 or M9)
@@ -147,9 +149,11 @@ The narrow strip along the north edge above the obstruction holds no shape of th
 Clocks
 ------
 
-Each clock enters at its port and is buffered inside the block. ``core_clk`` goes straight to the root buffer of the trunk beside its port (Core clock trunk). The port budgets below count from the mean clock arrival at the block's registers, so you balance the chip's clock for the registers that talk to the block against that mean arrival. The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which your STA uses with the model.
+Each clock enters at its port and is buffered inside the block. ``core_clk`` and ``lnk_clk`` go straight to the root buffers of their trunks beside their ports (Clock trunk). The port budgets below count from the mean clock arrival at the block's registers, so you balance the chip's clock for the registers that talk to the block against that mean arrival. The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, which your STA uses with the model.
 
-.. list-table:: Clock ports (run G, LEF and timing models)
+Release 1.1 gates the write clock of each stream buffer. Inside the block, ``lnk_clk`` now runs through a root buffer and then through one of eight write-clock gates or into the ungated ``lnk_clk`` tree. The port registers of the stream port are on the ungated tree, as before, and you balance the chip's ``lnk_clk`` against the mean arrival as for the other clocks. Nothing changes at the pins. The ``lnk_clk`` port, its budgets and the stream protocol are those of release 1.0, and only the insertion delay and the pin capacitance of ``lnk_clk`` have moved.
+
+.. list-table:: Clock ports (run I, LEF and timing models)
    :header-rows: 1
 
    * - Clock
@@ -169,15 +173,15 @@ Each clock enters at its port and is buffered inside the block. ``core_clk`` goe
      - 67.280
      - 1600 ps
      - 10 ns
-     - 5.78, 6.28
+     - 2.89, 3.38
    * - ``ring_clk``
      - south, M5
      - 163.596
      - 10 ns
      - 10 ns
-     - 5.89, 6.39
+     - 5.31, 5.81
 
-.. list-table:: Insertion delay of the rising edge, in ps (run G)
+.. list-table:: Insertion delay of the rising edge, in ps (run I)
    :header-rows: 1
 
    * - Clock
@@ -188,30 +192,30 @@ Each clock enters at its port and is buffered inside the block. ``core_clk`` goe
      - Mean register arrival SS
      - Mean register arrival FF
    * - ``core_clk``
-     - 223.7
-     - 276.2
-     - 150.8
-     - 193.3
-     - 263.1
-     - 175.8
+     - 218.3
+     - 283.5
+     - 145.2
+     - 202.8
+     - 252.2
+     - 169.5
    * - ``lnk_clk``
-     - 73.9
-     - 105.5
-     - 48.4
-     - 72.4
-     - 100.4
-     - 63.2
+     - 120.8
+     - 156.0
+     - 79.0
+     - 102.6
+     - 150.6
+     - 97.2
    * - ``ring_clk``
-     - 43.1
-     - 53.9
-     - 30.4
-     - 40.8
-     - 65.3
-     - 43.3
+     - 41.7
+     - 52.8
+     - 28.7
+     - 39.1
+     - 63.2
+     - 41.6
 
-The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that the sign-off run at 2edb39c measured over each clock's registers, with the macros left out, in the functional mode. The registers at the ports sit close to that mean:
+The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that run I's sign-off run measured over each clock's registers, with the macros left out, in the functional mode. The registers at the ports sit close to that mean:
 
-.. list-table:: Skew of the port registers against the mean arrival (run G, sign-off run at 2edb39c)
+.. list-table:: Skew of the port registers against the mean arrival (run I, sign-off run)
    :header-rows: 1
 
    * - Clock
@@ -221,21 +225,23 @@ The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fa
      - Limit, functional
    * - ``core_clk``
      - 136
-     - 9.9 ps
-     - 17.0 ps
+     - 23.3 ps
+     - 29.1 ps
      - 55.55 ps
    * - ``lnk_clk``
      - 73
-     - 18.0 ps
-     - 14.5 ps
+     - 11.8 ps
+     - 9.0 ps
      - 80 ps
    * - ``ring_clk``
      - 68
-     - 4.0 ps
-     - 5.2 ps
+     - 4.6 ps
+     - 5.5 ps
      - 500 ps
 
-The trunk report measures ``core_clk`` over every flop and macro clock pin with the project's constraints, and its latest arrivals are higher than the model's maximum (Core clock trunk, section Insertion delay and skew).
+Chain 8 is stitched by location, so the register behind ``scan_in[8]`` is a write pointer on a write gate's tree. It is the ``lnk_clk`` port register farthest from the mean.
+
+The trunk report measures ``core_clk`` over every flop and macro clock pin with the project's constraints, and its latest arrivals are higher than the model's maximum (Clock trunk, section Insertion delay and skew).
 
 Port budgets
 ------------
@@ -350,35 +356,35 @@ After ``core_rst_n`` the core registers hold their reset values (Interface, sect
 Scan
 ----
 
-Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates and the write-clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (run G, scan stitching in the placement log)
+.. list-table:: Scan chains (run I, scan stitching in the placement log)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0, 1, 3, 4, 6
+   * - 0, 2, 4, 6
      - ``core_clk``
      - 1449
-   * - 2, 5, 7
+   * - 1, 3, 5, 7
      - ``core_clk``
      - 1450
    * - 8
      - ``lnk_clk``
-     - 981
+     - 989
    * - 9
      - ``ring_clk``
      - 75
 
-A scan flush of all ten chains, 12,651 flops, passed on run G's routed netlist (Release run (run G), ``runs/release_run.rst``).
+A scan flush of all ten chains, 12,660 flops, passed on run I's routed design.
 
 Power
 -----
 
 The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um apart for each net, running from south to north across the core. The chip's grid feeds the block from M8 straps that cross it from east to west every 43.2 um, the first 23.22 um above the core's lower edge (Specification, section Power grid). Each M7 strap is fed where an M8 strap crosses it.
 
-.. list-table:: Supply straps and feed points (run G, LEF and ``signoff/pulse_sequencer.toml``)
+.. list-table:: Supply straps and feed points (run I, LEF and ``signoff/pulse_sequencer.toml``)
    :header-rows: 1
 
    * - Net
@@ -399,7 +405,7 @@ The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um
 
 The specification gives the whole static IR drop limit of 2.5 % of the supply on each rail to this level. Sign-off measures the drop from the feed points, with ideal supplies there, at the power of the bench's workload at the typical corner with the specification's power added for each macro.
 
-.. list-table:: Static IR drop (run G, sign-off run at 2edb39c)
+.. list-table:: Static IR drop (run I, sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -407,15 +413,15 @@ The specification gives the whole static IR drop limit of 2.5 % of the supply on
      - Limit
      - Worst place
    * - VDD
-     - 1.59 % (11.1 mV)
+     - 0.87 % (6.1 mV)
      - 2.5 %
-     - stream buffer ``g_buffer[5]``, at (24.7, 117.48) um
+     - stream buffer ``g_buffer[1]``, at (24.7, 18.05) um
    * - VSS
-     - 1.62 % (11.4 mV)
+     - 0.89 % (6.2 mV)
      - 2.5 %
-     - stream buffer ``g_buffer[5]``, at (24.7, 117.86) um
+     - stream buffer ``g_buffer[1]``, at (24.7, 17.66) um
    * - Power at TT
-     - 45.02 mW
+     - 30.61 mW
      -
      -
 
@@ -424,7 +430,7 @@ The macros' share of the power is only what the specification states for them, s
 Timing model against flat timing
 --------------------------------
 
-The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, and each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF, or from 11.52 to 737.28 fF on five of the scan outputs (``scan_out[3]`` and ``scan_out[5]`` to ``scan_out[8]``). Your own STA adds your drivers, loads and derates to the model's arcs.
+The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, and each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF, or from 11.52 to 737.28 fF on six of the scan outputs (``scan_out[3]`` to ``scan_out[8]``). Your own STA adds your drivers, loads and derates to the model's arcs.
 
 For each clock, one input setup arc and one clock-to-output arc were timed from the model and on the flat design, at both corners. The model figure is the arc's setup constraint, or its ``cell_rise`` or ``cell_fall`` table interpolated linearly at 10 fF, which is the output load in ``pulse_sequencer_func.sdc``. The flat figure comes from OpenSTA on the routed database with that corner's extracted SPEF and ``pulse_sequencer_func.sdc``. Both figures are taken at the block's pins:
 
@@ -458,9 +464,9 @@ The script stops with an error when a file is missing, when the model lacks a pi
 Results
 ~~~~~~~
 
-The figures were taken on run G's routed database (built at 76f0487) with the SPEF files that ``make handoff`` extracted from it, and with the models in ``views/`` at 11888e7, which ``write_views.tcl`` wrote from the same database. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
+The figures were taken on run I's routed database with the SPEF files that ``make handoff`` extracted from it, and with the models and ``pulse_sequencer_func.sdc`` that ``write_views.tcl`` wrote from the same database, which are the ones copied to ``views/``. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
 
-.. list-table::
+.. list-table:: Timing model against flat timing (run I)
    :header-rows: 1
 
    * - Arc
@@ -469,82 +475,82 @@ The figures were taken on run G's routed database (built at 76f0487) with the SP
      - Flat (ps)
      - Difference (ps)
      - Cause (ps)
-   * - ``stream_tdata[0]`` rise, setup to ``lnk_clk``
+   * - ``stream_tdata[0]`` fall, setup to ``lnk_clk``
      - slow
-     - 35.56
-     - 45.04
-     - +9.48
-     - derate +8.8, port slews +0.7
-   * - ``stream_tdata[0]`` rise, setup to ``lnk_clk``
+     - 9.37
+     - 24.07
+     - +14.71
+     - derate +13.6, port slews +1.1
+   * - ``stream_tdata[0]`` fall, setup to ``lnk_clk``
      - fast
-     - 4.04
-     - 10.51
-     - +6.47
-     - derate +5.2, port slews +1.3
+     - -20.91
+     - -12.24
+     - +8.67
+     - derate +7.8, port slews +0.9
    * - ``lnk_clk`` to ``stream_tready`` rise
      - slow
-     - 244.74
-     - 262.57
-     - +17.83
-     - derate +12.5, clock slew +4.2, pin wire +1.1
+     - 301.17
+     - 321.80
+     - +20.63
+     - derate +15.3, clock slew +4.1, pin wire +1.2
    * - ``lnk_clk`` to ``stream_tready`` rise
      - fast
-     - 135.86
-     - 144.13
-     - +8.27
-     - derate +6.9, clock slew +0.6, pin wire +0.8
+     - 173.54
+     - 184.42
+     - +10.88
+     - derate +8.8, clock slew +1.2, pin wire +0.9
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - slow
-     - -75.19
-     - -53.43
-     - +21.76
-     - derate +20.3, port slews +1.5
+     - -105.28
+     - -84.67
+     - +20.61
+     - derate +18.7, port slews +1.9
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - fast
-     - -86.39
-     - -73.95
-     - +12.44
-     - derate +12.3, port slews +0.2
+     - -101.19
+     - -89.13
+     - +12.07
+     - derate +11.5, port slews +0.6
    * - ``core_clk`` to ``drive_0_i[0]`` rise
      - slow
-     - 389.37
-     - 418.92
-     - +29.55
-     - derate +20.0, clock slew +4.4, pin wire +5.2
+     - 409.81
+     - 436.21
+     - +26.39
+     - derate +20.8, clock slew +4.4, pin wire +1.2
    * - ``core_clk`` to ``drive_0_i[0]`` rise
      - fast
-     - 250.99
-     - 268.30
-     - +17.31
-     - derate +12.8, clock slew +1.4, pin wire +3.1
+     - 256.99
+     - 272.19
+     - +15.20
+     - derate +13.0, clock slew +1.4, pin wire +0.8
    * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
      - slow
-     - 479.92
-     - 507.57
-     - +27.65
-     - derate +27.9, port slews -0.2
+     - 509.03
+     - 538.98
+     - +29.95
+     - derate +29.3, port slews +0.7
    * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
      - fast
-     - 225.25
-     - 238.64
-     - +13.39
-     - derate +14.2, port slews -0.8
+     - 242.00
+     - 256.91
+     - +14.91
+     - derate +14.9, port slews +0.0
    * - ``ring_clk`` to ``ring_out_data[0]`` rise
      - slow
-     - 184.00
-     - 207.03
-     - +23.03
-     - derate +9.9, clock slew +2.7, pin wire +10.5
+     - 208.43
+     - 223.25
+     - +14.82
+     - derate +10.6, clock slew +3.3, pin wire +0.9
    * - ``ring_clk`` to ``ring_out_data[0]`` rise
      - fast
-     - 102.94
-     - 113.22
-     - +10.28
-     - derate +5.4, clock slew -1.1, pin wire +6.0
+     - 111.67
+     - 117.55
+     - +5.88
+     - derate +5.6, clock slew -0.4, pin wire +0.7
 
-The difference was split with two more runs of the same script. The first part is the flat figure less the flat figure with the derates unset, which the script prints as "flat without derate". The second part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions. It comes from the drivers' transitions at the pins, 14 to 33 ps at the slow corner. The rest is the model's own error.
+The difference was split with two more runs of the same script. The first part is the flat figure less the flat figure with the derates unset, which the script prints as "flat without derate". The second part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions. It comes from the drivers' transitions at the pins, 14 to 31 ps at the slow corner. The rest is the model's own error.
 
-Under the model's conditions the setup arcs agree to 0.01 ps. The clock-to-output arcs stay 0.8 to 10.5 ps above the model, because the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. At the slow corner without derate that wire takes 9.9 ps on ``ring_out_data[0]``, 4.8 ps on ``drive_0_i[0]`` and 1.3 ps on ``stream_tready``. The wire delays were read at the slow corner only. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late).
+Under the model's conditions the setup arcs agree to within 0.01 ps. The clock-to-output arcs stay 0.7 to 1.2 ps above the model, because the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. At the slow corner without derate that wire takes 1.2 ps on ``ring_out_data[0]`` and on ``drive_0_i[0]`` and 1.3 ps on ``stream_tready``. The wire delays were read at the slow corner only. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late).
 
 The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances were unchanged.
 
@@ -553,23 +559,23 @@ Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and t
 Status
 ------
 
-``make signoff`` on run G's GDS and database at 2edb39c ended its sign-off run in SIGNOFF PASS, and every own check of the target passed, so the block is signed off. The slew misses that held run E open are cleared, because the repair after global routing now aims 20 % under the slew limit. In run G it buffered 54 nets with 125 buffers.
+The sign-off command of ``make signoff``, run on run I's GDS and database, ended in SIGNOFF FAIL with 27 checks passed, so run I is not signed off. Both failed checks compare the run with files that still hold release 1.0's figures. The views check compared the rebuilt views with the clone's ``views/``, which held release 1.0's views at bb5e55e. The views now in ``views/`` are equal to run I's ``build/handoff``. The record check found two figures outside the tolerance of ``runs/signoff.csv``, which holds the figures recorded for release 1.0 (power 30.61 mW against 45.03 mW, routed wire 716,534 um against 693,236 um). The repair after global routing buffered 53 nets with 122 buffers, and the ECO stage found nothing to repair.
 
-.. list-table:: Sign-off of run G (``make signoff`` at 2edb39c)
+.. list-table:: Sign-off of run I (sign-off command of ``make signoff`` in the clone at bb5e55e)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - PASS, 29 checks passed, not applicable: lock, frozen, antenna, levels, faults
+     - FAIL, 27 checks passed, rebuilt and record failed, not applicable: lock, frozen, antenna, levels, faults
    * - setup
-     - +2.9 ps (functional, SS), +853.8 ps (shift, SS)
+     - +18.2 ps (functional, SS), +850.3 ps (shift, SS)
    * - hold
-     - +6.3 ps (FF)
+     - +0.9 ps (FF)
    * - slew
-     - 0 pins over the 320 ps limit at SS, TT and FF, worst 301.1 ps at SS
+     - 0 pins over the 320 ps limit at SS, TT and FF, worst 277.2 ps at SS
    * - clock slew at TT
-     - 54.2 ps, limit 60 ps
+     - 47.7 ps, limit 60 ps
    * - routing
      - 0 violations, 0 opens, 0 shorts
    * - DRC
@@ -577,8 +583,10 @@ Status
    * - LVS
      - 0 shorts, 0 opens, 239 port labels in place
    * - views in ``views/``
-     - equal to the ones that ``make signoff`` rebuilt
-   * - own checks
-     - trunk report at SS and FF, scan flush of the ten chains, four-state reset, SLVT share (18.13 %) and floorplan check all pass
+     - differ from the rebuilt ones, because the clone held release 1.0's views
+   * - record
+     - power and routed wire outside the tolerance of release 1.0's figures
+   * - own checks (scripts of f7449ab)
+     - trunk report at SS and FF, clock report, scan flush of the ten chains, four-state reset with the enables of all 16 clock gates, SLVT share (18.42 %), floorplan check and review cases all pass
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

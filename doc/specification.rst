@@ -351,7 +351,7 @@ No port shows the gates. Every port cycle, register access and latency is the sa
 
 The gates are judged by their power at TT on the routed design, measured by ``scripts/idle_power`` over a window of 1000 core cycles. In idle, with every qubit disabled and every gate closed, the block must take at most 8.0 mW, and in the testbench's workload at most 80.82 mW, the workload figure of release 1.0. Standby, with every qubit enabled and no instruction waiting, is measured and reported without a bound.
 
-As built, a BUFx24 root buffer stands next to the ``core_clk`` port and drives the gate cluster: seven ICGx2 gates in one column with a BUFx24 that starts the ungated branch. Each gate drives a chain of BUFx12f repeaters, at most 100 um apart, to the middle of its region, where a local tree of BUFx12f buffers takes over. The branches were planned on M6 and M7 but route mostly on M4 and M5, with a little M6, because the router applies one clock layer range to the trunk and the upper tree levels alike. On the release run the trunk meets its targets with an insertion delay of 300.6 ps at SS and 207.8 ps at FF and a skew of 41.1 and 36.8 ps (Core clock trunk).
+As built, a BUFx24 root buffer stands next to the ``core_clk`` port and drives the gate cluster: eight ICGx2 gates in one column with a BUFx24 that starts the ungated branch. Each gate drives a chain of BUFx12f repeaters, at most 100 um apart, to the middle of its region, where a local tree of BUFx12f buffers takes over. The configuration registers are placed in the middle of the block, near the fetch and arbiter logic that reads them, rather than in the south center, so their branch runs 139 um. ``lnk_clk`` has a BUFx12f root below the core cluster, the eight write gates in a column beside it and a branch from each gate to its buffer, where the buffer's pointer registers stand beside its write pins. The branches were planned on M6 and M7 but route mostly on M4 and M5, with a little M6, because the router applies one clock layer range to the trunk and the upper tree levels alike. On release 1.1's run the core trunk meets its targets with an insertion delay of 308.2 ps at SS and 217.7 ps at FF and a skew of 52.3 and 52.6 ps, and 87.0% of the core flops stand behind a gate (Clock trunk).
 
 Floorplan and clocking
 ----------------------

@@ -160,7 +160,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - DRC and LVS pass; 0 routing markers
      - 16,372 cells
    * - ``release_run`` run H
-     - 0e893dd (``v1.0``)
+     - 0e893dd (release 1.0)
      - one ``make signoff`` from a clean checkout of the release commit: SIGNOFF PASS, every own script passes, database equal to run G's
      - +2.9 (sign-off, func)
      - 0
@@ -168,3 +168,31 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers
      - 16,372 cells
+   * - ``idle_power_baseline``
+     - 20b9e2a (script), 0e893dd (design, run G's routed database)
+     - idle power at TT on release 1.0 with the new standby case: workload 80.817, idle closed 21.064, forced open 66.303, standby 26.310 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release_1_1`` trial
+     - 32ca230 and the trunk scripts before bb5e55e, working checkout
+     - clock tree on 8 threads: every trunk target met on the estimate; the fetch gate's enable register was not found (fixed in bb5e55e)
+     - +4.0 (tree, after repair)
+     - 0
+     - +14.6 (FF, tree)
+     - not routed
+     - not run
+     - 52.75 % utilization after synthesis
+   * - ``release_1_1`` run I
+     - bb5e55e (whole flow from a clean clone), 605a347 (sign-off configuration), f7449ab (own checks)
+     - GDS and views; sign-off: 27 checks pass, ``rebuilt`` and ``record`` fail against release 1.0's files; every own check passes; idle 6.301 mW with the gates closed
+     - +18.2 (sign-off, func)
+     - 0
+     - +0.9 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,301 cells
+

@@ -51,7 +51,7 @@ Power at TT from ``report_power``, in mW. The groups are OpenSTA's. The clock ne
 
 Run E's routed design, measured the same way at commit 63094e6, gave totals of 80.824, 21.069 and 66.312 mW, within 0.01 mW of run G's in every case.
 
-In idle the regional gates save 45.2 mW, 68.2 % of the idle power with the gates open. Of this, 21.0 mW is in the standard cells, in the trees behind the gates and the clock pins of the 84.0 % of the core's flops that stand behind them (Core clock trunk, section Insertion delay and skew). That is 76.9 % of the cells' idle power with the gates open. The remaining 24.2 mW is the clock-pin power of the macros on gated clocks, the stream buffers' read ports and the engine libraries, and it is an estimate (see Estimates). In the workload every regional gate is open all the time, so its clock network power equals that of the idle run with the gates forced open.
+In idle the regional gates save 45.2 mW, 68.2 % of the idle power with the gates open. Of this, 21.0 mW is in the standard cells, in the trees behind the gates and the clock pins of the 84.0 % of the core's flops that stand behind them (Clock trunk at release 1.0, section Insertion delay and skew). That is 76.9 % of the cells' idle power with the gates open. The remaining 24.2 mW is the clock-pin power of the macros on gated clocks, the stream buffers' read ports and the engine libraries, and it is an estimate (see Estimates). In the workload every regional gate is open all the time, so its clock network power equals that of the idle run with the gates forced open.
 
 With the gates closed, 14.7 mW of the 21.1 mW is in the macros. Each stream buffer's write port is clocked by ``lnk_clk``, which no gate stops, and the macro library charges 1.68 mW of internal power for that clock in each of the eight buffers::
 

@@ -151,7 +151,7 @@ Own checks
    * - ``scripts/trunk_report.tcl``, FF
      - every target met: insertion 207.8 ps, skew 36.8 ps, enable slack 802.7 ps
    * - ``scripts/clock_report.tcl``, SS and FF
-     - done, figures in Core clock trunk
+     - done, figures in Clock trunk at release 1.0
    * - ``scripts/scan_flush``
      - PASS: 10 chains, 12,651 flops
    * - ``scripts/four_state_reset``
@@ -171,7 +171,7 @@ Release check
 Run H
 -----
 
-Run H repeated the check on the release commit itself: one ``make signoff`` in a fresh clone at ``v1.0`` (0e893dd) with an empty ``build/``, on 11 threads, followed by ``make release``. A 4-thread ECO trial (Slew at its cause) ran beside it for most of the time.
+Run H repeated the check on the release commit itself: one ``make signoff`` in a fresh clone at the release commit 0e893dd with an empty ``build/``, on 11 threads, followed by ``make release``. A 4-thread ECO trial (Slew at its cause) ran beside it for most of the time.
 
 .. code-block:: text
 
