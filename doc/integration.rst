@@ -6,25 +6,21 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view and every measured figure in this document comes from run I, a clean clone of the repository at bb5e55e built with ``make handoff`` on 11 threads. The commit that releases the views is named in the README. When the design is run again, the tables are refreshed from the new run.
+Every view and every measured figure in this document comes from run J, one ``make signoff`` from a clean clone of the release 1.1 commit 0583f90 with an empty ``build/``, on 11 threads. The figures were first read from run I, a clean build of the same flow inputs at bb5e55e. Run J's databases equal run I's byte for byte, from placement to the routed design, so every figure is the same in both runs. When the design is run again, the tables are refreshed from the new run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run I
-   * - Synthesis to detailed routing, from a clean clone on 11 threads
-     - commit bb5e55e
-   * - ECO stage (nothing to repair), GDS and hand-off views
-     - commit bb5e55e, ``make handoff``
-   * - Views in ``views/`` (LEF with a lower obstruction, both timing models and both SDC files refreshed)
-     - copied from run I's ``build/handoff``
-   * - Whole sign-off run on that GDS and database
-     - the sign-off command of ``make signoff``, run in the same clone with ``signoff/pulse_sequencer.toml`` of 605a347 (the crossing list), SIGNOFF FAIL with 27 checks passed and two failed
-   * - Own checks on the same database (trunk report, clock report, scan flush, four-state reset, SLVT share, floorplan check, review cases)
-     - scripts of f7449ab, every check passed
+     - Run J
+   * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
+     - commit 0583f90, ``make signoff`` from a clean clone on 11 threads
+   * - Views in ``views/`` (LEF with a lower obstruction than release 1.0, both timing models and both SDC files refreshed)
+     - copied from run I's ``build/handoff``, and equal to run J's rebuilt views
+   * - Whole sign-off run and own checks on that GDS and database
+     - the same ``make signoff``: SIGNOFF PASS with every own check passing
 
-Run I is not signed off. Its sign-off run failed only the two checks that compare it with files of release 1.0, the committed views and the recorded figures (Status, below).
+The block is signed off, with the results listed in Status below.
 
 Views
 -----
@@ -559,15 +555,15 @@ Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and t
 Status
 ------
 
-The sign-off command of ``make signoff``, run on run I's GDS and database, ended in SIGNOFF FAIL with 27 checks passed, so run I is not signed off. Both failed checks compare the run with files that still hold release 1.0's figures. The views check compared the rebuilt views with the clone's ``views/``, which held release 1.0's views at bb5e55e. The views now in ``views/`` are equal to run I's ``build/handoff``. The record check found two figures outside the tolerance of ``runs/signoff.csv``, which holds the figures recorded for release 1.0 (power 30.61 mW against 45.03 mW, routed wire 716,534 um against 693,236 um). The repair after global routing buffered 53 nets with 122 buffers, and the ECO stage found nothing to repair.
+Run J's ``make signoff`` ended in SIGNOFF PASS, and every own check passed. ``make release`` on the same build passed its release bars with nothing open. The repair after global routing buffered 53 nets with 122 buffers, and the ECO stage found nothing to repair.
 
-.. list-table:: Sign-off of run I (sign-off command of ``make signoff`` in the clone at bb5e55e)
+.. list-table:: Sign-off of run J (``make signoff`` in a clean clone at 0583f90)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - FAIL, 27 checks passed, rebuilt and record failed, not applicable: lock, frozen, antenna, levels, faults
+     - SIGNOFF PASS, 29 checks passed, not applicable: lock, frozen, antenna, levels, faults
    * - setup
      - +18.2 ps (functional, SS), +850.3 ps (shift, SS)
    * - hold
@@ -583,10 +579,10 @@ The sign-off command of ``make signoff``, run on run I's GDS and database, ended
    * - LVS
      - 0 shorts, 0 opens, 239 port labels in place
    * - views in ``views/``
-     - differ from the rebuilt ones, because the clone held release 1.0's views
+     - equal to the rebuilt ones (5 of 5)
    * - record
-     - power and routed wire outside the tolerance of release 1.0's figures
-   * - own checks (scripts of f7449ab)
-     - trunk report at SS and FF, clock report, scan flush of the ten chains, four-state reset with the enables of all 16 clock gates, SLVT share (18.42 %), floorplan check and review cases all pass
+     - within 2 % of run I's figures in ``runs/signoff.csv``
+   * - own checks
+     - trunk report at SS and FF, clock report, scan flush of the ten chains, four-state reset with the enables of all 16 clock gates, SLVT share (18.42 %), floorplan check, review cases and idle power within its limits all pass
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

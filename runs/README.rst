@@ -195,4 +195,22 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers
      - 16,301 cells
+   * - ``release_1_1`` run J
+     - 0583f90 (release 1.1)
+     - one ``make signoff`` from a clean clone of the release commit: SIGNOFF PASS, 29 checks pass, every own script passes, databases equal to run I's; ``make release`` passes
+     - +18.2 (sign-off, func)
+     - 0
+     - +0.9 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,301 cells
+   * - ``idle_power_release_1_1``
+     - f7449ab (script), run I's routed design, repeated in run J's ``make signoff``
+     - idle power at TT on release 1.1: workload 67.905, idle closed 6.301, forced open 66.892, standby 11.515 mW; release 1.0's design fails the 8.0 mW bound
+     -
+     -
+     -
+     -
+     -
+     -
 

@@ -1,7 +1,7 @@
-Release 1.1 runs (trial, run I)
-===============================
+Release 1.1 runs (trial, runs I and J)
+======================================
 
-Release 1.1 gates the eight stream buffers' write clocks on ``lnk_clk`` and the configuration registers on ``core_clk`` (Specification, section Clock gating), and adds a planned ``lnk_clk`` trunk and a configuration branch to the core trunk (Flow, section Clock trunk). This record covers the trial that judged the flow at the clock tree, and run I, the first clean build of the change to the end.
+Release 1.1 gates the eight stream buffers' write clocks on ``lnk_clk`` and the configuration registers on ``core_clk`` (Specification, section Clock gating), and adds a planned ``lnk_clk`` trunk and a configuration branch to the core trunk (Flow, section Clock trunk). This record covers the trial that judged the flow at the clock tree, run I, the first clean build of the change to the end, and run J, the release run.
 
 Trial at the clock tree
 -----------------------
@@ -126,3 +126,53 @@ Not run
 ~~~~~~~
 
 Run I's own clone did not run ``make signoff`` as one command, and its lock check was not applicable inside the clone. Its record was renewed from the same build with ``signoff run --record``, with the views of run I copied into the clone's ``views/``, and that run gave ``SIGNOFF PASS pulse_sequencer: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record``. Its 17 figures are ``runs/signoff.csv``.
+
+Run J, the release run
+----------------------
+
+Run J is one ``make signoff`` from a clean clone of 0583f90, the release 1.1 commit, with an empty ``build/``, on 11 threads, followed by ``make release`` on the same build. The commit holds run I's views and recorded figures. ``.ci/run`` shared the machine for the first 15 minutes.
+
+``make signoff`` exited 0 after 5,625 s (1 h 34 min)::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pulse_sequencer: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   scan_flush: PASS: 10 chains, 12660 flops flushed in 93 s
+   four_state_reset: PASS: stream_tready, ring_out_frame, ring_out_data, drive_* and the enables of 16 clock gates known after reset, with 4 flops resolved (84 s)
+   slvt_share: PASS: SLVT share 18.42% of cells, limit 35%
+   review_cases: PASS: 3 cases pass on the RTL, and each faulty copy fails its case (73 s)
+   idle_power: PASS  idle_closed: 6.301 mW, limit 8.00 mW
+   idle_power: PASS  workload: 67.905 mW, limit 80.82 mW
+   check_floorplan: all checks passed
+
+The trunk report passed every target at SS and FF with the figures of run I. Run J's placed, tree, global-route and final databases and its hand-off netlist have the same sha256 as run I's (``6_final.odb`` 4ca2c4a411c8dea2...), its SPEF files differ from run I's only in their date line, and of the 107 figures of the sign-off report only the RTL simulation time differs. Every figure given for run I above is therefore also run J's.
+
+``make release`` on the same build then passed with nothing open (``"release": true`` in its report) and exited 0 after 862 s::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pulse_sequencer: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+CI time
+-------
+
+``.ci/run`` in a clean clone at 0583f90 with an empty ``HOME`` passed in 14 min 51 s (891 s), while run J's flow shared the machine on 11 threads. The review cases with their faulty copies now run after the sign-off checks, beside the flow. The parts, from the stage stamps and report times:
+
+.. list-table:: Parts of CI at 0583f90
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - RTL and bench checks (lock, design, bench, coverage, mutants)
+     - about 3 min 20 s, beside synthesis
+   * - Review cases (``scripts/review_cases --faults``)
+     - 2 min 5 s, beside floorplan and placement
+   * - Synthesis
+     - 2 min 49 s
+   * - Floorplan
+     - 1 min 7 s
+   * - Placement and its checks
+     - 9 min 35 s
+   * - ``signoff run --early`` and the floorplan check
+     - 1 min 20 s
+
+Release 1.0's CI took 19 min 5 s at c7edccd, with synthesis at about 3 min 20 s and placement at 12 min 48 s. The netlist here has 129,481 cells against 130,494 there. Why placement took 3 min less was not examined.
