@@ -57,10 +57,12 @@ The checks have targets of their own:
      - ``signoff run --early`` on the placed database
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl`` on the placed database
+   * - ``make review-cases``
+     - ``scripts/review_cases --faults``, the review benches P1 to P3 at RTL, each also on its faulty copy
    * - ``make ci``
-     - the RTL and bench checks beside synthesis, placement, the early sign-off and the floorplan check
+     - the RTL and bench checks and the review cases beside synthesis, placement, the early sign-off and the floorplan check
    * - ``make signoff``
-     - after ``make handoff``, the trunk report on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share and the floorplan check on the final design. Every check runs even when one before it fails.
+     - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the floorplan check, the review cases and the idle power with its limits (``scripts/idle_power``) on the final design. Every check runs even when one before it fails.
    * - ``make record``
      - ``signoff run --record``, which renews ``runs/signoff.csv`` from what ``make signoff`` built
    * - ``make release``
