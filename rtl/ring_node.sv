@@ -26,7 +26,8 @@ module ring_node (
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
 
-  localparam logic [31:0] RING_ID = 32'h5053_0001;
+  localparam logic [23:0] RING_ID_BASE = 24'h50_5300;
+  localparam logic [7:0] REVISION = 8'd1;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -56,6 +57,8 @@ module ring_node (
   logic        answer_core_reset;
   logic        answer_core;
   logic [7:0]  response_byte;
+  logic [7:0]  revision;
+  logic [31:0] ring_id;
 
   // Synchronize the core acknowledge
   // The stages keep sampling through reset, so an acknowledge still high after reset is seen.
@@ -67,6 +70,18 @@ module ring_node (
     .data_in(core_acknowledge),
     .data_out(acknowledge_synced)
   );
+
+  // Read the revision field from its tie cells
+  // A metal-only fix moves a bit to the other tie of its pair and raises the field.
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    revision_cell #(
+      .VALUE(REVISION[index])
+    ) u_revision_cell (
+      .value(revision[index])
+    );
+  end
+
+  assign ring_id = {RING_ID_BASE, revision};
 
   // Classify the incoming byte
   assign in_op = ring_in_data[7:6];
@@ -104,7 +119,7 @@ module ring_node (
     end else if (!ring_write) begin
       // Answer a read in place of the request data; a write answers with its own data
       if (answer_local)
-        ring_write_data <= ring_address[0] ? {30'd0, last_core_reset, core_in_reset} : RING_ID;
+        ring_write_data <= ring_address[0] ? {30'd0, last_core_reset, core_in_reset} : ring_id;
       if (answer_core_reset)
         ring_write_data <= '0;
       if (answer_core)
