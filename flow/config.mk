@@ -50,6 +50,7 @@ export ABC_AREA               = 1
 include $(FLOW_DIR)/outline.mk
 FLOORPLAN_SIZE_FILE   ?= $(WORK_HOME)/floorplan_size.mk
 -include $(FLOORPLAN_SIZE_FILE)
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/revision_cells.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/place_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/place_macros.tcl

@@ -40,9 +40,9 @@ FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 STAGE_INPUTS_synth = $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk \
   $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc) $(FLOW_SCRIPTS)/check_constraints.tcl
 STAGE_INPUTS_floorplan = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/outline.mk \
-  $(addprefix $(FLOW_SCRIPTS)/,plan.tcl floorplan_size.tcl scan_swap.tcl place_pins.tcl place_macros.tcl pdn.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,plan.tcl floorplan_size.tcl revision_cells.tcl scan_swap.tcl place_pins.tcl place_macros.tcl pdn.tcl)
 STAGE_INPUTS_place = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/scripts/check_floorplan.tcl \
-  $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_pointers.tcl post_place.tcl report_placed.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_pointers.tcl place_spares.tcl post_place.tcl report_placed.tcl)
 STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc) \
   $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl port_buffers.tcl)
 STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt.mk

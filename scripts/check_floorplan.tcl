@@ -269,22 +269,26 @@ set failed [catch {check_placement} message]
 verdict "placement" [expr {!$failed}] [expr {$failed ? $message : "check_placement is clean"}]
 
 # Count the flops
+# Spare flops are plain flops off the chains, so they are counted apart.
 set counts {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   foreach {kind pattern} {scan {^SDF[HL]x} plain {^DFF[HL]Q} asynchronous {^DFFASR}} {
     if {[regexp $pattern $name]} {
+      if {$kind eq "plain" && [regexp $::plan::spare_flop_pattern [$inst getName]]} {
+        set kind spare
+      }
       dict incr counts $kind
     }
   }
 }
-foreach kind {scan plain asynchronous} {
+foreach kind {scan plain asynchronous spare} {
   if {![dict exists $counts $kind]} {
     dict set counts $kind 0
   }
 }
 verdict "scan flops" [expr {[dict get $counts plain] == 0 && [dict get $counts scan] > 0}] \
-  "[dict get $counts scan] scan flops, [dict get $counts plain] flops without scan, [dict get $counts asynchronous] with asynchronous set or reset"
+  "[dict get $counts scan] scan flops, [dict get $counts plain] flops without scan outside the spares, [dict get $counts asynchronous] with asynchronous set or reset"
 
 # Report where the fetch unit sits
 set fetch_x 0.0
@@ -401,6 +405,181 @@ if {$tied == [dict get $counts scan]} {
   verdict "scan chains" [expr {[llength $broken] == 0}] \
     [expr {[llength $broken] ? "[llength $broken] faults, such as [lindex $broken 0]" : "10 chains hold all $chained scan flops"}]
 }
+
+# Check the spare islands
+# Every island holds the kit, fixed in place, with its gates and ties
+# dont_touch and its flops free for the tree builder.
+set islands {}
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp $::plan::spare_pattern $name] || ![regexp {^(spare_[0-9]+)_(\w+?)(?:_[0-9]+)?$} $name -> island function]} {
+    lappend misnamed $name
+    continue
+  }
+  dict lappend islands $island [list $inst $function]
+}
+set kit [dict create tiehi [list $::plan::spare_tie_high 1] tielo [list $::plan::spare_tie_low 1]]
+foreach {function master count} $::plan::spare_kit {
+  dict set kit $function [list $master $count]
+}
+set spare_faults $misnamed
+set spare_cells 0
+set spare_clocks {}
+dict for {island members} $islands {
+  set found {}
+  foreach member $members {
+    lassign $member inst function
+    set master [[$inst getMaster] getName]
+    dict incr found $function
+    incr spare_cells
+    if {![dict exists $kit $function] || $master ne [lindex [dict get $kit $function] 0]} {
+      lappend spare_faults "[$inst getName] is $master"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend spare_faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    set is_flop [expr {$function eq "flop"}]
+    if {[$inst isDoNotTouch] == $is_flop} {
+      lappend spare_faults "[$inst getName] has dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [::plan::clock_root $iterm] clock_port gated
+        if {$clock_port eq ""} {
+          lappend spare_faults "[$inst getName] has no clock"
+        } else {
+          dict incr spare_clocks $clock_port
+        }
+        continue
+      }
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match "${island}_tie*" [[$other getInst] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its island"
+      }
+    }
+  }
+  dict for {function entry} $kit {
+    set have [expr {[dict exists $found $function] ? [dict get $found $function] : 0}]
+    if {$have != [lindex $entry 1]} {
+      lappend spare_faults "$island has $have $function, not [lindex $entry 1]"
+    }
+  }
+}
+set island_count [dict size $islands]
+set islands_planned [expr {abs($island_count - $::plan::spare_islands) <= $::plan::spare_island_tolerance}]
+verdict "spare islands" [expr {$islands_planned && [llength $spare_faults] == 0}] \
+  [expr {[llength $spare_faults] ? "[llength $spare_faults] faults, such as [lindex $spare_faults 0]" : \
+    "$island_count islands (plan $::plan::spare_islands) with $spare_cells spare cells"}]
+
+set flops_expected [expr {$island_count * [lindex [dict get $kit flop] 1]}]
+set ring_spares [expr {[dict exists $spare_clocks ring_clk] ? [dict get $spare_clocks ring_clk] : 0}]
+verdict "spare flops" [expr {[dict get $counts spare] == $flops_expected && $flops_expected > 0 && $ring_spares > 0}] \
+  "[dict get $counts spare] spare flops of $flops_expected expected, clocked from [join [lmap {port count} $spare_clocks {list $port $count}] {, }]"
+
+# Check the revision pairs
+# Each bit's tie-high and tie-low cells abut in one row, fixed and
+# dont_touch, and the bit's net joins exactly one of them.
+set pair_faults {}
+set revision 0
+for {set bit 0} {$bit < $::plan::revision_bits} {incr bit} {
+  set prefix "u_ring_node.g_revision\\\[$bit\\\].u_revision_cell"
+  set high [$block findInst $prefix.u_high]
+  set low [$block findInst $prefix.u_low]
+  set bit_net [$block findNet $prefix.value]
+  if {$high eq "NULL" || $low eq "NULL" || $bit_net eq "NULL"} {
+    lappend pair_faults "bit $bit has lost a cell or its net"
+    continue
+  }
+  foreach inst [list $high $low] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+      lappend pair_faults "[$inst getName] is [$inst getPlacementStatus] with dont_touch [$inst isDoNotTouch]"
+    }
+  }
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+    lappend pair_faults "bit $bit cells do not abut in one row"
+  }
+  set on_high [expr {[[$high findITerm H] getNet] eq $bit_net}]
+  set on_low [expr {[[$low findITerm L] getNet] eq $bit_net}]
+  if {$on_high + $on_low != 1} {
+    lappend pair_faults "bit $bit net is on $on_high high and $on_low low ties"
+  }
+  set revision [expr {$revision | ($on_high << $bit)}]
+}
+verdict "revision pairs" [expr {[llength $pair_faults] == 0}] \
+  [expr {[llength $pair_faults] ? "[llength $pair_faults] faults, such as [lindex $pair_faults 0]" : \
+    [format "%d pairs, revision field 0x%02x" $::plan::revision_bits $revision]}]
+
+# Measure the reach from the rows to the nearest island
+# Rows are sampled every 2 um along every fourth row. Rows in the pin
+# channels between facing stream buffers have no island by plan, so they are
+# reported apart.
+set centers {}
+dict for {island members} $islands {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set box [[lindex $member 0] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend centers [list [um [expr {$sum_x / [llength $members]}]] [um [expr {$sum_y / [llength $members]}]]]
+}
+set channels [::plan::stream_channels]
+set reach 0.0
+set reach_at ""
+set channel_reach 0.0
+set row_index 0
+foreach row [$block getRows] {
+  incr row_index
+  if {$row_index % 4 && $row_index != [llength [$block getRows]]} continue
+  set box [$row getBBox]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set xs {}
+  for {set x [um [$box xMin]]} {$x < [um [$box xMax]]} {set x [expr {$x + 2.0}]} {
+    lappend xs $x
+  }
+  lappend xs [um [$box xMax]]
+  foreach x $xs {
+    set nearest ""
+    foreach center $centers {
+      lassign $center cx cy
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    set in_channel 0
+    foreach channel $channels {
+      lassign $channel llx lly urx ury
+      if {$x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury} {
+        set in_channel 1
+      }
+    }
+    if {$in_channel} {
+      set channel_reach [expr {max($channel_reach, $nearest)}]
+    } elseif {$nearest > $reach} {
+      set reach $nearest
+      set reach_at [format "(%.1f, %.1f)" $x $y]
+    }
+  }
+}
+verdict "spare reach" [expr {[llength $centers] > 0 && $reach <= $::plan::spare_reach}] \
+  [format "every row within %.1f um of an island (plan %.1f um), farthest at %s; rows in the stream buffer pin channels within %.1f um" \
+    $reach $::plan::spare_reach $reach_at $channel_reach]
 
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"

@@ -31,6 +31,62 @@ namespace eval ::plan {
 
   # Give each scan chain its clock
   variable chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk lnk_clk ring_clk}
+
+  # Spare cells
+  # The kit takes the functions that the synthesized netlist uses most, and
+  # two plain flops. Islands are named spare_NN and their cells
+  # spare_NN_FUNCTION_K. The check allows the grid some islands either way.
+  variable spare_kit {
+    flop  DFFHQNx1_ASAP7_75t_L 2
+    inv   INVx1_ASAP7_75t_R    2
+    buf   BUFx2_ASAP7_75t_R    2
+    nand2 NAND2x1_ASAP7_75t_R  2
+    nor2  NOR2x1_ASAP7_75t_R   2
+    ao21  AO21x1_ASAP7_75t_R   2
+    oa21  OA21x2_ASAP7_75t_R   1
+    xor2  XOR2x2_ASAP7_75t_R   1
+  }
+  variable spare_tie_high TIEHIx1_ASAP7_75t_R
+  variable spare_tie_low TIELOx1_ASAP7_75t_R
+  variable spare_islands 60
+  variable spare_island_tolerance 8
+  variable spare_reach 20.0
+  variable spare_pattern {^spare_[0-9]+_(flop|inv|buf|nand2|nor2|ao21|oa21|xor2|tiehi|tielo)(_[0-9]+)?$}
+  variable spare_flop_pattern {^spare_[0-9]+_flop_[0-9]+$}
+  variable revision_bits 8
+}
+
+# Return the pin channels between facing stream buffers, as {llx lly urx ury} in um
+# Two stream buffers in one row with a gap between them face each other
+# across it with their pins.
+proc ::plan::stream_channels {} {
+  variable stream_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $stream_master} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set channels {}
+  foreach left $boxes {
+    lassign $left llx lly urx ury
+    set nearest ""
+    foreach right $boxes {
+      lassign $right rllx rlly rurx rury
+      if {$rlly != $lly || $rllx < $urx} continue
+      if {$nearest eq "" || $rllx < [lindex $nearest 0]} {
+        set nearest $right
+      }
+    }
+    if {$nearest eq "" || [lindex $nearest 0] - $urx < $dbu} continue
+    set top [expr {max($ury, [lindex $nearest 3])}]
+    lappend channels [list [expr {double($urx) / $dbu}] [expr {double($lly) / $dbu}] \
+      [expr {double([lindex $nearest 0]) / $dbu}] [expr {double($top) / $dbu}]]
+  }
+  return $channels
 }
 
 # Find the clock port that reaches a clock pin, as {port gated}

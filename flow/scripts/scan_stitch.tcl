@@ -212,3 +212,6 @@ foreach chain $chains {
   utl::info FLW 934 "scan_stitch: chain $index on [lindex $chain_clocks $index] has [llength $chain] flops"
   incr index
 }
+
+# Add the spare islands and fix the revision cells, off the chains
+source [file join [file dirname [file normalize [info script]]] place_spares.tcl]
