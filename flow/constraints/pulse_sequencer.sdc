@@ -63,25 +63,32 @@ set_load 10 [all_outputs]
 
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+
+# Repair input ports with 10 ps more hold than other paths
+# Extraction of release 1.1 read a scan input's path to its chain head 14 ps
+# shorter than the global-route estimate, against at most 6 ps on register
+# paths. The flow times every input 10 ps early on its hold side for that
+# reason; the sign-off modes keep the budgets of the specification.
+set input_hold [expr {$sdc_mode eq "flow" ? -10 : 0}]
 set core_outside [at_mean_arrival core_clk]
 set lnk_outside [at_mean_arrival lnk_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # core_clk: measurement inputs and drive outputs (east)
 set_input_delay {*}$core_outside -max 555 [get_ports {meas_valid[*] meas_result[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {meas_valid[*] meas_result[*]}]
+set_input_delay {*}$core_outside -min $input_hold [get_ports {meas_valid[*] meas_result[*]}]
 set_output_delay {*}$core_outside -max 500 [get_ports {drive_0_i[*] drive_0_q[*] drive_1_i[*] drive_1_q[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {drive_0_i[*] drive_0_q[*] drive_1_i[*] drive_1_q[*]}]
 
 # lnk_clk: instruction stream (west)
 set_input_delay {*}$lnk_outside -max 640 [get_ports {stream_tdata[*] stream_tdest[*] stream_tvalid}]
-set_input_delay {*}$lnk_outside -min 0 [get_ports {stream_tdata[*] stream_tdest[*] stream_tvalid}]
+set_input_delay {*}$lnk_outside -min $input_hold [get_ports {stream_tdata[*] stream_tdest[*] stream_tvalid}]
 set_output_delay {*}$lnk_outside -max 720 [get_ports stream_tready]
 set_output_delay {*}$lnk_outside -min 0 [get_ports stream_tready]
 
 # ring_clk: register ring (south)
 set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_outside -min $input_hold [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
@@ -97,7 +104,7 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_hold $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
@@ -108,17 +115,26 @@ set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 # requirement of neither mode. Their hold is timed as in shift.
 set test_control_budget [expr {$sdc_mode eq "flow" ? 0 : $core_scan_budget}]
 set_input_delay {*}$core_outside -max $test_control_budget [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min $input_hold [get_ports {scan_en scan_mode}]
 
 set_input_delay {*}$lnk_outside -max $lnk_scan_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$lnk_outside -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$lnk_outside -min $input_hold [get_ports {scan_in[8]}]
 set_output_delay {*}$lnk_outside -max $lnk_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$lnk_outside -min 0 [get_ports {scan_out[8]}]
 
 set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[9]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9]}]
+set_input_delay {*}$ring_outside -min $input_hold [get_ports {scan_in[9]}]
 set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[9]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9]}]
+
+# Repair the macro inputs with 10 ps more hold than other paths
+# The macro data pins need 50 ps of hold, and extraction of release 1.1 read
+# a library write-data path 11 ps short of the global-route estimate. The
+# flow raises the hold uncertainty at each macro clock pin to cover it.
+if {$sdc_mode eq "flow"} {
+  set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64 || ref_name == fakeram7_256x32"] -filter "is_clock"]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] $macro_clock_pins
+}
 
 # Bound the asynchronous resets
 # core_rst_n is asynchronous to every clock. It reaches reset synchronizers
