@@ -167,10 +167,6 @@ The settings are in ``flow/config.mk``, apart from those of the clock tree and l
      - 40 um
      - a register clock pin farther than this from its leaf buffer moves
    * - clock tree
-     - ``CTS_MACRO_PIN_DISTANCE``
-     - 20 um
-     - how much farther a free leaf may be for a macro clock pin
-   * - clock tree
      - ``CTS_DELAY_BUFFER``
      - BUFx4f_ASAP7_75t_SL
      - branch balancing buffer
@@ -228,7 +224,7 @@ Without the ``-clk_nets`` list the tree builder would buffer the trunk again, an
 
 After the tree builder, ``post_cts.tcl``:
 
-1. hangs each macro clock pin on the nearest leaf buffer of its register tree that has no macro pin yet, unless that leaf is more than ``CTS_MACRO_PIN_DISTANCE`` farther than the nearest leaf, in which case the nearest is taken,
+1. gives each macro clock pin a leaf buffer of its own, a copy of the register leaf buffer nearest to the pin, driven from that leaf's input net and placed on it, because a macro clock pin loads its net as much as about forty register clock pins (release 1.2's trial K read 65.5 ps of clock slew at TT on a leaf that shared one read clock with 20 registers),
 2. moves every register clock pin that lies more than ``CTS_SINK_DISTANCE`` (Manhattan) from its leaf buffer to the nearest leaf of the same tree, when that one is at most half as far,
 3. balances the branches of each clock in up to ``CTS_BALANCE_ROUNDS`` rounds, the core branches among themselves and the ``lnk_clk`` branches among themselves. Each round measures the middle of every branch's clock arrivals and puts a ``CTS_DELAY_BUFFER`` at the end of each branch whose middle is ``CTS_BALANCE_STEP`` or more before the latest middle of the first round,
 4. buffers the bare scan ports (``port_buffers.tcl``),

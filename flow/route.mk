@@ -18,10 +18,6 @@ export CTS_REPAIR_PASSES      = 20
 # nearer leaf of its tree
 export CTS_SINK_DISTANCE      = 40
 
-# A macro clock pin joins the nearest leaf that has no other macro pin,
-# unless that is this much (um) farther than the nearest leaf
-export CTS_MACRO_PIN_DISTANCE = 20
-
 # Branch balancing
 export CTS_DELAY_BUFFER       = BUFx4f_ASAP7_75t_SL
 export CTS_BALANCE_STEP       = 12

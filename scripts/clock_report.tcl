@@ -178,8 +178,10 @@ if {$parasitics eq "spef"} {
   read_spef $spef
 
   # Check it against the database
-  # The tree builder's dummy loads have no output net, so their drivers are
-  # the only ones a matching SPEF leaves without parasitics.
+  # The tree builder's dummy loads and the open outputs of spare gates have
+  # no output net, and a spare or revision tie cell's unused output has a net
+  # without a load and so without wire. Those drivers are the only ones that
+  # a matching SPEF leaves without parasitics.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [split [string trim [sta::redirect_string_end]] "\n"]
@@ -192,7 +194,11 @@ if {$parasitics eq "spef"} {
       give_up "unexpected line in the annotation report: $line"
     }
     set output [$instance findITerm [file tail $line]]
-    if {$output eq "NULL" || [$output getNet] ne "NULL"} {
+    set loaded 0
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set loaded [expr {[llength [[$output getNet] getITerms]] > 1 || [llength [[$output getNet] getBTerms]] > 0}]
+    }
+    if {$output eq "NULL" || $loaded} {
       give_up "$line drives a net that [file tail $spef] does not annotate"
     }
     incr dummy_drivers
@@ -202,7 +208,7 @@ if {$parasitics eq "spef"} {
       || $unannotated != $dummy_drivers || $partial != 0} {
     give_up "cannot read the annotation report"
   }
-  puts "clock_report: every driver annotated except $dummy_drivers dummy loads without an output net"
+  puts "clock_report: every driver annotated except $dummy_drivers without a loaded output net (dummy loads, spare outputs, unused ties)"
 } else {
   # Estimate the wires of an unrouted database, clock wires on M5 as the flow does
   source [file join $flow_home platforms asap7 setRC.tcl]
@@ -217,12 +223,14 @@ read_sdc [file join $root flow constraints flow.sdc]
 set_propagated_clock [all_clocks]
 
 # Measure the insertion delay at each sink
-# Skew is taken over the late arrivals alone, as in the trunk report.
+# Skew is taken over the late arrivals alone, as in the trunk report. Spare
+# flops count as sinks of the clock that their pin is on.
 puts "clock_report: timing the sinks at $corner"
-puts [format "clock_report: %-9s %6s %6s %6s %9s %9s %8s   (%s, ps)" clock sinks macros gates earliest latest skew $corner]
+puts [format "clock_report: %-9s %6s %6s %6s %6s %9s %9s %8s   (%s, ps)" clock sinks macros spares gates earliest latest skew $corner]
 foreach clock {core_clk lnk_clk ring_clk} {
   set arrivals {}
   set macros 0
+  set spares 0
   foreach sink [dict get $sinks $clock] {
     lassign $sink name macro
     set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -231,10 +239,11 @@ foreach clock {core_clk lnk_clk ring_clk} {
     }
     lappend arrivals $arrival
     incr macros $macro
+    incr spares [regexp {^spare_[0-9]+_flop_[0-9]+/} $name]
   }
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
-  puts [format "clock_report: %-9s %6d %6d %6d %9.1f %9.1f %8.1f" $clock [llength $arrivals] $macros \
+  puts [format "clock_report: %-9s %6d %6d %6d %6d %9.1f %9.1f %8.1f" $clock [llength $arrivals] $macros $spares \
     [dict get $gates $clock] $earliest $latest [expr {$latest - $earliest}]]
 }
 

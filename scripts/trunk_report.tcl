@@ -112,6 +112,11 @@ proc tree_cell {inst} {
   return [regexp {^clk(buf|load)} [$inst getName]]
 }
 
+# Tell a spare flop's clock pin by its name
+proc spare_sink {pin} {
+  return [regexp {^spare_[0-9]+_flop_[0-9]+/} $pin]
+}
+
 # Walk a clock network from its port
 # Each sink is kept with its branch, whether it is a macro pin, and the
 # number of buffers and inverters between it and its gate or the root.
@@ -164,9 +169,33 @@ lassign [walk_clock lnk_clk write_branch] lnk_sinks write_gates
 puts "trunk_report: core_clk reaches [llength $sinks] sinks through [dict size $gates] gates,\
   lnk_clk [llength $lnk_sinks] sinks through [dict size $write_gates] write gates"
 
+# Count the spare flops among the sinks
+# They are timed and shared out as every other flop of their branch.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+    incr spare_flops
+  }
+}
+foreach clock {core_clk lnk_clk} clock_sinks [list $sinks $lnk_sinks] {
+  set counts {}
+  foreach sink $clock_sinks {
+    lassign $sink name region
+    if {[spare_sink $name]} {
+      dict incr counts $region
+    }
+  }
+  set spare_count($clock) [tcl::mathop::+ 0 {*}[dict values $counts]]
+  set by_region [lmap region [lsort -dictionary [dict keys $counts]] {string cat "$region [dict get $counts $region]"}]
+  puts "trunk_report: $spare_count($clock) spare flops on $clock[expr {[llength $by_region] ? " ([join $by_region {, }])" : ""}]"
+}
+puts "trunk_report: $spare_flops spare flops in the database,\
+  [expr {$spare_flops - $spare_count(core_clk) - $spare_count(lnk_clk)}] of them on neither core_clk nor lnk_clk"
+
 # Count the gated share on the netlist
 set flops 0
 set gated_flops 0
+set gated_spares 0
 set shallow 0
 foreach sink $sinks {
   lassign $sink name region depth macro
@@ -177,6 +206,7 @@ foreach sink $sinks {
   incr flops
   if {$region ne "ungated"} {
     incr gated_flops
+    incr gated_spares [spare_sink $name]
   }
 }
 if {$flops == 0} {
@@ -371,9 +401,11 @@ set share [expr {100.0 * $gated_flops / $flops}]
 verdict "insertion at $corner" [expr {$high <= $max_insertion}] \
   [format "largest %.1f ps, limit %.0f ps" $high $max_insertion]
 verdict "skew at $corner" [expr {$high - $low <= $max_skew}] \
-  [format "%.1f ps over %d flops and macro clock pins, limit %.0f ps" [expr {$high - $low}] [llength $sinks] $max_skew]
+  [format "%.1f ps over %d flops and macro clock pins (%d spare flops), limit %.0f ps" [expr {$high - $low}] [llength $sinks] \
+    $spare_count(core_clk) $max_skew]
 verdict "gated share" [expr {$share >= $min_gated_share}] \
-  [format "%d of %d core_clk flops behind a regional gate (%.1f %%), limit %.0f %%" $gated_flops $flops $share $min_gated_share]
+  [format "%d of %d core_clk flops behind a regional gate (%.1f %%, %d of %d spare flops gated), limit %.0f %%" \
+    $gated_flops $flops $share $gated_spares $spare_count(core_clk) $min_gated_share]
 verdict "gate enables at $corner" [expr {[dict size $gates] == $core_gates && $worst_enable >= 0}] \
   [format "%d gates of %d expected, worst enable slack %.1f ps" [dict size $gates] $core_gates $worst_enable]
 puts [format "trunk_report: INFO  lnk_clk at %s: largest %.1f ps, skew %.1f ps over %d flops and macro clock pins, no target" \

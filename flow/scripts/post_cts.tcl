@@ -34,15 +34,16 @@ proc leaf_drivers {net_name} {
   return $leaves
 }
 
-# Hang the macro clock pins on the register trees
-# Each pin joins the leaf buffer nearest to it, so that it is clocked with
-# the registers around it. A leaf takes one macro pin: in run D the write
-# clocks of two stream buffers shared one lnk_clk leaf with 19 registers,
-# and its pins saw 62.3 ps of clock slew at TT against sign-off's 60 ps. A
-# second pin goes to the nearest leaf without one, unless that is more than
-# CTS_MACRO_PIN_DISTANCE farther away than the nearest leaf.
-set macro_pin_extra [expr {round($::env(CTS_MACRO_PIN_DISTANCE) * [$block getDbUnitsPerMicron])}]
-set macro_leaves {}
+# Give each macro clock pin a leaf buffer of its own
+# A macro clock pin loads its net with 25 fF, as much as about forty register
+# clock pins. Hung on a register leaf it slowed the whole leaf: in run D two
+# write clocks on one lnk_clk leaf with 19 registers saw 62.3 ps of clock slew
+# at TT against sign-off's 60 ps, and in trial K of release 1.2 one read clock
+# on a core leaf with 20 registers gave those registers 65.5 ps. Each pin now
+# gets a copy of the leaf buffer nearest to it, driven from that leaf's input
+# net and placed on it, so that it is clocked at the depth of the registers
+# around it while no register shares its load.
+set macro_buffers {}
 foreach entry $::clock_trunk_macro_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -51,8 +52,6 @@ foreach entry $::clock_trunk_macro_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  set free ""
-  set free_distance 0
   foreach leaf [leaf_drivers $net_name] {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -60,26 +59,27 @@ foreach entry $::clock_trunk_macro_pins {
       set best $leaf
       set best_distance $distance
     }
-    if {[$leaf getName] ni $macro_leaves && ($free eq "" || $distance < $free_distance)} {
-      set free $leaf
-      set free_distance $distance
-    }
-  }
-  if {$free ne "" && $free_distance <= $best_distance + $macro_pin_extra} {
-    set best $free
-    set best_distance $free_distance
-  }
-  if {$best ne ""} {
-    lappend macro_leaves [$best getName]
   }
   if {$best eq ""} {
     $iterm connect [$block findNet $net_name]
     utl::warn FLW 961 "post_cts: $inst_name/$pin_name has no register tree below $net_name and goes back to its root"
     continue
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  utl::info FLW 962 [format "post_cts: %s/%s on %s, %.1f um away" $inst_name $pin_name \
-    [[[$best findITerm Y] getNet] getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set input [[$best findITerm A] getNet]
+  set name clkbuf_macro_[llength $macro_buffers]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lassign [$best getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $name
+  utl::info FLW 962 [format "post_cts: %s/%s on %s (%s, beside %s), %.1f um away" $inst_name $pin_name $name \
+    [[$best getMaster] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # Move far sinks to a nearer leaf
@@ -88,14 +88,16 @@ foreach entry $::clock_trunk_macro_pins {
 # clock pins saw 96 ps of slew at TT against sign-off's 60 ps. A sink more
 # than CTS_SINK_DISTANCE from its leaf buffer moves to the nearest leaf buffer
 # of the same tree when that one is at most half as far. Macro clock pins
-# stay where the hookup above put them. Splitting such a leaf instead gave a
-# lone far sink a buffer of its own at the end of a long parent wire, 18 ps
-# later than any other sink at global routing.
+# keep the buffers given them above, and no register moves onto one.
+# Splitting such a leaf instead gave a lone far sink a buffer of its own at
+# the end of a long parent wire, 18 ps later than any other sink at global
+# routing.
 set sink_limit [expr {round($::env(CTS_SINK_DISTANCE) * [$block getDbUnitsPerMicron])}]
 set moved 0
 foreach tree $::clock_trunk_local_nets {
   set leaves [leaf_drivers $tree]
   foreach leaf $leaves {
+    if {[$leaf getName] in $macro_buffers} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
@@ -105,6 +107,7 @@ foreach tree $::clock_trunk_local_nets {
       set best $leaf
       set best_distance $distance
       foreach other $leaves {
+        if {[$other getName] in $macro_buffers} continue
         lassign [$other getLocation] other_x other_y
         set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
         if {$other_distance < $best_distance} {
