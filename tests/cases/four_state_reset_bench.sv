@@ -57,6 +57,7 @@ module four_state_reset_bench;
 
   integer unknown = 0;
   integer unknown_enables = 0;
+  integer wrong_revision = 0;
   integer cycle;
   reg skip_core, skip_lnk, skip_ring;
 
@@ -85,10 +86,27 @@ module four_state_reset_bench;
     end
   endtask
 
+  // Compare one revision bit with its expected value
+  task check_revision_bit(input integer index, input value, input expected);
+    begin
+      if (value !== expected) begin
+        wrong_revision = wrong_revision + 1;
+        if (cycle == 0 || cycle == CHECK_CYCLES - 1)
+          $display("four_state_reset_bench: cycle %0d: revision bit %0d is %b, expected %b",
+                   cycle, index, value, expected);
+      end
+    end
+  endtask
+
   // Enable pins of every ICG in the netlist
   // The script writes this file from the ICG instances it finds, with a
   // check_enables task that calls check_enable once for each of them.
   `include "clock_gate_enables.vh"
+
+  // Revision bit nets of the netlist
+  // The script writes this file with a check_revision task that calls
+  // check_revision_bit once for each bit, with the bit's expected value.
+  `include "revision_bits.vh"
 
   // Forces on flops whose next state the script resolved
   // The script writes this file, empty for the plain four-state run. Each
@@ -148,13 +166,15 @@ module four_state_reset_bench;
       check("drive_1_i", drive_1_i, 14);
       check("drive_1_q", drive_1_q, 14);
       check_enables;
+      check_revision;
     end
-    $display("four_state_reset_bench: checked %0d cycles after release, %0d clock gate enables", CHECK_CYCLES, GATES);
-    if (unknown == 0 && unknown_enables == 0)
+    $display("four_state_reset_bench: checked %0d cycles after release, %0d clock gate enables, %0d revision bits",
+             CHECK_CYCLES, GATES, REVISION_BITS);
+    if (unknown == 0 && unknown_enables == 0 && wrong_revision == 0)
       $display("four_state_reset_bench: RESULT PASS");
     else
-      $display("four_state_reset_bench: RESULT FAIL with %0d unknown output bits and %0d unknown enables over %0d cycles",
-               unknown, unknown_enables, CHECK_CYCLES);
+      $display("four_state_reset_bench: RESULT FAIL with %0d unknown output bits, %0d unknown enables and %0d wrong revision bits over %0d cycles",
+               unknown, unknown_enables, wrong_revision, CHECK_CYCLES);
     $finish;
   end
 
