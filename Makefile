@@ -3,12 +3,15 @@
 SIGNOFF_CONFIG := signoff/pulse_sequencer.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-checks ci-flow bench mutants coverage review-cases early check-floorplan signoff record release feed-points clean
+.PHONY: all ci ci-checks ci-flow bench mutants coverage review-cases early check-floorplan floorplan-faults signoff record release feed-points clean
 
 all: place
 
 # Flow stages (synth, floorplan, place, route, final)
 include flow/flow.mk
+
+# Metal-only ECO on the released routed design (make eco-trial)
+-include flow/metal_eco.mk
 
 # Check the RTL, the bench and the lock
 bench:
@@ -30,6 +33,28 @@ early: place
 
 check-floorplan: place
 	$(OPENROAD_CHECK_FLOORPLAN)
+
+# Show the floorplan check failing on faulty copies of the placed database
+# Each script in tests/cases/faults/*.tcl writes one copy with a fault the
+# check must refuse; the target fails if the check passes any of them.
+FLOORPLAN_FAULTS := spare_flop_renamed revision_pair_split revision_pairs_removed
+FAULT_WORK := build/floorplan_faults
+
+floorplan-faults: place
+	mkdir -p $(FAULT_WORK)
+	status=0; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  GOOD_ODB=$(abspath $(PLACED_ODB)) FAULT_ODB=$(abspath $(FAULT_WORK))/$$fault.odb \
+	    $(OPENROAD_BATCH) tests/cases/faults/$$fault.tcl > $(FAULT_WORK)/$$fault.make.log 2>&1 || \
+	    { echo "floorplan-faults: $$fault: no faulty copy written"; tail -5 $(FAULT_WORK)/$$fault.make.log; status=1; continue; }; \
+	  if PLACED_ODB=$(abspath $(FAULT_WORK))/$$fault.odb SYNTH_ODB=$(SYNTH_ODB) FLOW_CONFIG=$(abspath flow/config.mk) \
+	      $(OPENROAD_BATCH) scripts/check_floorplan.tcl > $(FAULT_WORK)/$$fault.check.log 2>&1; then \
+	    echo "floorplan-faults: $$fault: the check passed a faulty database"; status=1; \
+	  else \
+	    echo "floorplan-faults: $$fault: refused"; grep -h FAIL $(FAULT_WORK)/$$fault.check.log | head -5; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Run what CI runs on every landing
 # The checks of the RTL and the bench run beside synthesis and placement.
@@ -67,6 +92,7 @@ signoff: handoff
 	scripts/idle_power --work $(OWN_CHECKS)/idle_power || status=1; \
 	PLACED_ODB=$(abspath $(FINAL_ODB)) SYNTH_ODB=$(SYNTH_ODB) FLOW_CONFIG=$(abspath flow/config.mk) \
 	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory floorplan-faults || status=1; \
 	exit $$status
 
 # Renew runs/signoff.csv after a change that moves the figures

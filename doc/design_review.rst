@@ -143,3 +143,45 @@ The change that gates the stream buffers' write clocks and the configuration reg
      - medium
      - The reset enters the write-gate enable straight from the synchronizer's output, so the pointers clear at the first ``lnk_clk`` edge of the reset.
      - bench ``short_core_reset_bench`` (0.3 ns core reset alone at eight link phases, words held, every write gate closed, no old word after it, pointers clear at the first edge), fails on the copy ``reset_registered`` through its check that the pointers clear at the first edge
+
+Release 1.2 review
+------------------
+
+The change that adds spare-cell islands, the revision field and the metal-only ECO stage (sections Spare cells, Revision field and Hold margin of the Specification, and Flow, section Metal-only ECO) was reviewed before it was built. The floorplan-check cases run with ``make floorplan-faults``, which writes each faulty copy of the placed database from a script in ``tests/cases/faults`` and fails if the check passes one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The floorplan stage removes dead logic, which deletes the unused cell of each revision pair, and the tie fan-out repairs replace every tie cell that drives a net with new cells beside its loads. A bit would then need a new cell to flip, and the ECO's frozen base layers would fail.
+     - high
+     - ``revision_cells.tcl`` sets the sixteen cells and their nets dont_touch before the floorplan stage, and ``place_spares.tcl`` places each pair abutting and fixed. The floorplan check counts the pairs and reads the field.
+     - floorplan check (verdict ``revision pairs``) on the placed design, which fails on the copies ``revision_pairs_removed`` and ``revision_pair_split``; the ECO trial flips bits 0 and 1 with no new cell
+   * - Q2
+     - Rerouting only the changed nets of a routed database stalled twice on this design, at 1.5 million markers in the router's first iteration, and a full reroute rewrites every layer and the trunk, so a revision flip would not be a change of one layer.
+     - high
+     - The ECO holds every untouched net as special wiring in a scratch session read from the DEF, routes only the changed nets there and splices their wiring back into the routed database. A frozen table lists the changed layers.
+     - the ECO trial's frozen figures and sign-off (``runs/eco_trial.rst``)
+   * - Q3
+     - The floorplan check fails the place stage on any plain flop, while spare flops are plain flops off the chains.
+     - medium
+     - Spare cells have a name pattern of their own (``spare_NN_FUNCTION_K``). The check counts spare flops against the plan apart from its verdicts on plain flops and chains, and the scan flush lists them as not scanned.
+     - floorplan check on the placed design, which fails on the copy ``spare_flop_renamed`` (one spare flop renamed out of the pattern)
+   * - Q4
+     - The tree builder stops on a dont_touch flop, and the step after the tree may not move its clock pin to a nearer leaf, while spare flops are placed before the tree.
+     - medium
+     - Only spare gates and ties are dont_touch. Spare flops are fixed in place and left free for the tree builder and ``post_cts.tcl``.
+     - the clock tree stage with the spares in place, and the trunk report counting the spare flops within insertion, skew and the gated share
+   * - Q5
+     - An ECO configuration that includes the block's keeps its design, netlist, database and views and judges the base, and it brings the locked testbench, which expects ``RING_ID`` 0x50530001 and fails the trial.
+     - medium
+     - ``signoff/eco_trial.toml`` includes only the locked limits and has its own design file with the patched RTL and bench copies, its own files, views, ``[[rebuilt]]`` and ``[frozen]`` table. ``make eco-trial`` runs it and ``make signoff`` does not.
+     - the trial's sign-off run on the ECO's database with the patched bench (``runs/eco_trial.rst``)
+
+A probe floorplan of the release 1.2 netlist without ``revision_cells.tcl`` kept all sixteen cells in this flow version. Dead-logic removal reported 0 unused instances, and the tie repairs inserted as many cells as with the hook (``runs/release_1_2.rst``, section Revision cells without the hook). The failing case of Q1 was therefore not reproduced. The hook stays, because nothing in the flow keeps the cells otherwise, and the fault copies show the check refusing a design that lost them.

@@ -224,7 +224,7 @@ Without the ``-clk_nets`` list the tree builder would buffer the trunk again, an
 
 After the tree builder, ``post_cts.tcl``:
 
-1. gives each macro clock pin a leaf buffer of its own, a copy of the register leaf buffer nearest to the pin, driven from that leaf's input net and placed on it, because a macro clock pin loads its net as much as about forty register clock pins (release 1.2's trial K read 65.5 ps of clock slew at TT on a leaf that shared one read clock with 20 registers),
+1. gives each macro clock pin a leaf buffer of its own, a copy of the leaf buffer nearest to the pin, driven from that leaf's input net and placed on it (the nearest can be an earlier macro pin's copy, which stands on its own leaf and shares its input), because a macro clock pin loads its net as much as about forty register clock pins (release 1.2's trial K read 65.5 ps of clock slew at TT on a leaf that shared one read clock with 20 registers),
 2. moves every register clock pin that lies more than ``CTS_SINK_DISTANCE`` (Manhattan) from its leaf buffer to the nearest leaf of the same tree, when that one is at most half as far,
 3. balances the branches of each clock in up to ``CTS_BALANCE_ROUNDS`` rounds, the core branches among themselves and the ``lnk_clk`` branches among themselves. Each round measures the middle of every branch's clock arrivals and puts a ``CTS_DELAY_BUFFER`` at the end of each branch whose middle is ``CTS_BALANCE_STEP`` or more before the latest middle of the first round,
 4. buffers the bare scan ports (``port_buffers.tcl``),

@@ -375,6 +375,18 @@ Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and
 
 A scan flush of all ten chains, 12,660 flops, passed on run I's routed design.
 
+Spare cells and revision field
+------------------------------
+
+The block carries 68 spare-cell islands of 16 cells, 1,088 cells in all, for fixes made in metal alone (Specification, section Spare cells). Each island holds two plain flops, two each of INVx1, BUFx2, NAND2x1, NOR2x1 and AO21x1, one OA21x2, one XOR2x2 and a tie-high and tie-low cell. Every spare input is tied low and every output is open. The cells are fixed and named ``spare_NN_FUNCTION_K``. ``views/pulse_sequencer_spares.txt`` lists every cell with its function, place and clock, and every island with its box, and ``make handoff`` writes it again from the final database. Of the 136 spare flops, 120 are on ``core_clk``, 14 on ``lnk_clk`` and 2 on ``ring_clk``, each on the clock branch of the region it stands in, so a fix can take a flop that the tree already balances. The spare flops are not on the scan chains.
+
+The low byte of ``RING_ID`` is the revision field, 0x01 in release 1.2, so the register reads 0x50530001 as before (Interface, section Ring-node registers). Each bit comes from an abutting pair of tie cells in the ring node, ``u_ring_node.g_revision[i].u_revision_cell.u_high`` and ``u_low``, and the bit's net is joined to one of them. A metal-only fix raises the field by moving bit nets between the two cells of their pairs, with no new cell. When you take a later revision, read ``RING_ID`` to tell which revision a part carries.
+
+Hold margin kept for the chip
+-----------------------------
+
+The block keeps at least 6.0 ps of hold slack at FF in both modes on its own extracted design, on register and port paths alike, because flat chip timing usually reads hold inside a block a few picoseconds worse than the block alone. Inside the block the flow repairs hold with 10 ps more margin on every input port and at every macro data pin than on other paths (Specification, section Hold margin). The views and the SDC files keep the specification's port budgets, without that margin, so your STA sees the block's real hold slack at its ports.
+
 Power
 -----
 

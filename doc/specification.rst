@@ -414,6 +414,63 @@ Scan
 
 Ten scan chains are stitched by location: eight on core_clk, one on lnk_clk and one on ring_clk. No chain mixes clocks or ends on a synchronizer's first stage, and asynchronously reset flops are left out. ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. In shift mode ``scan_en`` and ``scan_mode`` are 1, the regional gates pass the clock, and ``scan_mode`` holds every synchronized reset released.
 
+Spare cells
+-----------
+
+Spare cells let a fault found after the base masks are made be fixed by a change of metal alone. They stand in islands on a regular grid over the standard-cell area, so that every row outside the stream buffers' pin channels is within 20 um of an island. The grid leaves out the macro halos and the pin channels between facing stream buffers, and a grid point that falls in one moves to the nearest place that takes an island. Each island holds the same kit, taken from the functions that the netlist uses most (NOR2, AO21, INV and NAND2 lead, with about 13,500, 13,000, 12,500 and 6,300 RVT cells in release 1.1's placed design).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+   * - flop
+     - DFFHQNx1_ASAP7_75t_L
+     - 2
+   * - inverter
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - buffer
+     - BUFx2_ASAP7_75t_R
+     - 2
+   * - NAND
+     - NAND2x1_ASAP7_75t_R
+     - 2
+   * - NOR
+     - NOR2x1_ASAP7_75t_R
+     - 2
+   * - AND-OR
+     - AO21x1_ASAP7_75t_R
+     - 2
+   * - OR-AND
+     - OA21x2_ASAP7_75t_R
+     - 1
+   * - exclusive OR
+     - XOR2x2_ASAP7_75t_R
+     - 1
+   * - tie high and tie low
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+
+Island ``NN`` is named ``spare_NN`` and its cells ``spare_NN_FUNCTION_K`` (``spare_07_nand2_1``, ``spare_07_tielo``), and no other cell name begins with ``spare_``. Every gate input and each flop's data input are tied to the island's tie-low cell (net ``spare_NN_low``), the tie-high cell drives ``spare_NN_high`` with no load, and outputs are left open. The islands are placed after global placement and fixed. Gates and ties are dont_touch. Flops are not, because the tree builder must connect their clock pins and the step after the tree may move a sink to a nearer leaf.
+
+A spare flop takes the clock of the nearest functional flop, with ``lnk_clk`` itself in place of a write gate's branch, so that a fix has a flop on the clock of its region that the tree already balances. At least one island, the one nearest the ring node, has ``ring_clk``. Spare flops count as core sinks for insertion and skew, and as gated flops where their branch is gated. They are plain flops off the scan chains, and the scan flush lists them as not scanned. ``make handoff`` writes the list of spare cells by island, with each cell's function, place and clock, to ``pulse_sequencer_spares.txt`` beside the views, and ``views/`` holds a copy.
+
+As built, the grid has 12 by 6 points at a pitch of 22.23 um, and 68 of them take an island: 68 islands of 16 cells give 1,088 spare cells and 136 spare flops (120 on ``core_clk``, 116 of them behind a regional gate, 14 on ``lnk_clk`` and 2 on ``ring_clk``). The farthest row outside the pin channels is 15.9 um from an island, and the rows in the pin channels are within 33.8 um.
+
+Revision field
+--------------
+
+The low byte of ``RING_ID`` is the revision field. Each of its eight bits comes from a revision cell in the ring node (``u_ring_node.g_revision[i].u_revision_cell``), a tie-high and a tie-low cell side by side whose bit net joins one of them. The read logic reads the eight nets, so a bit flips when its net is moved to the other cell of its pair, with no new cell. Every metal-only fix raises the field by one, and release 1.2 reads 1.
+
+The flow's floorplan stage removes dead logic, which would delete the unused cell of each pair, and its tie fan-out repair replaces a tie cell that drives a net with new cells beside the loads. A hook that runs before the floorplan stage therefore sets the sixteen cells and their nets dont_touch, and placement fixes each pair in one row beside the load of its bit. The floorplan check counts the pairs and reads the field.
+
+Hold margin
+-----------
+
+The block keeps at least 6.0 ps of hold slack at FF in both modes on its extracted routed design, for register and port paths alike, because chip-level flat timing usually reads hold inside a block a few picoseconds worse than the block alone. The flow repairs hold to 15 ps on estimated wiring after the tree and after global routing. Extraction of release 1.1 read register paths up to 6 ps shorter than that estimate, a scan input's path to its chain head 14 ps shorter and a library's write-data input 11 ps shorter. The flow constraints therefore time every input port 10 ps early on its hold side and raise the hold uncertainty at the macro clock pins by 10 ps, so those paths are repaired to 25 ps. The sign-off modes keep the budgets of this document.
+
 Verification
 ------------
 

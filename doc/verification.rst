@@ -320,7 +320,7 @@ On ``reset_registered`` no old word plays. The pointers clear one ``lnk_clk`` cy
 Four-state reset
 ----------------
 
-``scripts/four_state_reset`` simulates a gate netlist in Icarus with the kit's cell models and no initial flop values. The bench ``tests/cases/four_state_reset_bench.sv`` holds all three resets for 40 ``ring_clk`` cycles (they are released at 554 ns), waits 64 more and then checks in 64 core cycles that ``stream_tready``, ``ring_out_frame``, ``ring_out_data``, the four drive outputs and the ``ENA`` pin of every ICG instance are known. The script finds the ICG instances in the netlist. ``make signoff`` runs it on the hand-off netlist. You can give another netlist with ``--netlist``, and ``--skip-reset core``, ``lnk`` or ``ring`` leaves one reset out. The script prints the Icarus it uses. Version 13 must come first in ``PATH``, because with Icarus 12.0 every checked output stays unknown.
+``scripts/four_state_reset`` simulates a gate netlist in Icarus with the kit's cell models and no initial flop values. The bench ``tests/cases/four_state_reset_bench.sv`` holds all three resets for 40 ``ring_clk`` cycles (they are released at 554 ns), waits 64 more and then checks in 64 core cycles that ``stream_tready``, ``ring_out_frame``, ``ring_out_data``, the four drive outputs and the ``ENA`` pin of every ICG instance are known. The script finds the ICG instances in the netlist. In every checked cycle the bench also compares the eight revision bit nets (``u_ring_node.g_revision[i].u_revision_cell.value``) with the revision field, which the script reads from ``REVISION`` in ``rtl/ring_node.sv`` unless ``--revision`` gives it. ``make signoff`` runs it on the hand-off netlist. You can give another netlist with ``--netlist``, and ``--skip-reset core``, ``lnk`` or ``ring`` leaves one reset out. The script prints the Icarus it uses. Version 13 must come first in ``PATH``, because with Icarus 12.0 every checked output stays unknown.
 
 The plain four-state run fails on both netlists below. The enable of ``u_fetch_gate.u_icg`` stays unknown, although every flop behind it is reset in the RTL. The cause is bit 0 of some ``read_pointer`` registers of the fetch unit, whose D logic takes the flop's own output on both branches. During the reset D is 0 for either value of the flop, but a four-state gate with an unknown on both inputs gives an unknown (Idle and standby power on release 1.0, section Four-state unknown).
 
@@ -350,6 +350,14 @@ The results below come from ``scripts/four_state_reset`` with the bench of this 
      - fetch gate enable unknown
      - ``u_fetch.read_pointer[q][0]`` for q = 0, 1, 2, 3, 5, 8, 13, 14, 25 and 26
      - pass, 7 enables known
+   * - release 1.2 synthesis result, 16 ICG instances and 8 revision bits
+     - fetch gate enable unknown, revision field 0x01
+     - ``u_fetch.read_pointer[q][0]`` for q = 1, 3, 5, 9, 22, 23, 29, 30 and 31, and three ``u_stream_input`` pointer bits of buffer 4
+     - pass, 16 enables known, revision field 0x01
+   * - release 1.2 synthesis result, ``--revision 0x02``
+     - as above, and bits 0 and 1 wrong
+     - the same twelve
+     - fail, revision bits 0 and 1 wrong in all 64 cycles
    * - release 1.1 synthesis result, ``--skip-reset core``
      - 4 drive outputs and 7 enables unknown (bank, engine and fetch gates)
      - the same four as with every reset

@@ -152,7 +152,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.sha
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/6_final.gds
 	touch $@
 
-# Write the hand-off views from the final database
+# Write the hand-off views and the spare cell list from the final database
 # Each corner and each mode is read in its own session, because with both
 # corners loaded write_timing_model gives the fast model the slow corner's
 # clock-to-output times. The mode sessions read the slow SPEF.
@@ -179,6 +179,9 @@ handoff: $(FLOW_STAMPS)/final.done
 	  status=$$?; grep -h -e '^write_views:' -e '^read_corner:' -e 'ERROR' -e '^Error' $(FLOW_WORK_PATH)/handoff_$$mode.log; \
 	  if [ $$status -ne 0 ]; then exit $$status; fi; \
 	done
+	SPARE_ODB=$(abspath $(HANDOFF_ODB)) SPARE_LIST=$(abspath $(HANDOFF_DIR))/pulse_sequencer_spares.txt \
+	  $(OPENROAD_BATCH) $(FLOW_ROOT)/scripts/spare_list.tcl > $(FLOW_WORK_PATH)/handoff_spares.log 2>&1; \
+	  status=$$?; grep -h -e '^spare_list:' $(FLOW_WORK_PATH)/handoff_spares.log; exit $$status
 
 # Refresh the committed views from the hand-off build
 # Only this target writes views/. make handoff and make signoff leave it
@@ -186,12 +189,12 @@ handoff: $(FLOW_STAMPS)/final.done
 # build. A view without the generated-file header comes from an older
 # write_views.tcl and is refused.
 VIEW_FILES := pulse_sequencer.lef pulse_sequencer_slow.lib pulse_sequencer_fast.lib \
-  pulse_sequencer_func.sdc pulse_sequencer_shift.sdc
+  pulse_sequencer_func.sdc pulse_sequencer_shift.sdc pulse_sequencer_spares.txt
 
 .PHONY: views
 views:
 	@for file in $(VIEW_FILES); do \
-	  if ! head -n 1 $(HANDOFF_DIR)/$$file 2>/dev/null | grep -q 'write_views.tcl (make handoff)'; then \
+	  if ! head -n 1 $(HANDOFF_DIR)/$$file 2>/dev/null | grep -q -e 'write_views.tcl (make handoff)' -e 'spare_list.tcl (make handoff)'; then \
 	    echo "views: $(HANDOFF_DIR)/$$file is missing or has no generated-file header"; exit 1; \
 	  fi; \
 	done
