@@ -7,8 +7,10 @@ GRT_SETUP_MARGIN = 20
 
 # Hold stays at the tree's 15 ps. At 30 ps, 12,362 endpoints (mostly scan-in
 # pins) fell short, and repair had placed 3,300 buffers in 25 minutes with the
-# worst endpoint still at 17.5 ps. The few hold misses that extraction finds
-# are left to the ECO.
+# worst endpoint still at 17.5 ps. At 18 ps, 3,098 fell short and repair
+# stalled at 15.2 ps on a macro pin after 1,961 buffers, because the macro
+# pins carry 10 ps more uncertainty in flow.sdc. The ports and macro pins get
+# their extra margin there instead.
 GRT_HOLD_MARGIN  = 15
 
 # Design repair after global routing keeps slew 20% under the limit, because
