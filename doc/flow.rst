@@ -57,12 +57,14 @@ The checks have targets of their own:
      - ``signoff run --early`` on the placed database
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl`` on the placed database
+   * - ``make floorplan-faults``
+     - the floorplan check on three faulty copies of the placed database, written by the scripts in ``tests/cases/faults`` (a spare flop renamed out of its pattern, a revision pair split, the revision pairs removed); it fails when the check passes any of them
    * - ``make review-cases``
      - ``scripts/review_cases --faults``, the review benches P1 to P3 at RTL, each also on its faulty copy
    * - ``make ci``
      - the RTL and bench checks and the review cases beside synthesis, placement, the early sign-off and the floorplan check
    * - ``make signoff``
-     - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the floorplan check, the review cases and the idle power with its limits (``scripts/idle_power``) on the final design. Every check runs even when one before it fails.
+     - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the review cases, the idle power with its limits (``scripts/idle_power``) and the floorplan check on the final design, and ``make floorplan-faults``. Every check runs even when one before it fails.
    * - ``make record``
      - ``signoff run --record``, which renews ``runs/signoff.csv`` from what ``make signoff`` built
    * - ``make release``
@@ -107,6 +109,10 @@ The settings are in ``flow/config.mk``, apart from those of the clock tree and l
      - 271.080 x 135.540, 266.760 x 133.380 um
      - outline frozen with the RTL
    * - floorplan
+     - ``PRE_FLOORPLAN_TCL``
+     - ``revision_cells.tcl``
+     - the sixteen revision cells and their nets dont_touch, ahead of dead-logic removal and tie repair
+   * - floorplan
      - ``POST_FLOORPLAN_TCL``
      - ``scan_swap.tcl``
      - every DFFHQN flop without asynchronous set or reset rebuilt as SDFHx1
@@ -129,7 +135,7 @@ The settings are in ``flow/config.mk``, apart from those of the clock tree and l
    * - placement
      - ``POST_GLOBAL_PLACE_TCL``
      - ``scan_stitch.tcl``
-     - ten scan chains stitched by location
+     - ten scan chains stitched by location, then the spare islands and revision pairs placed and fixed (``place_spares.tcl``)
    * - placement
      - ``TNS_END_PERCENT``
      - 100
@@ -204,6 +210,15 @@ The settings are in ``flow/config.mk``, apart from those of the clock tree and l
      - ORFS's metrics reports are skipped
 
 Each margin's reason is given beside it in its file. The ECO stage extracts the routed design and reports its slack and electrical misses. With misses and ``ECO_REPAIR`` at 1 it repairs them, legalizes only the new and changed cells, routes every signal net again and writes ``5_route.odb`` before it extracts the result, because extraction drops the router's patches. With no miss, or with repair off, it copies the routed database unchanged. Run E passed through with repair at 0.
+
+Spare cells and revision pairs
+------------------------------
+
+After global placement and the scan stitch, ``place_spares.tcl`` lays a grid of islands over the rows. The pitch is chosen from the free area so that the grid gives about ``spare_islands`` of ``plan.tcl`` (60). A grid point inside a macro halo or in the pin channel between two facing stream buffers moves to the nearest place where an island of two rows fits. Each island takes the kit of ``plan.tcl`` in two rows, flops first, with its own tie-high and tie-low cells, and every gate input and flop data pin is tied low. Gates and ties are dont_touch and every cell is FIRM. Flops keep no dont_touch, because the tree builder must connect their clock pins and ``post_cts.tcl`` may move them to a nearer leaf.
+
+A spare flop takes the clock net of the nearest functional flop, so that it lands on the branch of its region. A ``lnk_clk`` flop gives ``lnk_clk`` itself, since the write gates open only for writes. If no island gets ``ring_clk`` this way, the island nearest the ring node takes it.
+
+The same script places each revision pair in one row beside the load of its bit, the tie-high and tie-low cells abutting, and fixes them. The cells were set dont_touch by ``revision_cells.tcl`` before the floorplan stage. ``global_connect`` skips dont_touch cells, so the script lifts the mark around it to connect the new cells' supply pins. With the 1,088 spare cells the placed design of run L filled 52.73 % of the frozen core.
 
 Clock trunk
 -----------
@@ -288,7 +303,8 @@ The trunk's present form comes from these runs:
 - The repeaters and root are SLVT, because with LVT buffers the latest register was clocked past the 350 ps budget (Core clock trunk through CTS and repair, ``runs/clock_trunk.rst``).
 - The trunk rule lost its double width after detailed routing left Rect Only markers on the wide trunk wires of M4 and M5 (First detailed route, ``runs/first_route.rst``).
 - Far sinks are moved to a nearer leaf after two wide leaves of run C's ungated tree exceeded the clock slew limit. Splitting such leaves was tried first and dropped, because a split left a lone sink at the end of a long parent wire, later than any other sink (Closing the routed design (run D), section Changes).
-- A leaf takes one macro clock pin after two stream buffer write clocks shared one ``lnk_clk`` leaf in run D and their pins exceeded the clock slew limit (Routed design with its ECO (run E)).
+- A leaf took one macro clock pin after two stream buffer write clocks shared one ``lnk_clk`` leaf in run D and their pins exceeded the clock slew limit (Routed design with its ECO (run E)).
+- Each macro clock pin has a leaf buffer of its own since release 1.2's trial K, in which one read clock on a register leaf still gave that leaf's registers 65.5 ps of clock slew at TT (Release 1.2 runs, section Trial K).
 
 Trunk report
 ~~~~~~~~~~~~
@@ -343,7 +359,7 @@ Clock report
 Hand-off views
 --------------
 
-``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS and runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions.
+``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS, runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions and writes the list of spare cells by island (``scripts/spare_list.tcl``, ``pulse_sequencer_spares.txt``). The list script fails, and writes no list, when a spare cell is not fixed, an island's kit is incomplete or a spare flop's clock pin reaches no clock port.
 
 .. list-table::
    :header-rows: 1

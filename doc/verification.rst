@@ -373,6 +373,29 @@ The results below come from ``scripts/four_state_reset`` with the bench of this 
 
 The ten flops resolved on the hand-off netlist are the ten named in that record. A missing link reset is not a bad input for this check. The link side's buffer reset in ``rtl/reset_control.sv`` is taken from ``core_rst_n`` and ``lnk_rst_n`` together, and the core reset alone leaves nothing unknown that the bench watches.
 
+Spare cells and revision pairs
+------------------------------
+
+The floorplan check (``scripts/check_floorplan.tcl``) judges the spare cells and revision pairs on the placed design in CI and on the final design in ``make signoff``. It counts the islands against the plan (60, with 8 either way), each island's kit, the spare flops and their clocks (at least one on ``ring_clk``), the revision pairs (abutting in one row, fixed, dont_touch, exactly one tie on each bit's net) and the field they give, and the distance from every fourth row to the nearest island. A plain flop outside the pattern ``spare_NN_flop_K`` fails the scan flop verdict, and spare flops are left out of the chain verdict. ``make floorplan-faults`` writes three faulty copies of the placed design with the scripts in ``tests/cases/faults`` and fails if the check passes one of them. On run L's placed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - Verdicts that fail
+   * - ``spare_flop_renamed``
+     - ``spare_00_flop_0`` renamed ``extra_flop_0``
+     - scan flops (1 flop without scan outside the spares), spare islands (``spare_00`` has 1 flop), spare flops (135 of 136)
+   * - ``revision_pair_split``
+     - the tie-low cell of bit 3 moved one row up
+     - revision pairs (bit 3 cells do not abut in one row), and the power grid and placement verdicts, since the moved cell stands in a row of the wrong orientation
+   * - ``revision_pairs_removed``
+     - the sixteen revision cells deleted
+     - revision pairs (8 faults, bit 0 has lost a cell or its net)
+
+The scan flush (``scripts/scan_flush``) lists the spare flops as not scanned and fails on any other plain flop and on a spare flop in a chain. On the copy ``spare_flop_renamed`` it failed with ``plain flop extra_flop_0 (DFFHQNx1_ASAP7_75t_L) is neither scanned nor a spare``, and on run L's placed and routed designs it passed with 136 spare flops listed.
+
 Not checked
 -----------
 

@@ -214,3 +214,30 @@ Each row is one run that decided something. Slack figures are at the slow corner
      -
      -
 
+   * - ``release_1_2`` trial K
+     - 652c8b8 and the working checkout (spare list and report scripts)
+     - ``make signoff`` on 8 threads: every check but ``rebuilt`` and ``clocks`` passes; 65.5 ps of clock slew at TT on a leaf shared by 20 registers and a macro read clock (fixed in 37ae453)
+     - +30.7 (sign-off, func)
+     - 0
+     - +7.08 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 130,770 cells after synthesis
+   * - ``release_1_2`` hold margin 18 ps
+     - trial K's tree, ``GRT_HOLD_MARGIN`` 18
+     - global-route repair stopped after 2,000 iterations and 1,961 hold buffers with the worst endpoint at 15.2 ps on a macro pin; margin kept at 15 ps
+     -
+     -
+     - +15.2 (FF, estimate, stalled)
+     -
+     - not routed
+     -
+   * - ``release_1_2`` run L
+     - 797d612, working checkout, 11 threads
+     - ``make signoff``: every check but ``rebuilt`` passes (``views/`` held release 1.1's), every own script passes; views, spare list and recorded figures of 46c8e42
+     - +26.2 (sign-off, func)
+     - 0
+     - +6.9 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,543 cells

@@ -1,0 +1,159 @@
+Release 1.2 runs (trial K, runs L and M)
+========================================
+
+Release 1.2 adds 68 spare-cell islands, a revision field read from eight tie-cell pairs, and 10 ps more hold repair on input ports and macro data pins in the flow (Specification, sections Spare cells, Revision field and Hold margin). No function changes, and the locked testbench of release 1.0 judges that. This record covers trial K, which built the change to sign-off in the working checkout, the fix that followed it, run L, the first build of the release flow, and run M, the release run.
+
+Trial K
+-------
+
+Trial K ran ``make signoff`` in the working checkout on 8 threads, with the RTL of 611f878, the spare islands of 8ee084f and the constraints of 652c8b8. Synthesis gave 130,770 cells, and the placed design filled 52.73 % of the core with every floorplan verdict passing (68 islands, 1,088 spare cells, 136 spare flops, 8 revision pairs, every row within 15.9 um of an island). Global routing ended with no overflow and 376 hold buffers, and detailed routing with 0 violations after 47 min.
+
+The sign-off run met setup (+30.7 ps, func, SS) and hold (+7.08 ps at FF in both modes, on the register scan path ``u_measurement_input.result_count[368]`` to ``u_fetch.head_address[200]/SI``). The trunk report passed at both corners: insertion 301.4 and 208.3 ps, skew 41.1 and 39.6 ps at SS and FF, 87.1 % of core flops gated (10,207 of 11,720, 116 of the 120 core spare flops). Equivalence, gate simulation, LVS, DRC, IR drop, routing and crossings passed. Two checks failed:
+
+- ``rebuilt``, because ``views/`` still held release 1.1's views,
+- ``clocks``, with 65.5 ps of clock slew at TT on two clock pins against 60 ps, on ``u_fetch.word[1][58]/CLK`` and one neighbour.
+
+Both failing pins hung on ``clknet_leaf_81_fetch_clock``, a BUFx12f leaf with 20 registers and the read clock of ``g_buffer[4]``. The macro's clock pin loads its net with 25 fF in the macro library, about as much as forty register clock pins, and ``post_cts.tcl`` had put the pin on the nearest register leaf. Release 1.1's run D had seen the same effect on a shared ``lnk_clk`` leaf (62.3 ps). ``post_cts.tcl`` now gives every macro clock pin a copy of its nearest leaf buffer, driven from that leaf's input net and placed on it, so that no register shares a macro pin's load (37ae453).
+
+Hold margin
+-----------
+
+Release 1.1 ended at +0.9 ps of hold at FF on ``scan_in[7]`` to the head of chain 7 in the functional mode (``runs/release_1_1.rst``, section Hold at FF). The flow repaired hold to 15 ps on its global-route estimate, and extraction took 14 ps of that on the scan input's path, 11 ps on a library write-data path, and at most 6 ps on register paths. Chains are stitched by location, so another stitch order would only put a different flop at the end of the same short port path. The flow constraints therefore time every input port 10 ps early on its hold side and raise the hold uncertainty at the macro clock pins by 10 ps (652c8b8). The sign-off modes keep the budgets of the specification.
+
+A wider margin for every path was tried once on trial K's tree. With the global-route hold margin at 18 ps, repair found 3,098 endpoints short, against 388 at 15 ps, and after 2,000 iterations and 1,961 buffers the worst endpoint still stood at 15.2 ps on ``g_buffer[3]``'s ``ren_in``, because the macro pins carry their own 10 ps on top. The run was stopped, and ``GRT_HOLD_MARGIN`` stays at 15 ps. Trial K then met +7.08 ps at FF with the port and macro margins alone, on a register path, with no port path among the worst.
+
+Revision cells without the hook
+-------------------------------
+
+A probe floorplan of trial K's netlist without ``revision_cells.tcl`` kept all sixteen revision cells. Dead-logic removal printed ``Removed 0 unused instances``, and the tie repairs inserted as many cells as with the hook. The loss that the review expected (Design review, Q1) was therefore not reproduced in this flow version. The hook stays, and the floorplan check refuses a placed design without the pairs (``make floorplan-faults``, copy ``revision_pairs_removed``).
+
+Run L
+-----
+
+Run L is ``make signoff`` in the working checkout at 797d612 with an empty ``build/``, on 11 threads, from 05:44 to 07:29 (1 h 45 min). Its flow inputs are those of the release commit. It gave the hand-off views, the spare list and the recorded figures of that commit.
+
+.. list-table:: Stages of run L
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 130,774 cells (release 1.1: 129,481), 16 of them the revision cells, kept by the hook (``revision_cells: 16 cells and 16 nets kept from dead-logic removal and tie repair``, ``Removed 0 unused instances``)
+   * - placement
+     - every floorplan verdict passes: 52.73 % of the core, 68 islands with 1,088 spare cells, 136 spare flops (120 on ``core_clk``, 14 on ``lnk_clk``, 2 on ``ring_clk``), 8 revision pairs reading 0x01, every row within 15.9 um of an island
+   * - tree
+     - 18 macro clock pins on leaf buffers of their own, 3 far sinks moved; setup +1.5 ps (SS) and hold +13.8 ps (FF) after repair on the placement estimate; trunk report 317.1 ps insertion and 52.7 ps skew at SS over 11,730 sinks (120 spare flops)
+   * - global route
+     - no overflow, 146 buffers in 59 nets by design repair, 39 by setup repair, 342 hold buffers; trunk report 329.0 ps insertion and 53.3 ps skew at SS on the routed estimate
+   * - detailed route
+     - 33,877 violations in the first pass, 0 at the end, 21 min
+   * - ECO stage
+     - nothing to repair: setup +26.2 ps (SS), hold +6.9 ps (FF) on the flow's extraction
+   * - sign-off
+     - every check passes but ``rebuilt``, since ``views/`` still held release 1.1's views
+
+The lines from ``signoff run`` and the own checks::
+
+   PASS  slack        42 of 42 items passed, 406 s
+   PASS  clocks       22 of 22 items passed, 782 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL pulse_sequencer (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   trunk_report: PASS  skew at slow: 38.9 ps over 11730 flops and macro clock pins (120 spare flops), limit 80 ps
+   trunk_report: PASS  gated share: 10207 of 11720 core_clk flops behind a regional gate (87.1 %, 116 of 120 spare flops gated), limit 70 %
+   scan_flush: PASS: 10 chains, 12660 flops flushed in 91 s, 136 spare flops (spare_NN_flop_K) not scanned
+   four_state_reset: PASS: stream_tready, ring_out_frame, ring_out_data, drive_* and the enables of 16 clock gates known after reset, revision field 0x01, with 12 flops resolved (79 s)
+   slvt_share: PASS: SLVT share 16.76% of cells, limit 35%
+   review_cases: PASS: 3 cases pass on the RTL, and each faulty copy fails its case (70 s)
+   idle_power: PASS  idle_closed: 6.245 mW, limit 8.00 mW
+   idle_power: PASS  workload: 68.127 mW, limit 80.82 mW
+   check_floorplan: all checks passed
+
+.. list-table:: Release 1.1 (run J) against run L
+   :header-rows: 1
+
+   * - Figure
+     - Run J
+     - Run L
+   * - setup, func, SS
+     - +18.2 ps
+     - +26.2 ps
+   * - hold, FF, both modes
+     - +0.9 ps (``scan_in[7]`` to the head of chain 7)
+     - +6.9 ps (``u_measurement_input.result_count[368]`` to ``u_fetch.head_address[200]/SI``)
+   * - worst hold on a port path, FF
+     - +0.9 ps
+     - +61.4 ps (``ring_out_data[7]``, output hold)
+   * - setup, shift, SS
+     - +850.3 ps
+     - +853.2 ps
+   * - core insertion, SS and FF (trunk report, extracted)
+     - 308.2, 217.7 ps
+     - 298.2, 209.0 ps
+   * - core skew, SS and FF
+     - 52.3, 52.6 ps
+     - 38.9, 41.0 ps
+   * - worst core gate enable slack, SS and FF
+     - +232.6, +590.1 ps
+     - +89.5, +504.8 ps
+   * - worst write gate enable slack, SS and FF
+     - +298.9, +646.0 ps
+     - +342.4, +658.0 ps
+   * - ``lnk_clk`` insertion and skew, SS
+     - 177.6, 29.0 ps
+     - 175.6, 26.2 ps
+   * - core flops behind a gate
+     - 87.0 % (10,091 of 11,600)
+     - 87.1 % (10,207 of 11,720)
+   * - SLVT share
+     - 18.42 % of 132,584
+     - 16.76 % of 134,805
+   * - cell area, routed wire
+     - 16,301 um2, 716,534 um
+     - 16,543 um2, 719,720 um
+   * - worst slew
+     - 277.2 ps (SS)
+     - 309.4 ps (FF)
+   * - clock slew, TT
+     - 47.7 ps
+     - 27.6 ps
+   * - IR drop, VSS and VDD
+     - 0.89, 0.87 %
+     - 0.89, 0.88 %
+   * - power in the sign-off workload, TT
+     - 30.61 mW
+     - 30.60 mW
+
+Hold at FF is now set by a register path of the scan chain, timed in both modes, and no port path comes near it. Setup rose by 8.0 ps. The worst core gate enable slack fell from +232.6 to +89.5 ps at SS. It is the configuration gate's (``u_config_gate.u_icg``), as in release 1.1, and its path was not read in this run. The worst slew rose to 309.4 ps on the pin ``_215251_/B1``, within the 320 ps limit, and was not examined further.
+
+The clock slew at TT fell from 47.7 to 27.6 ps with the macro clock pins on leaf buffers of their own. The idle power script lists the spare cells' open outputs among the drivers without parasitics (136 of each spare gate and flop output), which carry no load, and the figures below count their leakage.
+
+Idle power on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/idle_power`` ran in run L's ``make signoff`` on the hand-off netlist and SPEF, with the same windows at TT as for release 1.1 (Idle power on release 1.1, ``runs/idle_power_release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Release 1.1 (run I)
+     - Release 1.2 (run L)
+     - Limit
+   * - workload
+     - 67.905 mW
+     - 68.127 mW
+     - 80.82 mW
+   * - idle, regional gates closed
+     - 6.301 mW
+     - 6.245 mW
+     - 8.0 mW
+   * - idle, regional gates forced open
+     - 66.892 mW
+     - 67.006 mW
+     -
+   * - standby, every qubit enabled
+     - 11.515 mW
+     - 11.476 mW
+     -
+
+The spare flops sit behind the regional gates of their regions (116 of the 120 on ``core_clk``), so closing the gates stops them too.
