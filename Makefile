@@ -11,7 +11,7 @@ all: place
 include flow/flow.mk
 
 # Metal-only ECO on the released routed design (make eco-trial)
--include flow/metal_eco.mk
+include flow/metal_eco.mk
 
 # Check the RTL, the bench and the lock
 bench:

@@ -6,21 +6,19 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view and every measured figure in this document comes from run J, one ``make signoff`` from a clean clone of the release 1.1 commit 0583f90 with an empty ``build/``, on 11 threads. The figures were first read from run I, a clean build of the same flow inputs at bb5e55e. Run J's databases equal run I's byte for byte, from placement to the routed design, so every figure is the same in both runs. When the design is run again, the tables are refreshed from the new run.
+Every view and every measured figure in this document comes from release 1.2. The views were written by run L, one ``make signoff`` of the release flow in the working checkout on 11 threads, and run M, one ``make signoff`` from a clean clone of the release commit 46c8e42 with an empty ``build/``, rebuilt views equal to those of run L and the same recorded figures. Figures marked run I or run J come from release 1.1 and were not measured again. When the design is run again, the tables are refreshed from the new run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run J
+     - Source
    * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
-     - commit 0583f90, ``make signoff`` from a clean clone on 11 threads
-   * - Views in ``views/`` (LEF with a lower obstruction than release 1.0, both timing models and both SDC files refreshed)
-     - copied from run I's ``build/handoff``, and equal to run J's rebuilt views
+     - run L at 797d612, repeated by run M at 46c8e42
+   * - Views in ``views/`` (LEF, both timing models, both SDC files and the spare cell list)
+     - copied from run L's ``build/handoff``
    * - Whole sign-off run and own checks on that GDS and database
-     - the same ``make signoff``: SIGNOFF PASS with every own check passing
-
-The block is signed off, with the results listed in Status below.
+     - run M's ``make signoff``
 
 Views
 -----
@@ -55,8 +53,11 @@ Views
    * - ``pulse_sequencer_shift.sdc``
      - scan shift constraints
      - shift
+   * - ``pulse_sequencer_spares.txt``
+     - spare cells by island, with function, place and clock
+     - all
 
-The LEF, both timing models and both SDC files are also kept in the repository under ``views/``, each with a header that names its generator. ``make views`` refreshes them from ``build/handoff``, and the sign-off run fails when the committed copies differ from the ones just built. The GDS, netlists and SPEF stay in ``build/handoff``.
+The LEF, both timing models, both SDC files and the spare cell list are also kept in the repository under ``views/``, each with a header that names its generator. ``make views`` refreshes them from ``build/handoff``, and the sign-off run fails when the committed copies differ from the ones just built. The GDS, netlists and SPEF stay in ``build/handoff``.
 
 The slow corner uses the platform's SS NLDM libraries and the fast corner its FF libraries, each for the LVT, RVT and SLVT cells, together with the NLDM views of the SRAM macros ``fakeregfile_128x64`` and ``fakeram7_256x32``. The macros have a single typical view, which is read at both corners. The Liberty and SDC files use the units of these libraries (ps, fF). The SDC files carry no ``set_units``, so you must read them after libraries in the same units.
 
@@ -354,7 +355,7 @@ Scan
 
 Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates and the write-clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (run I, scan stitching in the placement log)
+.. list-table:: Scan chains (run L, scan stitching in the placement log)
    :header-rows: 1
 
    * - Chains
@@ -373,7 +374,7 @@ Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and
      - ``ring_clk``
      - 75
 
-A scan flush of all ten chains, 12,660 flops, passed on run I's routed design.
+A scan flush of all ten chains, 12,660 flops, passed on run L's routed design. The 136 spare flops are plain flops on no chain.
 
 Spare cells and revision field
 ------------------------------
@@ -413,7 +414,7 @@ The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um
 
 The specification gives the whole static IR drop limit of 2.5 % of the supply on each rail to this level. Sign-off measures the drop from the feed points, with ideal supplies there, at the power of the bench's workload at the typical corner with the specification's power added for each macro.
 
-.. list-table:: Static IR drop (run I, sign-off run)
+.. list-table:: Static IR drop (run L, sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -421,15 +422,15 @@ The specification gives the whole static IR drop limit of 2.5 % of the supply on
      - Limit
      - Worst place
    * - VDD
-     - 0.87 % (6.1 mV)
+     - 0.88 % (6.13 mV)
      - 2.5 %
      - stream buffer ``g_buffer[1]``, at (24.7, 18.05) um
    * - VSS
-     - 0.89 % (6.2 mV)
+     - 0.89 % (6.25 mV)
      - 2.5 %
      - stream buffer ``g_buffer[1]``, at (24.7, 17.66) um
    * - Power at TT
-     - 30.61 mW
+     - 30.60 mW
      -
      -
 
@@ -472,7 +473,7 @@ The script stops with an error when a file is missing, when the model lacks a pi
 Results
 ~~~~~~~
 
-The figures were taken on run I's routed database with the SPEF files that ``make handoff`` extracted from it, and with the models and ``pulse_sequencer_func.sdc`` that ``write_views.tcl`` wrote from the same database, which are the ones copied to ``views/``. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
+The figures were taken on release 1.1's routed database of run I with the SPEF files that ``make handoff`` extracted from it, and with the models and ``pulse_sequencer_func.sdc`` that ``write_views.tcl`` wrote from the same database. The comparison was not repeated on release 1.2, whose models come from the same script. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
 
 .. list-table:: Timing model against flat timing (run I)
    :header-rows: 1
@@ -567,23 +568,23 @@ Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and t
 Status
 ------
 
-Run J's ``make signoff`` ended in SIGNOFF PASS, and every own check passed. ``make release`` on the same build passed its release bars with nothing open. The repair after global routing buffered 53 nets with 122 buffers, and the ECO stage found nothing to repair.
+Release 1.2 (commit 46c8e42) is signed off: run M, one ``make signoff`` from a clean clone with an empty ``build/`` on 11 threads, gave SIGNOFF PASS with every own script passing, and ``make release`` passed. The repair after global routing buffered 59 nets with 146 buffers and added 342 hold buffers, and the ECO stage found nothing to repair.
 
-.. list-table:: Sign-off of run J (``make signoff`` in a clean clone at 0583f90)
+.. list-table:: Sign-off of release 1.2 (runs L and M)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - SIGNOFF PASS, 29 checks passed, not applicable: lock, frozen, antenna, levels, faults
+     - SIGNOFF PASS, 29 checks passed (run M); run L passed every check but ``rebuilt``, since ``views/`` then held release 1.1's views
    * - setup
-     - +18.2 ps (functional, SS), +850.3 ps (shift, SS)
+     - +26.2 ps (functional, SS), +853.2 ps (shift, SS)
    * - hold
-     - +0.9 ps (FF)
+     - +6.9 ps (FF, both modes), on a register path; the worst port path is an output hold of +61.4 ps
    * - slew
-     - 0 pins over the 320 ps limit at SS, TT and FF, worst 277.2 ps at SS
+     - 0 pins over the 320 ps limit at SS, TT and FF, worst 309.4 ps at FF
    * - clock slew at TT
-     - 47.7 ps, limit 60 ps
+     - 27.6 ps, limit 60 ps
    * - routing
      - 0 violations, 0 opens, 0 shorts
    * - DRC
@@ -591,10 +592,10 @@ Run J's ``make signoff`` ended in SIGNOFF PASS, and every own check passed. ``ma
    * - LVS
      - 0 shorts, 0 opens, 239 port labels in place
    * - views in ``views/``
-     - equal to the rebuilt ones (5 of 5)
+     - the six committed views equal the rebuilt ones (run M)
    * - record
-     - within 2 % of run I's figures in ``runs/signoff.csv``
+     - ``runs/signoff.csv`` renewed from run L; run M's 19 recorded figures match it
    * - own checks
-     - trunk report at SS and FF, clock report, scan flush of the ten chains, four-state reset with the enables of all 16 clock gates, SLVT share (18.42 %), floorplan check, review cases and idle power within its limits all pass
+     - trunk report at SS and FF (spare flops counted), clock report, scan flush of the ten chains with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (16.76 %), floorplan check with its spare and revision verdicts, the floorplan check refusing its three faulty copies, review cases and idle power within its limits all pass
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

@@ -157,3 +157,15 @@ Idle power on release 1.2
      -
 
 The spare flops sit behind the regional gates of their regions (116 of the 120 on ``core_clk``), so closing the gates stops them too.
+
+Run M
+-----
+
+Run M is ``make signoff`` and then ``make release`` in a clean clone at 46c8e42 with an empty ``build/`` on 11 threads. ``make signoff`` ran from 09:35 to 13:17 (3 h 42 min, with the ECO trial's synthesis sharing the machine for part of it; detailed routing alone took 60 min) and ended with status 0: SIGNOFF PASS, 29 checks passed, ``rebuilt`` included (the six committed views equal the rebuilt ones), and every own script passed (trunk and clock reports, scan flush of all ten chains, four-state reset, SLVT share, review cases, idle power, floorplan check, and the floorplan check refusing its three faulty copies). ``make release`` ran from 13:17 to 13:40 and passed (SIGNOFF PASS).
+
+Its recorded figures equal run L's: setup 0.026193 ns, hold 0.006925 ns, 130,770 cells after synthesis, 16,543 um2 of cells, 719,720 um of wire, 30.601 mW. The extracted trunk figures equal run L's (insertion 298.2 and 209.0 ps, skew 38.9 and 41.0 ps, core enables +89.5 and +504.8 ps, write enables +342.4 and +658.0 ps). The sha256 of run M's ``6_final.odb`` begins d09f4236 and that of its GDS fdd94188; run L's files were on a machine that was since replaced and were not compared byte for byte.
+
+CI time
+-------
+
+``.ci/run`` in a clean clone at 46c8e42 with an empty HOME ended with status 0 after 983 s (16 min 23 s), against the 20-minute aim, while run M's first attempt and an ECO run shared the machine.

@@ -4,61 +4,72 @@
 
 ![Routed layout](runs/img/routed.png)
 
-The picture is the routed design of run J, the release 1.1 run (`runs/release_1_1.rst`), 271.1 x 135.5 um, from the flow's final report image: stream buffers in two rows of four at the west end, the envelope libraries at the east end, drive and measurement pins on the east edge, the M7 supply straps running north to south.
+The picture is the routed design of run L, the first build of release 1.2 (`runs/release_1_2.rst`), 271.1 x 135.5 um, from the flow's final report image: stream buffers in two rows of four at the west end, the envelope libraries at the east end, drive and measurement pins on the east edge, the M7 supply straps running north to south.
 
 ## Releases
 
-Release 1.1 is commit 0583f90. It adds a write-clock gate for each stream buffer on `lnk_clk` and a gate for the configuration registers on `core_clk`, so that the block's idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Nothing changes at the ports, and the testbench is the one that signed off release 1.0. Run J made one `make signoff` from a clean clone of 0583f90 with an empty `build/`: it rebuilt the whole flow, gave SIGNOFF PASS with every own script passing and the committed views equal to the rebuilt ones, and `make release` on the same build passed its release bars with nothing open (`runs/release_1_1.rst`).
+Release 1.2 is commit 46c8e42. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs that a metal fix can flip, and 10 ps more hold repair on input ports and macro data pins in the flow, so that hold at FF stays above +6.0 ps on the extracted design. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run M signed it off with one `make signoff` from a clean clone at 46c8e42 with an empty `build/` on 11 threads (SIGNOFF PASS, 29 checks, every own script passing) and `make release` passing (`runs/release_1_2.rst`, section Run M). The metal-only ECO stage was tried once on release 1.2's routed database (`make eco-trial`, `runs/eco_trial.rst`). The trial is not released.
 
-Release 1.0 is commit 0e893dd. Run G built and signed it off, and run H repeated that with one `make signoff` from a clean clone of 0e893dd (`runs/release_run.rst`). The repository carries no tags, so releases are named by their commits. To build release 1.0, check out 0e893dd in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`, as for the present release.
+Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the configuration registers, so that idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Run J signed it off with one `make signoff` from a clean clone and `make release` (`runs/release_1_1.rst`).
+
+Release 1.0 is commit 0e893dd. Run G built and signed it off, and run H repeated that from a clean clone (`runs/release_run.rst`).
+
+The repository carries no tags, so releases are named by their commits. To build release 1.0 or 1.1, check out 0e893dd or 0583f90 in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`, as for the present release.
 
 ## Targets and results
 
-Every figure in the Release 1.1 column comes from run J: `make signoff` and `make release` from a clean clone at 0583f90 (`build/signoff/full`, `build/own_checks`). Release 1.0's figures come from run G. `runs/signoff.csv` holds run I's figures, a clean build of the same flow inputs, and the record check found run J's within 2% of them.
+Every figure in the Release 1.2 column comes from run L, `make signoff` in the working checkout at 797d612 on 11 threads (`build/signoff/full`, `build/own_checks`), and run M, the same command from a clean clone at 46c8e42 with an empty `build/`, gave the same figures in every row: the same recorded figures (setup 0.026193 ns, hold 0.006925 ns, 719,720 um of wire, 30.601 mW), the same trunk, clock, scan, power and floorplan verdicts, and rebuilt views equal to the committed ones. Release 1.1's figures come from run J. `runs/signoff.csv` holds run L's recorded figures.
 
-| Target | Bound | Release 1.1 (run J) | Release 1.0 (run G) |
+| Target | Bound | Release 1.2 (run L) | Release 1.1 (run J) |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +18.2 ps (func, SS), worst hold +0.9 ps (FF, a scan input to the head of chain 7, see `runs/release_1_1.rst`); shift mode +850.3 ps setup | +2.9 ps, +6.3 ps, +853.8 ps |
+| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +26.2 ps (func, SS), shift mode +853.2 ps | +18.2 ps, +850.3 ps |
+| Hold at FF, both modes | at least +6.0 ps | +6.9 ps, register path `u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`; worst port path +61.4 ps (`ring_out_data[7]`) | +0.9 ps, `scan_in[7]` to the head of chain 7 |
 | Release latency | at most 13 cycles | 12 (bench `latency`) | 12 |
 | Branch latency | at most 20 cycles | 15 (bench `latency`) | 15 |
 | Engine use in the workload | at least 98% | 100% | 100% |
 | Line and branch coverage | at least 90% | 100% of lines, 99.7% of branches | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same |
-| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 129,481 cells and 10 macros after synthesis, 132,584 placed cells after routing | 130,494 and 133,178 |
-| Utilization | 53% | 52.75% of the frozen core after synthesis with scan flops and macros | 53.08% |
-| Insertion delay at SS and FF | at most 350 ps | 308.2 and 217.7 ps, extracted routed design | 300.6 and 207.8 ps |
-| Skew over core flops and macro clock pins | at most 80 ps | 52.3 ps (SS), 52.6 ps (FF) | 41.1 and 36.8 ps |
-| Core flops behind a regional gate | at least 70% | 87.0% (10,091 of 11,600), routed netlist | 84.0% |
-| Gate enables at their own clock arrival | closed | core gates worst +232.6 ps (SS), +590.1 ps (FF); write gates +298.9 ps (SS), +646.0 ps (FF) | +599.8 and +802.7 ps, no write gate |
-| `lnk_clk` insertion and skew | reported | 177.6 and 29.0 ps (SS), 112.6 and 19.4 ps (FF); port register skew 11.8 ps (SS), limit 80 ps | 134.1 and 30.8 ps (SS) |
-| SLVT share | at most 35% of cells | 18.42% of 132,584 routed cells | 18.13% |
-| Idle power, every gate closed, TT | at most 8.0 mW | 6.301 mW | 21.064 mW |
-| Workload power, TT | at most release 1.0's | 67.905 mW | 80.817 mW |
-| Standby power, every qubit enabled, TT | reported | 11.515 mW | 26.310 mW |
-| Static IR drop | 2.5% | 0.89% (6.2 mV on VSS, 0.87% on VDD), on the chip's feed points at 30.61 mW (TT, bench workload) | 1.62% at 45.02 mW |
-| Slew | 320 ps | no pin over, worst 277.2 ps at SS | 301.1 ps |
-| Clock slew at TT | 60 ps | 47.7 ps, no clock pin over | 54.2 ps |
-| Scan chains | ten, flushed | PASS: all 10 chains, 12,660 flops, on the routed netlist | 12,651 flops |
-| Control outputs and gate enables after reset | known | PASS, four-state simulation of the routed netlist, 16 gate enables known after resolving 4 flops | outputs only |
-| Review cases P1 to P3 | pass, and fail on the faulty copies | PASS, each faulty copy fails its case | not present |
-| Hand-off views | built and equal to `views/` | GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDC for both modes; the five committed views equal the rebuilt ones | same |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; lock, frozen, antenna, levels and faults not applicable | same |
+| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 130,774 cells and 10 macros after synthesis (16 of them revision cells), 134,805 placed cells after routing with the 1,088 spare cells | 129,481 and 132,584 |
+| Utilization | 53% | 53.13% of the frozen core after synthesis with scan flops and macros, 52.73% placed | 52.75% |
+| Spare cells | about 1,000 in about 60 islands, no row more than about 20 um from one | 1,088 cells in 68 islands, 136 spare flops (120 on `core_clk`, 14 on `lnk_clk`, 2 on `ring_clk`), every row within 15.9 um of an island (33.8 um in the stream buffers' pin channels) | none |
+| Revision field | eight revision cells, value 1 | 8 abutting pairs, fixed, field 0x01 on the placed and routed designs and after reset in four-state simulation | folded constant |
+| Insertion delay at SS and FF | at most 350 ps | 298.2 and 209.0 ps, extracted routed design | 308.2 and 217.7 ps |
+| Skew over core flops and macro clock pins | at most 80 ps | 38.9 ps (SS), 41.0 ps (FF), 120 spare flops included | 52.3 and 52.6 ps |
+| Core flops behind a regional gate | at least 70% | 87.1% (10,207 of 11,720, 116 of the 120 core spare flops), routed netlist | 87.0% |
+| Gate enables at their own clock arrival | closed | core gates worst +89.5 ps (SS), +504.8 ps (FF); write gates +342.4 ps (SS), +658.0 ps (FF) | +232.6, +590.1, +298.9, +646.0 ps |
+| `lnk_clk` insertion and skew | reported | 175.6 and 26.2 ps (SS), 112.2 and 18.7 ps (FF); port register skew 12.0 ps (SS), limit 80 ps | 177.6 and 29.0 ps (SS) |
+| SLVT share | at most 35% of cells | 16.76% of 134,805 routed cells | 18.42% |
+| Idle power, every gate closed, TT | at most 8.0 mW | 6.245 mW | 6.301 mW |
+| Workload power, TT | at most release 1.0's 80.82 mW | 68.127 mW | 67.905 mW |
+| Standby power, every qubit enabled, TT | reported | 11.476 mW | 11.515 mW |
+| Static IR drop | 2.5% | 0.89% (6.25 mV on VSS, 0.88% on VDD), on the chip's feed points at 30.60 mW (TT, bench workload) | 0.89% at 30.61 mW |
+| Slew | 320 ps | no pin over, worst 309.4 ps at FF | 277.2 ps |
+| Clock slew at TT | 60 ps | 27.6 ps, no clock pin over | 47.7 ps |
+| Scan chains | ten, flushed | PASS: all 10 chains, 12,660 flops, on the routed netlist; 136 spare flops listed as not scanned | 12,660 flops |
+| Control outputs, gate enables and revision field after reset | known | PASS, four-state simulation of the routed netlist, 16 gate enables and the field 0x01 known after resolving 12 flops | enables only |
+| Review cases P1 to P3, Q1 and Q3 | pass, and fail on the faulty copies | PASS, each faulty copy fails its case; the floorplan check refuses the three faulty placed copies | P1 to P3 |
+| Hand-off views | built and equal to `views/` | GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDC for both modes, and the spare cell list; the six committed views equal the rebuilt ones | five views |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in runs L (every check but `rebuilt`, whose views were release 1.1's) and M (all 29, and `make release` passing) | SIGNOFF PASS, 29 checks |
 
-The power figures of the targets table come from `scripts/idle_power` (`runs/idle_power_release_1_1.rst`), the others from `signoff` and the project's own checks. Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the macro library's typical figure or the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws. In a clone the lock check has no locked limits beside it to compare, and `signoff lock` in the working checkout passed.
+The power figures come from `scripts/idle_power`, the others from `signoff` and the project's own checks. Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the macro library's typical figure or the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws. In a clone the lock check has no locked limits beside it to compare, and `signoff lock` in the working checkout passed.
 
 ## Status
 
-Closed: release 1.1 with SIGNOFF PASS from one clean `make signoff` (run J), `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; idle power with every gate closed at 6.30 mW against the 8.0 mW target; the review findings P1 to P3 with benches that pass and fail on their faulty copies; the specification, interface, review and verification pages; CI within its 20-minute aim (`.ci/run` in a clean clone with an empty `HOME` at 0583f90 passed in 14 min 51 s while run J's flow shared the machine; `runs/release_1_1.rst`, section CI time). `signoff/pending` holds no row.
+Closed: release 1.2 with SIGNOFF PASS from one clean `make signoff` (run M) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +6.9 ps in both modes against the 6.0 ps target, setup +26.2 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, with the spare list in the hand-off; idle power with every gate closed at 6.245 mW against 8.0 mW and the workload at 68.127 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, while other runs shared the machine; `signoff/pending` holds no row.
 
 Open and known limits:
 
-- Hold at FF is +0.9 ps, below release 1.0's +6.3 ps. The worst endpoint is a scan input port to the first flop of chain 7 in the functional mode. Chains are stitched by location, so a different flop heads that chain, and the extracted routing took 14 ps of the flow's 15 ps hold margin on this path (`runs/release_1_1.rst`, section Hold at FF).
+- The revision bit nets are routed by the router like every other net, on M2 and M3 with their vias, not by a prepared wire on one chosen layer. In the ECO trial the two flipped bits changed M1, V1, M2, V2 and M3, so a flip is not a change of one layer (`runs/eco_trial.rst`).
+- The metal-only ECO trial did not reach its sign-off: the patch reader, the bench case, the patched synthesis, the patch, route and splice stages and the frozen comparison ran, but the trial's `signoff run`, hand-off views and netlist bench were not run to the end (`runs/eco_trial.rst`).
+- Hold at FF is +6.9 ps, 0.9 ps above the target, on a register path of the scan chain (`u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`); the flow's 15 ps margin on its global-route estimate is all that holds register paths, and a wider margin stalled (`runs/release_1_2.rst`, section Hold margin).
+- The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
-- The ECO stage's repair stays off (`runs/slew_closure.rst`).
+- The ECO stage's timing repair stays off (`runs/slew_closure.rst`).
 - The design is 2.6 times the first estimate of about 50,000 cells in the flow and 1.8 times with Yosys and ABC alone (`runs/first_synthesis.rst`). Nothing was padded or cut.
 - The plain four-state simulation leaves the fetch gate's enable unknown after reset, from fetch read-pointer flops whose reset logic reads their own output on both branches. The four-state check resolves them exactly before it judges (`doc/verification.rst`, section Four-state reset), and the idle power benches start every flop at 0.
-- Two of the reviewer's expected effects were not reproduced: the ring reply moving by a `ring_clk` cycle (P1) and a replay after a short core reset with a registered reset term (P3). The faulty copies fail their benches by other effects (`doc/design_review.rst`).
+- Two of the release 1.1 reviewer's expected effects were not reproduced: the ring reply moving by a `ring_clk` cycle (P1) and a replay after a short core reset with a registered reset term (P3). The faulty copies fail their benches by other effects (`doc/design_review.rst`).
 - Three surviving mutants are argued unobservable in `doc/verification.rst`.
+- The timing models were compared with flat timing on release 1.1 only (`doc/integration.rst`, section Timing model against flat timing).
 
 ## Using it
 
@@ -68,11 +79,14 @@ The tools are the installed ones: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys w
 |---|---|
 | `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` and the review cases with their faulty copies, beside the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make review-cases` | the release 1.1 review benches at RTL, each also on its faulty copy |
+| `make views` | copies the views and the spare list from `build/handoff` to `views/` |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement, under `build/pulse_sequencer` |
 | `make grt`, `make route`, `make eco`, `make final` | clock trunk and trees, global routing, detailed routing, the ECO stage (reports the misses on the extracted design; its repair is off in `flow/eco.mk`), fill and GDS |
-| `make handoff` | GDS, LEF, netlists, SPEF and Liberty at both corners, and SDC for both modes, in `build/handoff` |
-| `make signoff` | everything above, the trunk and clock reports on extracted parasitics, `signoff run` (its figures compared with `runs/signoff.csv`), the scan flush, the four-state reset simulation, the SLVT share, the floorplan check, the review cases with their faulty copies and the idle power with its limits, on the final design |
+| `make handoff` | GDS, LEF, netlists, SPEF and Liberty at both corners, SDC for both modes and the spare cell list, in `build/handoff` |
+| `make signoff` | everything above, the trunk and clock reports on extracted parasitics, `signoff run` (its figures compared with `runs/signoff.csv`), the scan flush, the four-state reset simulation, the SLVT share, the review cases with their faulty copies, the idle power with its limits and the floorplan check on the final design, and `make floorplan-faults` |
+| `make floorplan-faults` | the floorplan check on three faulty copies of the placed database (spare flop renamed, revision pair split, revision pairs removed), each of which it must refuse |
+| `make eco-trial` | the metal-only ECO trial on the routed database (`runs/eco_trial.rst`); not part of `make signoff` |
 | `make record` | `signoff run --record` on what `make signoff` built, to renew `runs/signoff.csv` after a change that moves the figures |
 | `make release` | `signoff run --release` on what `make signoff` built: nothing may be open |
 
@@ -82,7 +96,7 @@ The flow runs on 11 threads (`NUM_CORES`). Placement and the tree gave the same 
 
 - `doc/specification.rst`: the specification, with floorplan, clocking, power grid and the frozen outline
 - `doc/interface.rst`: ports, ring protocol, registers and the outcome of meeting requests
-- `doc/design_review.rst`: findings of both reviews with their fixes and covering runs
+- `doc/design_review.rst`: findings of the reviews of the plan, release 1.1 and release 1.2, with their fixes and covering tests and runs
 - `doc/verification.rst`: the testbench runs, coverage and mutants
 - `doc/clock_trunk.rst`: the clock trunks of `core_clk` and `lnk_clk`, one page
 - `doc/integration.rst`: placing and timing the block in the chip, and the hand-off views
