@@ -241,3 +241,21 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers
      - 16,543 cells
+   * - ``release_1_2`` (run M)
+     - 46c8e42, clean clone, 11 threads
+     - ``make signoff`` and ``make release``: SIGNOFF PASS, 29 checks, every own script passes; figures equal run L's
+     - +26.2 (sign-off, func)
+     - 0
+     - +6.9 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers
+     - 16,543 cells
+   * - ``eco_trial`` (run N)
+     - 9c50c10 scripts on run M's routed database, 4 threads
+     - metal-only ECO through splice and frozen comparison; views and sign-off not run
+     - not run
+     - not run
+     - not run
+     - none
+     - 0 router markers after round 2
+     - cells equal to the base
