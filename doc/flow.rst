@@ -412,3 +412,52 @@ You can run one session by hand. ``VIEW_CORNER`` (``slow`` or ``fast``) chooses 
      openroad -exit -no_init -threads 4 flow/scripts/write_views.tcl
 
 The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which any standalone OpenROAD script can source after setting ``corner`` and ``flow_home``.
+
+Metal-only ECO
+--------------
+
+``flow/metal_eco.mk`` changes the connections of the released routed design and keeps every wire that the change does not touch. It is not part of ``make signoff``: ``make eco-trial`` runs it on the trial in ``eco/trial``. ``rtl/``, ``tb/`` and the flow's scripts stay as released, so ``make final`` still rebuilds the release's database, and the ECO's work goes to ``build/eco_<name>`` (``ECO_NAME``, ``trial`` by default).
+
+An ECO is a folder under ``eco/`` with four files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``connections.eco``
+     - the connection patch, one statement a line: ``net NAME`` adds a net, ``disconnect INSTANCE PIN`` and ``connect INSTANCE PIN NET`` move a pin; ``#`` starts a comment
+   * - ``rtl.patch``, ``bench.patch``
+     - the same change to the RTL and to the testbench, as unified diffs that ``make`` applies to copies of ``rtl/`` and ``tb/``
+   * - ``design.json``
+     - the sign-off design file of the ECO, which names the patched copies
+   * - ``views/``
+     - the ECO's hand-off views, renewed by ``make eco-views``
+
+The stages run in this order. Each prints ``metal_eco:`` lines with its run time, and the logs stay in ``build/eco_<name>/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``make eco-bad-patch``
+     - the patch reader on ``tests/cases/eco_bad_patch.txt``, which names a missing net and a missing pin; the target fails if the reader accepts it or fails without naming both
+   * - ``make eco-bench``
+     - the ECO's bench case (``tests/cases/eco_trial_bench.sv``) on the release RTL, where it must fail, and on the patched RTL, where it must pass
+   * - ``make eco-synth``
+     - the flow's synthesis of the patched RTL, for the equivalence check
+   * - ``make eco-route``
+     - ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4). When the router's markers name a held net, that net is released and rerouted with the changed ones, for at most ``ECO_ROUNDS`` (3) rounds
+   * - ``make eco-final``
+     - ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``, then ORFS's fill, report and GDS steps
+   * - ``make eco-compare``
+     - ``metal_eco_def.py compare``: every untouched net's wiring, the cells, the pins and the supply wiring against the base DEF, and the layers the changed nets use
+   * - ``make eco-handoff``
+     - the four view sessions of ``make handoff`` and the spare list, on the ECO's database
+   * - ``make eco-bench-netlist``
+     - the bench case on the ECO's hand-off netlist
+   * - ``make eco-views``, ``make eco-signoff``
+     - copy the views to ``eco/<name>/views``; ``signoff run`` on ``signoff/eco_<name>.toml``
+
+The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The spliced wiring is judged by sign-off's DRC only; no check of the project's own reads the changed area before it.
