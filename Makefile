@@ -58,14 +58,21 @@ floorplan-faults: place
 
 # Run what CI runs on every landing
 # The checks of the RTL and the bench run beside synthesis and placement.
+# Each half prints its run time, so that a slow CI run shows where it spent it.
 ci:
+	@echo "ci: $$(nproc) cores on the machine, NUM_CORES=$(NUM_CORES)"
 	$(MAKE) -j2 ci-checks ci-flow
 
 ci-checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
-	scripts/review_cases --faults
+	@start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci && \
+	  scripts/review_cases --faults; \
+	status=$$?; echo "ci: RTL and bench checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
-ci-flow: place early check-floorplan
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place early check-floorplan; \
+	status=$$?; echo "ci: synthesis, placement and the placed checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Run the whole sign-off and the project's own checks on the final design
 # Every check runs even when one before it fails, and the target fails if
