@@ -102,9 +102,20 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  # A spare gate or flop is in use when its output drives a load, as after a
+  # metal-only ECO; tie cells are counted with their island's kit only.
+  set used 0
+  if {$function ni {tiehi tielo}} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+  }
   set box [$inst getBBox]
   dict lappend islands $island [list $function [expr {$index eq "" ? 0 : $index}] $name \
-    [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $clock $gate]
+    [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $clock $gate $used]
 }
 if {![dict size $islands]} {
   give_up "[file tail $design_odb] has no spare cells (spare_*)"
@@ -161,11 +172,17 @@ lappend lines "Spare cells, lower-left corner in um"
 lappend lines [format "%-9s %-17s %-8s %-22s %9s %9s  %-9s %s" island instance function master x y clock gate]
 set cell_count 0
 set flop_clocks {}
+set in_use {}
 foreach island $island_names {
   foreach cell [lsort -command kit_order [dict get $islands $island]] {
-    lassign $cell function index name master llx lly urx ury clock gate
-    lappend lines [format "%-9s %-17s %-8s %-22s %9s %9s  %-9s %s" $island $name $function $master \
+    lassign $cell function index name master llx lly urx ury clock gate used
+    set line [format "%-9s %-17s %-8s %-22s %9s %9s  %-9s %s" $island $name $function $master \
       [um $llx] [um $lly] $clock $gate]
+    if {$used} {
+      append line "  in use"
+      lappend in_use $name
+    }
+    lappend lines $line
     incr cell_count
     if {$function eq "flop"} {
       dict incr flop_clocks $clock
@@ -191,6 +208,10 @@ foreach island $island_names {
 set clock_counts [join [lmap {clock count} $flop_clocks {string cat "$count on $clock"}] ", "]
 set total "[llength $island_names] islands, $cell_count cells, [tcl::mathop::+ 0 {*}[dict values $flop_clocks]] flops ($clock_counts)"
 lappend lines "" "$total"
+# Only a list with spare cells in use, after a metal-only ECO, has this line
+if {[llength $in_use]} {
+  lappend lines "[llength $in_use] of them in use: [join $in_use {, }]"
+}
 
 # Write the list only if every cell passes
 # A failing run removes the old list, so that no stale list is taken for
@@ -206,5 +227,5 @@ file mkdir [file dirname $list_file]
 set output [open $list_file w]
 puts $output [join $lines "\n"]
 close $output
-puts "spare_list: PASS  $total, every cell FIXED and every island's kit complete"
+puts "spare_list: PASS  $total, every cell FIXED and every island's kit complete, [llength $in_use] in use"
 puts "spare_list: wrote $list_file"
