@@ -448,9 +448,9 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-synth``
      - the flow's synthesis of the patched RTL, for the equivalence check
    * - ``make eco-route``
-     - ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4). When the router's markers name a held net, that net is released and rerouted with the changed ones, for at most ``ECO_ROUNDS`` (3) rounds
+     - in rounds, at most ``ECO_ROUNDS`` (8): ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4); ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``; ``metal_eco_check.tcl`` runs the router's rule check over the changed nets' area with every net a regular net. A held net named in a router marker is released and rerouted with the changed ones in the next round; a held net that the check finds at a changed net's corner keeps its wiring and is guarded in the next round
    * - ``make eco-final``
-     - ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``, then ORFS's fill, report and GDS steps
+     - ORFS's fill, report and GDS steps on ``5_route.odb``
    * - ``make eco-compare``
      - ``metal_eco_def.py compare``: every untouched net's wiring, the cells, the pins and the supply wiring against the base DEF, and the layers the changed nets use
    * - ``make eco-handoff``
@@ -460,4 +460,4 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-views``, ``make eco-signoff``
      - copy the views to ``eco/<name>/views``; ``signoff run`` on ``signoff/eco_<name>.toml``
 
-The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The spliced wiring is judged by sign-off's DRC only; no check of the project's own reads the changed area before it.
+The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The router keeps only the layer's spacing from special wiring, not the 20 nm corner-to-corner spacing of M2 and M3, so a round's wiring can be clean in the scratch session and still break that rule against a held net. The check after the splice finds it; the net it names is guarded in the next round, which means that its wires in the scratch DEF get a copy widened by the difference (2 nm) on every side, and the changed nets route around it. The check counts markers between untouched nets in the area apart and does not judge them: the release's own wiring has such markers (``runs/eco_trial.rst``, section Run P).

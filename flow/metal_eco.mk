@@ -72,20 +72,30 @@ eco-bad-patch:
 	  { echo "eco-bad-patch: the reader failed without naming the missing net and pin"; exit 1; }
 	@echo "eco-bad-patch: $(notdir $(ECO_BAD_PATCH)) refused"
 
-# Apply the connection patch to a copy of the routed database and route the changed nets
+# Apply the connection patch to a copy of the routed database, route the changed nets and splice them back
 # The scratch routing session starts from the patched DEF, in which every
 # untouched net is held as special wiring, and only the changed nets' new
 # wiring leaves it, through changed_wires.def. When the router's markers
 # name a held net, that net blocks a changed pin: it is released, its wires
 # are removed with those of the changed nets, and the round runs again.
-ECO_ROUNDS    ?= 3
+# The router keeps only the layer's spacing from special wiring, not the
+# corner-to-corner spacing of M2 and M3, so the spliced design is checked
+# again by the router with every net as a regular net (metal_eco_check.tcl).
+# A held net that a changed net meets there keeps its wiring and is guarded
+# in the next round: its wires are widened by the difference in the scratch
+# design. The result stands as 5_route.odb of the ECO's own variant, so that
+# ORFS's fill, report and GDS steps write the variant's 6_final as they do
+# the block's.
+ECO_ROUNDS    ?= 8
 ECO_TOP_LAYER ?= M4
 
-$(ECO_PATH)/route/changed_wires.def: $(ECO_PATCH) $(ECO_BASE_ODB) $(FLOW_SCRIPTS)/metal_eco_patch.tcl \
-    $(FLOW_SCRIPTS)/metal_eco_def.py $(FLOW_SCRIPTS)/metal_eco_route.tcl
-	rm -rf $(ECO_PATH)/patch $(ECO_PATH)/route
-	mkdir -p $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_LOGS)
-	touch $(ECO_PATH)/patch/released_nets.txt
+$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_SCRIPTS)/metal_eco_patch.tcl \
+    $(FLOW_SCRIPTS)/metal_eco_def.py $(FLOW_SCRIPTS)/metal_eco_route.tcl $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
+    $(FLOW_SCRIPTS)/metal_eco_check.tcl
+	rm -rf $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS)
+	mkdir -p $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS) $(ECO_LOGS)
+	touch $(ECO_PATH)/patch/released_nets.txt $(ECO_PATH)/patch/guarded_nets.txt
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "metal_eco: round $$round"; \
 	  $(call eco_time,patch) env ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_PATH)/patch \
@@ -93,33 +103,45 @@ $(ECO_PATH)/route/changed_wires.def: $(ECO_PATCH) $(ECO_BASE_ODB) $(FLOW_SCRIPTS
 	    > $(ECO_LOGS)/patch.log 2>&1 || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }; \
 	  grep -h -e '^metal_eco_patch:' -e 'took' $(ECO_LOGS)/patch.log; \
 	  $(call eco_time,hold) $(ECO_DEF_TOOL) hold --def $(ECO_PATH)/patch/patched.def \
-	    --changed $(ECO_PATH)/patch/changed_nets.txt --lef $(ECO_TECH_LEF) --out $(ECO_PATH)/route/scratch.def || exit 1; \
+	    --changed $(ECO_PATH)/patch/changed_nets.txt --guarded $(ECO_PATH)/patch/guarded_nets.txt \
+	    --lef $(ECO_TECH_LEF) --out $(ECO_PATH)/route/scratch.def || exit 1; \
+	  rm -f $(ECO_PATH)/route/route_drc.rpt $(ECO_PATH)/route/check_drc.rpt; \
 	  $(call eco_time,route) $(ECO_ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run \
 	    RUN_SCRIPT=$(FLOW_SCRIPTS)/metal_eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	    ECO_SCRATCH_DEF=$(ECO_PATH)/route/scratch.def ECO_ROUTED_DEF=$(ECO_PATH)/route/routed.def \
 	    ECO_DRC_REPORT=$(ECO_PATH)/route/route_drc.rpt ECO_CHANGED_NETS=$(ECO_PATH)/patch/changed_nets.txt \
 	    ECO_TOP_LAYER=$(ECO_TOP_LAYER) > $(ECO_LOGS)/route_$$round.log 2>&1; \
 	  status=$$?; grep -h -e '^metal_eco_route:' -e 'DRT-0199' -e 'took' -e '^Error' $(ECO_LOGS)/route_$$round.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$round -eq $(ECO_ROUNDS) ] || [ ! -s $(ECO_PATH)/route/route_drc.rpt ]; then exit 1; fi; \
-	  cp $(ECO_PATH)/route/route_drc.rpt $(ECO_PATH)/route/route_drc_$$round.rpt; \
-	  $(ECO_DEF_TOOL) blockers --drc $(ECO_PATH)/route/route_drc.rpt --changed $(ECO_PATH)/patch/changed_nets.txt \
-	    --released $(ECO_PATH)/patch/released_nets.txt || exit 1; \
-	done
-	$(ECO_DEF_TOOL) extract --def $(ECO_PATH)/route/routed.def --changed $(ECO_PATH)/patch/changed_nets.txt --out $@
+	  if [ $$status -ne 0 ]; then \
+	    if [ $$round -eq $(ECO_ROUNDS) ] || [ ! -s $(ECO_PATH)/route/route_drc.rpt ]; then exit 1; fi; \
+	    cp $(ECO_PATH)/route/route_drc.rpt $(ECO_PATH)/route/route_drc_$$round.rpt; \
+	    $(ECO_DEF_TOOL) blockers --drc $(ECO_PATH)/route/route_drc.rpt --changed $(ECO_PATH)/patch/changed_nets.txt \
+	      --released $(ECO_PATH)/patch/released_nets.txt || exit 1; \
+	    continue; \
+	  fi; \
+	  $(ECO_DEF_TOOL) extract --def $(ECO_PATH)/route/routed.def --changed $(ECO_PATH)/patch/changed_nets.txt \
+	    --out $(ECO_PATH)/route/changed_wires.def || exit 1; \
+	  $(call eco_time,splice) env ECO_PATCHED_ODB=$(ECO_PATH)/patch/patched.odb ECO_WIRES_DEF=$(ECO_PATH)/route/changed_wires.def \
+	    ECO_RESULT_ODB=$(ECO_RESULTS)/5_route.odb $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
+	    > $(ECO_LOGS)/splice.log 2>&1 || { tail -20 $(ECO_LOGS)/splice.log; exit 1; }; \
+	  grep -h -e '^metal_eco_splice: wrote' -e 'took' $(ECO_LOGS)/splice.log; \
+	  $(call eco_time,check) env ECO_CHECK_ODB=$(ECO_RESULTS)/5_route.odb ECO_CHANGED_NETS=$(ECO_PATH)/patch/changed_nets.txt \
+	    ECO_DRC_REPORT=$(ECO_PATH)/route/check_drc.rpt $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/metal_eco_check.tcl \
+	    > $(ECO_LOGS)/check_$$round.log 2>&1; \
+	  status=$$?; grep -h -e '^metal_eco_check:' -e 'took' -e '^Error' $(ECO_LOGS)/check_$$round.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  rm -f $(ECO_RESULTS)/5_route.odb; \
+	  if [ $$round -eq $(ECO_ROUNDS) ] || [ ! -s $(ECO_PATH)/route/check_drc.rpt ]; then exit 1; fi; \
+	  cp $(ECO_PATH)/route/check_drc.rpt $(ECO_PATH)/route/check_drc_$$round.rpt; \
+	  $(ECO_DEF_TOOL) guard --drc $(ECO_PATH)/route/check_drc.rpt --changed $(ECO_PATH)/patch/changed_nets.txt \
+	    --guarded $(ECO_PATH)/patch/guarded_nets.txt || exit 1; \
+	done; \
+	exit 1
 
-eco-route: $(ECO_PATH)/route/changed_wires.def
+eco-route: $(ECO_RESULTS)/5_route.odb
 
-# Splice the new wiring into the patched database and finish it
-# The result stands as 5_route.odb of its own variant, so that ORFS's fill,
-# report and GDS steps write the variant's 6_final as they do the block's.
-$(ECO_RESULTS)/6_final.gds: $(ECO_PATH)/route/changed_wires.def $(FLOW_SCRIPTS)/metal_eco_splice.tcl $(ECO_BASE_SDC)
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
-	$(call eco_time,splice) env ECO_PATCHED_ODB=$(ECO_PATH)/patch/patched.odb ECO_WIRES_DEF=$(ECO_PATH)/route/changed_wires.def \
-	  ECO_RESULT_ODB=$(ECO_RESULTS)/5_route.odb $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
-	  > $(ECO_LOGS)/splice.log 2>&1 || (tail -20 $(ECO_LOGS)/splice.log; exit 1)
-	grep -h -e '^metal_eco_splice:' -e 'took' $(ECO_LOGS)/splice.log
+# Finish the spliced database: fill, report and GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(call eco_time,fill report and GDS) $(ECO_ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds \
 	  > $(ECO_LOGS)/final.log 2>&1 || (tail -30 $(ECO_LOGS)/final.log; exit 1)
 	tail -1 $(ECO_LOGS)/final.log
@@ -174,6 +196,7 @@ eco-views:
 	@echo "eco-views: copied $(words $(VIEW_FILES)) views from $(ECO_HANDOFF)"
 
 # Sign off the ECO's database in full
+# ECO_SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # The configuration names the files under build/eco_trial, so the sign-off
 # runs only with the default work folder.
 eco-signoff: $(ECO_PATH)/1_synth.v $(ECO_HANDOFF)/done
@@ -182,4 +205,4 @@ eco-signoff: $(ECO_PATH)/1_synth.v $(ECO_HANDOFF)/done
 	fi
 	mkdir -p $(ECO_PATH)/base
 	cp $(ECO_BASE_ODB) $(ECO_PATH)/base/6_final.odb
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(ECO_WORK)/signoff
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(ECO_SIGNOFF_FLAGS) --out $(ECO_WORK)/signoff

@@ -12,6 +12,7 @@ TOOL = "metal_eco_def"
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROUTING_KEYS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 SPACINGS = {}
+CORNER_SPACINGS = {}
 
 
 def say(message):
@@ -48,8 +49,13 @@ def read_lef(path, units):
             layer_type = words[1]
         elif kind == "LAYER" and words[0] == "WIDTH" and layer_type == "ROUTING" and block not in widths:
             widths[block] = round(float(words[1]) * units)
-        elif kind == "LAYER" and words[0] == "SPACING" and layer_type == "ROUTING" and len(words) == 3:
+        elif kind == "LAYER" and words[0] == "SPACING" and layer_type == "ROUTING" and words[2:3] == [";"]:
+            # A plain SPACING statement, with or without a comment after it
             SPACINGS.setdefault(block, round(float(words[1]) * units))
+        elif kind == "LAYER" and "CORNERSPACING" in words and "SPACING" in words[words.index("CORNERSPACING") + 1:]:
+            # LEF58_CORNERSPACING: the value after the rule's last SPACING keyword
+            index = len(words) - 1 - words[::-1].index("SPACING")
+            CORNER_SPACINGS.setdefault(block, round(float(words[index + 1]) * units))
         elif kind == "VIA" and words[0] == "LAYER":
             via_layers[block].append(words[1].rstrip(";"))
     return widths, via_layers
@@ -271,15 +277,20 @@ def even_rects(rect):
 # Hold every untouched net as special wiring
 def hold(options):
     changed = set(Path(options.changed).read_text().split())
+    guarded = set(Path(options.guarded).read_text().split()) if options.guarded else set()
     design = Design(options.def_file)
     widths, via_layers = read_lef(options.lef, design.units)
     via_layers.update(design.via_layers)
-    say(f"read {design.path.name}: {len(design.nets)} nets, {len(changed)} changed")
+    say(f"read {design.path.name}: {len(design.nets)} nets, {len(changed)} changed, {len(guarded)} guarded")
+    missing = sorted(guarded - set(design.nets))
+    if missing:
+        fail(f"guarded nets missing in {design.path.name}: {' '.join(missing[:10])}")
 
     special = []
     kept = []
     held = 0
     widened = 0
+    guards = 0
     unrouted = []
     for name in design.order:
         text = design.nets[name]
@@ -310,6 +321,19 @@ def hold(options):
                 for box in even_rects((xl - extra, yl - extra, xh + extra, yh + extra)):
                     lines.append(f"      + ROUTED + RECT {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )\n")
                 widened += 1
+        # Guard the wires of a net that a changed net met at a corner
+        # The router keeps only the layer's spacing from special wiring, not
+        # its corner-to-corner spacing, so a guarded net's wires get a copy
+        # widened by the difference on every side.
+        if name in guarded:
+            for layer, layer_rects in rects.items():
+                extra = CORNER_SPACINGS.get(layer, 0) - SPACINGS.get(layer, 0)
+                if extra <= 0:
+                    continue
+                for xl, yl, xh, yh in layer_rects:
+                    for box in even_rects((xl - extra, yl - extra, xh + extra, yh + extra)):
+                        lines.append(f"      + ROUTED + RECT {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )\n")
+                    guards += 1
         for position, (via, x, y) in enumerate(vias):
             lead = "+ ROUTED" if position == 0 else "NEW"
             metal = next(layer for layer in via_layers[via] if not layer.startswith("V"))
@@ -334,7 +358,8 @@ def hold(options):
         output.write("END NETS\n")
         output.writelines(design.tail)
     say(f"held {held} nets as special wiring, {len(kept) - held} left as nets, {widened} wires widened for "
-        f"their rule's spacing; wrote {options.out}")
+        f"their rule's spacing, {guards} wires of {len(guarded)} guarded nets widened for the corner spacing; "
+        f"wrote {options.out}")
 
 
 # Keep the changed nets' new wiring for the splice
@@ -368,6 +393,25 @@ def blockers(options):
         fail(f"the router's markers in {Path(options.drc).name} involve no held net, so releasing nets cannot clear them")
     released.write_text("".join(f"{net}\n" for net in known + found))
     say(f"released {len(found)} held nets in the way of changed nets: {' '.join(found)}")
+
+
+# Find the held nets that a changed net's new wires met at a corner
+# The check of the spliced design names them; they keep their wiring and
+# are guarded in the next round.
+def guard(options):
+    changed = set(Path(options.changed).read_text().split())
+    guarded = Path(options.guarded)
+    known = guarded.read_text().split() if guarded.exists() else []
+    found = []
+    for line in Path(options.drc).read_text().splitlines():
+        if line.strip().startswith("srcs:"):
+            nets = re.findall(r"net:(\S+)", line)
+            if any(net in changed for net in nets):
+                found += [net for net in nets if net not in changed and net not in known and net not in found]
+    if not found:
+        fail(f"the markers in {Path(options.drc).name} name no held net that is not guarded already")
+    guarded.write_text("".join(f"{net}\n" for net in known + found))
+    say(f"guarded {len(found)} held nets that changed nets met: {' '.join(found)}")
 
 
 # Compare the ECO's wiring with the base
@@ -522,6 +566,7 @@ def main():
     hold_parser.add_argument("--changed", required=True)
     hold_parser.add_argument("--lef", required=True, help="technology LEF")
     hold_parser.add_argument("--out", required=True)
+    hold_parser.add_argument("--guarded", help="nets whose wires get the corner spacing as extra width")
     extract_parser = commands.add_parser("extract")
     extract_parser.add_argument("--def", dest="def_file", required=True)
     extract_parser.add_argument("--changed", required=True)
@@ -530,6 +575,10 @@ def main():
     blockers_parser.add_argument("--drc", required=True, help="the router's marker report")
     blockers_parser.add_argument("--changed", required=True)
     blockers_parser.add_argument("--released", required=True, help="list of released nets, extended in place")
+    guard_parser = commands.add_parser("guard")
+    guard_parser.add_argument("--drc", required=True, help="the check's marker report of the spliced design")
+    guard_parser.add_argument("--changed", required=True)
+    guard_parser.add_argument("--guarded", required=True, help="list of guarded nets, extended in place")
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("--base", required=True)
     compare_parser.add_argument("--eco", required=True)
@@ -538,7 +587,7 @@ def main():
     compare_parser.add_argument("--lef", required=True, help="technology LEF")
     compare_parser.add_argument("--report")
     options = parser.parse_args()
-    {"hold": hold, "extract": extract, "blockers": blockers, "compare": compare}[options.command](options)
+    {"hold": hold, "extract": extract, "blockers": blockers, "guard": guard, "compare": compare}[options.command](options)
 
 
 if __name__ == "__main__":

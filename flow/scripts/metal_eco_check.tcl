@@ -1,0 +1,81 @@
+# Metal-only ECO: check the spliced wiring
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "metal_eco_check: set $name"
+  }
+  return $default
+}
+
+proc say {message} {
+  puts "metal_eco_check: $message"
+}
+
+set spliced_odb [setting ECO_CHECK_ODB]
+set changed_file [setting ECO_CHANGED_NETS]
+set drc_report [setting ECO_DRC_REPORT]
+set margin [setting ECO_CHECK_MARGIN 2.0]
+
+read_db $spliced_odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the area of the changed nets
+set changed {}
+set input [open $changed_file r]
+foreach name [split [string trim [read $input]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "metal_eco_check: changed net $name is not in [file tail $spliced_odb]"
+  }
+  lappend changed $name
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+}
+close $input
+set extra [expr {round($margin * $dbu)}]
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $extra}] [expr {[tcl::mathfunc::min {*}$ys] - $extra}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $extra}] [expr {[tcl::mathfunc::max {*}$ys] + $extra}]]
+say "checking [llength $changed] changed nets in ([join [lmap value $area {format %.3f [expr {double($value) / $dbu}]}] {, }]) um"
+
+# Check the area with the router's own rules
+# The scratch session held the other nets as special wiring, against which
+# the router does not apply the corner spacing rule of M2 and M3, so the
+# result is checked again here with every net as a regular net.
+if {[$block getGCellGrid] eq "NULL"} {
+  error "metal_eco_check: [file tail $spliced_odb] has no gcell grid"
+}
+drt::check_drc -box $area -output_file $drc_report -marker_name metal_eco
+
+# Count the markers that touch a changed net
+set input [open $drc_report r]
+set text [read $input]
+close $input
+set found 0
+set others 0
+foreach {- type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
+  set names [regexp -all -inline {net:\S+} $sources]
+  set touched 0
+  foreach name $names {
+    if {[string range $name 4 end] in $changed} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    incr found
+    say "marker $type: [join $names { }]"
+  } else {
+    incr others
+  }
+}
+say "$found markers on changed nets, $others on untouched wiring in the area"
+if {$found > 0} {
+  error "metal_eco_check: the spliced wiring has $found markers on changed nets, see [file tail $drc_report]"
+}
+say "PASS: no marker on a changed net"
