@@ -359,7 +359,7 @@ Clock report
 Hand-off views
 --------------
 
-``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS, runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions and writes the list of spare cells by island (``scripts/spare_list.tcl``, ``pulse_sequencer_spares.txt``). The list script fails, and writes no list, when a spare cell is not fixed, an island's kit is incomplete or a spare flop's clock pin reaches no clock port.
+``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS, runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions and writes the list of spare cells by island (``scripts/spare_list.tcl``, ``pulse_sequencer_spares.txt``). A spare gate or flop whose output drives a load, as after a metal-only ECO, is marked ``in use``. The list script fails, and writes no list, when a spare cell is not fixed, an island's kit is incomplete or a spare flop's clock pin reaches no clock port.
 
 .. list-table::
    :header-rows: 1

@@ -259,3 +259,21 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 0 router markers after round 2
      - cells equal to the base
+   * - ``eco_trial`` (run O)
+     - 9c50c10 scripts on a rebuilt base equal to run M's ``6_final.odb``, 11 threads
+     - the whole trial: SIGNOFF FAIL, 28 checks passed; ``routing`` and ``drc`` failed on 11 corner-spacing markers between new and held wires, ``record`` had no row
+     - +26.3 (sign-off, func)
+     - 0
+     - +6.9 (FF, sign-off)
+     - none
+     - 11 router markers, 7 deck markers (M2.S.6, M3.S.6)
+     - cells equal to the base
+   * - ``eco_trial`` (run P)
+     - 7f67cf0 flow (``ECO_ROUNDS`` 6), same base, 11 threads
+     - the whole trial with the check and guard rounds: route clean after 6 rounds; first sign-off failed only ``frozen`` (two reader cells missing from its exceptions), the second, with them back: SIGNOFF PASS, 31 checks
+     - +26.3 (sign-off, func)
+     - 0
+     - +6.9 (FF, sign-off)
+     - none
+     - DRC and routing pass; 0 markers on changed nets
+     - cells equal to the base; 10 spare cells in use

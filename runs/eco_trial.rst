@@ -1,50 +1,121 @@
-Metal-only ECO trial on release 1.2 (run N, not completed)
-==========================================================
+Metal-only ECO trial on release 1.2 (runs N, O and P)
+=====================================================
 
-Run N is ``make eco-bad-patch eco-compare NUM_CORES=4`` in the working checkout, with ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` set to run M's routed ``6_final.odb`` and ``6_final.def`` (release 1.2, commit 46c8e42). The bench case and the patched synthesis ran before it (``make eco-bench eco-synth NUM_CORES=4``). The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and gates of island 29. The trial is not released.
+The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record; runs N and O found the faults that run P's flow fixes.
 
-What ran
---------
+Base
+----
+
+Every run starts from release 1.2's routed database. Runs O and P used one rebuilt by ``make final NUM_CORES=11`` in the working checkout at 95390f8, whose flow inputs are those of 46c8e42 (66 min on 11 threads). Its ``6_final.odb`` has the sha256 of run M's (d09f4236...), so it is the released database byte for byte; its GDS differs from run M's in its bytes (fdd94188... against dc9bcc94...) and was not compared further. Run N used run M's own files.
+
+Run N (session before, 4 threads)
+---------------------------------
+
+``make eco-bench eco-synth`` then ``make eco-bad-patch eco-compare`` with run M's ``6_final.odb`` and ``6_final.def`` as base, scripts of 9c50c10. The bench case failed on the release RTL and passed on the trial's, the bad patch was refused, the route needed two rounds (3 held nets released) and the frozen comparison passed. Views, the netlist bench and the trial's sign-off were not run.
+
+Run O (11 threads)
+------------------
+
+``make eco-bench eco-synth NUM_CORES=4`` (190 s), ``make eco-bad-patch eco-compare eco-handoff NUM_CORES=11`` with the scripts of 9c50c10 (1,158 s), ``make eco-bench-netlist`` (882 s) and, after fa90c6c, ``make eco-handoff eco-views eco-signoff NUM_CORES=11`` (1,757 s, of which the sign-off about 1,350 s).
+
+- The route took the same two rounds as run N and gave the same frozen figures: 26 changed nets, 3 of them released.
+- The bench case passed on the ECO's hand-off netlist (``RING_ID`` 50530002; the Verilator build took 875 s).
+- Sign-off: SIGNOFF FAIL, 28 checks passed. ``routing`` failed on 11 corner-spacing markers (4 on M2, 7 on M3) between changed nets and held nets, and ``drc`` on the same places (M2.S.6 3 times, M3.S.6 4 times, corner-to-corner spacing of 20 nm), all around island 29 and ``_006842_`` near (158, 57) um. ``record`` failed because ``runs/signoff.csv`` had no row for the trial. Equivalence with the patched RTL, LVS, gate simulation, ``frozen`` and timing passed: setup +26.3 ps (func, SS), hold +6.9 ps (FF).
+
+The cause: the scratch routing session holds every untouched net as special wiring, and the router keeps only the layer's 18 nm spacing from special wiring, not the 20 nm corner-to-corner rule of M2 and M3. ``flow/scripts/metal_eco_check.tcl``, run by hand on run O's spliced database, found the same 11 markers with the router's own rule check, each naming one changed and one held net. 7f67cf0 puts that check into every round and guards the held nets it names (``doc/flow.rst``, section Metal-only ECO).
+
+Run P (11 threads)
+------------------
+
+``make eco-compare eco-handoff NUM_CORES=11`` in the working checkout with the flow of 7f67cf0 (``ECO_ROUNDS`` was 6 in the run, 8 as committed), then ``make eco-bench-netlist`` beside ``make eco-views eco-signoff NUM_CORES=11 ECO_SIGNOFF_FLAGS=--record``, and, after the frozen exceptions were corrected (see below), ``make eco-signoff NUM_CORES=11`` again (1,120 s), which judged the ``runs/signoff.csv`` row that the first sign-off had written.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Round
      - Result
-   * - ``eco-bench``: ``tests/cases/eco_trial_bench.sv`` on the release RTL and on the trial RTL
-     - fails on the release RTL (``RING_STATUS`` reads 00000003, expected 00000007, core cycle 614) and passes on the trial RTL
-   * - ``eco-synth``: the patched RTL through the flow's synthesis
-     - done, 251 s on 4 threads
-   * - ``eco-bad-patch``: ``tests/cases/eco_bad_patch.txt`` (a missing net and a missing pin)
-     - refused, naming the missing net and pin
-   * - patch: ``connections.eco`` on a copy of the routed database
-     - 23 nets changed, 15 instances reconnected, 11 s
-   * - route, round 1: untouched nets held as special wiring, changed nets routed up to M4
-     - the router left 3 markers against held nets; those 3 nets were released as blockers; 574 s
-   * - route, round 2
-     - no router marker, 361 s
-   * - splice, fill and GDS, then the frozen comparison (``eco-compare``)
-     - PASS: every untouched net keeps its wiring
-   * - hand-off views, the bench on the ECO's netlist, ``signoff run`` on ``signoff/eco_trial.toml``
-     - not run: the session's time ran out. No timing, DRC, LVS or equivalence figure exists for the trial, so setup and hold against the base are not known.
+     - Time (s)
+   * - 1
+     - router: 3 markers against held nets; ``_089936_``, ``_088722_``, ``_128800_`` released
+     - 163
+   * - 2
+     - router clean; check after the splice: 11 corner-spacing markers on changed nets, the same as on run O's wiring (the check failing); 11 held nets guarded
+     - 128
+   * - 3
+     - router: 19 markers against held nets, 5 released (two of them guarded)
+     - 186
+   * - 4
+     - router clean; check: 5 markers on changed nets; 5 more held nets guarded
+     - 179
+   * - 5
+     - router: 1 marker; ``_039718_`` released
+     - 173
+   * - 6
+     - router clean; check: no marker on a changed net (23 markers between untouched nets in the area, the same 23 as in the base, see below)
+     - 171
 
-Frozen figures (``build/eco_trial/frozen.txt``)
------------------------------------------------
+Fill, report and GDS took 352 s, the four view sessions and the spare list 392 s.
 
-- Nets: 133,886 in the base, 133,896 in the ECO (10 added, none removed). 133,870 untouched nets have DEF statements equal to the base.
-- Changed nets: 26, of which 3 were released as blockers; all 26 rerouted.
-- Cells, pins and supply wiring: equal to the base.
-- Layers changed: M1, V1, M2, V2, M3, V3 and M4. Nothing above M4 changed (``ECO_TOP_LAYER`` = M4).
+- The bench case passed on the ECO's hand-off netlist (``RING_ID`` 50530002).
+- The hand-off views differ from run O's, since the changed nets' wiring differs; ``make eco-views`` copied them to ``eco/trial/views``.
+- First sign-off: SIGNOFF FAIL, 29 checks passed; ``routing`` and ``drc`` passed, and only ``frozen`` failed. 7f67cf0 had removed ``_213424_`` and ``_213429_`` from ``[frozen]`` ``except`` as names left from an earlier unrecorded run. They are the cells that read the flipped revision bits, whose input nets change value, so the netlist comparison refused them. With the two names back, ``signoff run --only frozen`` passed.
+- Second sign-off: SIGNOFF PASS, 31 checks passed, ``antenna``, ``levels`` and ``faults`` not applicable: among them equivalence with the patched RTL, the locked testbench's bench and gate simulation, LVS, DRC (79 windows) and routing, ``frozen`` (21 items) and ``rebuilt`` (the six views in ``eco/trial/views``).
+
+Frozen figures (run P, ``build/eco_trial/frozen.txt``)
+------------------------------------------------------
+
+- Cells, pins and supply wiring: equal to the base. 10 of the 1,088 spare cells are in use, all in island 29: ``spare_29_flop_0`` and two inverters, two NAND2, two NOR2, two AO21 and the OA21 (the hand-off spare list marks them ``in use``).
+- Nets: 133,886 in the base, 133,896 in the ECO (10 added, none removed). 133,864 untouched nets have DEF statements equal to the base.
+- Changed nets: 32, all rerouted: 23 that the patch changes and 9 held nets released as blockers. 16 held nets were guarded and kept their wiring.
+- Layers changed: M1 to M4 and their vias for the patched nets; V4, M5, V5 and M6 as well, because one released net, ``net24384``, had 30.6 um on M5 and a stub on M6 in the base and was rerouted at or below ``ECO_TOP_LAYER`` (M4), its wire growing from 116.1 to 130.3 um.
 - New wires closer than its rule to a net with a spacing rule: 0.
+
+Timing against the base
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run M)
+     - Run O
+     - Run P
+   * - Setup, func, SS (ps)
+     - +26.2
+     - +26.3
+     - +26.3
+   * - Hold, FF (ps)
+     - +6.9
+     - +6.9
+     - +6.9
+   * - Recorded setup and hold (ns)
+     - 0.026193, 0.006925
+     - 0.026337, 0.006942
+     - 0.026337, 0.006942
+   * - Wire (um)
+     - 719,720
+     - about 719,860 (printed as 7.1986e+05)
+     - 719,875
+   * - Power (mW)
+     - 30.601
+     - 30.602
+     - 30.602
+
+Setup and hold moved by less than 0.2 ps. The worst paths' endpoints were not compared with the base's.
 
 One layer per flipped bit
 -------------------------
 
-No. The two flipped revision bits' value nets changed M1, V1, M2, V2 and M3 (``u_ring_node.g_revision[0].u_revision_cell.value``: M2 0.131 to 0.306 um, M3 0.108 to 0.252 um; bit 1 alike). The revision nets are routed by the router like every other net, not by a prepared wire on one chosen layer, so moving a bit from one tie to the other needs new wires on two metal layers and the vias between them.
+No. The two flipped revision bits' value nets changed M1, V1, M2, V2 and M3 in every run (``u_ring_node.g_revision[0].u_revision_cell.value``: M2 0.131 to 0.306 um, M3 0.108 to 0.252 um; bit 1 alike). The revision nets are routed by the router like every other net, not by a prepared wire on one chosen layer, so moving a bit from one tie to the other needs new wires on two metal layers and the vias between them.
+
+Router markers in the release's own wiring
+------------------------------------------
+
+The check after the splice counts markers between two untouched nets apart, and found 23 in run P's area (152 to 184 um by 31 to 95 um). The router's rule check on the base database over the same box gives the same 23 markers, and over the whole die 457 (55 corner spacing, 275 end-of-line keep-out, 39 end-of-line spacing, 76 metal spacing, 12 minimum width; 124 on M2, 298 on M3). Detailed routing of the release ended with 0 markers, and sign-off's ``routing`` and ``drc`` checks, which sample tiles and windows, passed. A probe by hand, whose scripts are not in the repository, ran the kit's deck as sign-off runs it on 6 um clips of the release GDS around 33 of the markers (up to two of each type and layer), found no metal or via rule within 0.3 um of 20 of them and, near the other 13, only rules that sign-off does not judge because stock blocks break them too (M1.S.6, M4.S.5, M5.S.5, V1.S.4 and the via AUX rules). The other 424 markers were not compared with the deck.
 
 Open
 ----
 
-- The trial's views, netlist bench and sign-off were not run; the trial's figures for timing and every other check are missing.
-- ``flow/scripts/metal_eco_check.tcl`` (a router DRC check of the spliced area) is written but not called by ``flow/metal_eco.mk``, and was not run.
-- Committed trial views under ``eco/trial/views`` come from an earlier, unrecorded ECO run on run L's database; ``make eco-views`` renews them.
+- The revision flip is not a one-layer change (above).
+- A released net is rerouted at or below ``ECO_TOP_LAYER``, so a net with wiring above it changes masks up to its old top layer (``net24384``: V4 to M6). Guarding such nets in place of releasing them was not tried.
+- The router's rule check lists 457 markers on the release's own routed database, which detailed routing and sign-off's sampled checks did not report; 33 of them were compared with the deck and none is a judged rule there, and the rest were not compared.

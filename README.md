@@ -8,7 +8,7 @@ The picture is the routed design of run L, the first build of release 1.2 (`runs
 
 ## Releases
 
-Release 1.2 is commit 46c8e42. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs that a metal fix can flip, and 10 ps more hold repair on input ports and macro data pins in the flow, so that hold at FF stays above +6.0 ps on the extracted design. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run M signed it off with one `make signoff` from a clean clone at 46c8e42 with an empty `build/` on 11 threads (SIGNOFF PASS, 29 checks, every own script passing) and `make release` passing (`runs/release_1_2.rst`, section Run M). The metal-only ECO stage was tried once on release 1.2's routed database (`make eco-trial`, `runs/eco_trial.rst`). The trial is not released.
+Release 1.2 is commit 46c8e42. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs that a metal fix can flip, and 10 ps more hold repair on input ports and macro data pins in the flow, so that hold at FF stays above +6.0 ps on the extracted design. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run M signed it off with one `make signoff` from a clean clone at 46c8e42 with an empty `build/` on 11 threads (SIGNOFF PASS, 29 checks, every own script passing) and `make release` passing (`runs/release_1_2.rst`, section Run M). The metal-only ECO stage was tried on release 1.2's routed database (`make eco-trial`, `runs/eco_trial.rst`): run P raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks, with setup +26.3 ps and hold +6.9 ps. The trial is not released.
 
 Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the configuration registers, so that idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Run J signed it off with one `make signoff` from a clean clone and `make release` (`runs/release_1_1.rst`).
 
@@ -55,12 +55,14 @@ The power figures come from `scripts/idle_power`, the others from `signoff` and 
 
 ## Status
 
-Closed: release 1.2 with SIGNOFF PASS from one clean `make signoff` (run M) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +6.9 ps in both modes against the 6.0 ps target, setup +26.2 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, with the spare list in the hand-off; idle power with every gate closed at 6.245 mW against 8.0 mW and the workload at 68.127 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, while other runs shared the machine; `signoff/pending` holds no row.
+Closed: release 1.2 with SIGNOFF PASS from one clean `make signoff` (run M) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +6.9 ps in both modes against the 6.0 ps target, setup +26.2 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, with the spare list in the hand-off; idle power with every gate closed at 6.245 mW against 8.0 mW and the workload at 68.127 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, while other runs shared the machine; the metal-only ECO trial (run P, in the working checkout with the flow of 7f67cf0 on a base rebuilt byte for byte equal to run M's routed database): 32 nets rerouted, 133,864 untouched nets equal to the base, 10 spare cells in use, the bench case passing on the ECO's netlist and SIGNOFF PASS on `signoff/eco_trial.toml` (`runs/eco_trial.rst`); `signoff/pending` holds no row.
 
 Open and known limits:
 
 - The revision bit nets are routed by the router like every other net, on M2 and M3 with their vias, not by a prepared wire on one chosen layer. In the ECO trial the two flipped bits changed M1, V1, M2, V2 and M3, so a flip is not a change of one layer (`runs/eco_trial.rst`).
-- The metal-only ECO trial did not reach its sign-off: the patch reader, the bench case, the patched synthesis, the patch, route and splice stages and the frozen comparison ran, but the trial's `signoff run`, hand-off views and netlist bench were not run to the end (`runs/eco_trial.rst`).
+- ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
+- The router's rule check lists 457 markers on release 1.2's own routed database (corner and end-of-line spacing, metal spacing, minimum width), which detailed routing and sign-off's sampled routing and DRC checks did not report. The kit's deck on clips around 33 of them found no rule that sign-off judges; the other 424 were not compared (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
+- CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half.
 - Hold at FF is +6.9 ps, 0.9 ps above the target, on a register path of the scan chain (`u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`); the flow's 15 ps margin on its global-route estimate is all that holds register paths, and a wider margin stalled (`runs/release_1_2.rst`, section Hold margin).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
