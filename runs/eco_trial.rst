@@ -8,8 +8,8 @@ Base
 
 Every run starts from release 1.2's routed database. Runs O and P used one rebuilt by ``make final NUM_CORES=11`` in the working checkout at 95390f8, whose flow inputs are those of 46c8e42 (66 min on 11 threads). Its ``6_final.odb`` has the sha256 of run M's (d09f4236...), so it is the released database byte for byte; its GDS differs from run M's in its bytes (fdd94188... against dc9bcc94...) and was not compared further. Run N used run M's own files.
 
-Run N (session before, 4 threads)
----------------------------------
+Run N (4 threads)
+-----------------
 
 ``make eco-bench eco-synth`` then ``make eco-bad-patch eco-compare`` with run M's ``6_final.odb`` and ``6_final.def`` as base, scripts of 9c50c10. The bench case failed on the release RTL and passed on the trial's, the bad patch was refused, the route needed two rounds (3 held nets released) and the frozen comparison passed. Views, the netlist bench and the trial's sign-off were not run.
 
