@@ -62,7 +62,7 @@ Open and known limits:
 - The revision bit nets are routed by the router like every other net, on M2 and M3 with their vias, not by a prepared wire on one chosen layer. In the ECO trial the two flipped bits changed M1, V1, M2, V2 and M3, so a flip is not a change of one layer (`runs/eco_trial.rst`).
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
 - The router's rule check lists 457 markers on release 1.2's own routed database (corner and end-of-line spacing, metal spacing, minimum width), which detailed routing and sign-off's sampled routing and DRC checks did not report. The kit's deck on clips around 33 of them found no rule that sign-off judges; the other 424 were not compared (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
-- CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half. Synthesis and placement are the longer half (1,033 s of 1,033 s here), so a machine slower than this one by a fifth would miss the aim.
+- CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
 - Hold at FF is +6.9 ps, 0.9 ps above the target, on a register path of the scan chain (`u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`); the flow's 15 ps margin on its global-route estimate is all that holds register paths, and a wider margin stalled (`runs/release_1_2.rst`, section Hold margin).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
