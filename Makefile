@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pulse_sequencer.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-checks ci-flow bench mutants coverage review-cases early check-floorplan floorplan-faults signoff record release feed-points clean
+.PHONY: all ci ci-checks ci-flow bench mutants coverage review-cases early check-floorplan floorplan-faults routed-faults signoff record release feed-points clean
 
 all: place
 
@@ -40,21 +40,33 @@ check-floorplan: place
 FLOORPLAN_FAULTS := spare_flop_renamed revision_pair_split revision_pairs_removed
 FAULT_WORK := build/floorplan_faults
 
-floorplan-faults: place
+# $(1) is the target's name, $(2) the faults and $(3) the good database
+define run_faults
 	mkdir -p $(FAULT_WORK)
 	status=0; \
-	for fault in $(FLOORPLAN_FAULTS); do \
-	  GOOD_ODB=$(abspath $(PLACED_ODB)) FAULT_ODB=$(abspath $(FAULT_WORK))/$$fault.odb \
+	for fault in $(2); do \
+	  GOOD_ODB=$(abspath $(3)) FAULT_ODB=$(abspath $(FAULT_WORK))/$$fault.odb \
 	    $(OPENROAD_BATCH) tests/cases/faults/$$fault.tcl > $(FAULT_WORK)/$$fault.make.log 2>&1 || \
-	    { echo "floorplan-faults: $$fault: no faulty copy written"; tail -5 $(FAULT_WORK)/$$fault.make.log; status=1; continue; }; \
+	    { echo "$(1): $$fault: no faulty copy written"; tail -5 $(FAULT_WORK)/$$fault.make.log; status=1; continue; }; \
 	  if PLACED_ODB=$(abspath $(FAULT_WORK))/$$fault.odb SYNTH_ODB=$(SYNTH_ODB) FLOW_CONFIG=$(abspath flow/config.mk) \
 	      $(OPENROAD_BATCH) scripts/check_floorplan.tcl > $(FAULT_WORK)/$$fault.check.log 2>&1; then \
-	    echo "floorplan-faults: $$fault: the check passed a faulty database"; status=1; \
+	    echo "$(1): $$fault: the check passed a faulty database"; status=1; \
 	  else \
-	    echo "floorplan-faults: $$fault: refused"; grep -h FAIL $(FAULT_WORK)/$$fault.check.log | head -5; \
+	    echo "$(1): $$fault: refused"; grep -h FAIL $(FAULT_WORK)/$$fault.check.log | head -5; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+floorplan-faults: place
+	$(call run_faults,floorplan-faults,$(FLOORPLAN_FAULTS),$(PLACED_ODB))
+
+# Show the check of the revision wires failing on faulty copies of the
+# routed database
+ROUTED_FAULTS := revision_via_doubled revision_via_unprepared
+
+routed-faults: final
+	$(call run_faults,routed-faults,$(ROUTED_FAULTS),$(FINAL_ODB))
 
 # Run what CI runs on every landing
 # The checks of the RTL and the bench run beside synthesis and placement.
@@ -100,6 +112,7 @@ signoff: handoff
 	PLACED_ODB=$(abspath $(FINAL_ODB)) SYNTH_ODB=$(SYNTH_ODB) FLOW_CONFIG=$(abspath flow/config.mk) \
 	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory floorplan-faults || status=1; \
+	$(MAKE) --no-print-directory routed-faults || status=1; \
 	exit $$status
 
 # Renew runs/signoff.csv after a change that moves the figures

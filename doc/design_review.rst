@@ -166,8 +166,8 @@ The change that adds spare-cell islands, the revision field and the metal-only E
    * - Q2
      - Rerouting only the changed nets of a routed database stalled twice on this design, at 1.5 million markers in the router's first iteration, and a full reroute rewrites every layer and the trunk, so a revision flip would not be a change of one layer.
      - high
-     - The ECO holds every untouched net as special wiring in a scratch session read from the DEF, routes only the changed nets there and splices their wiring back into the routed database. A frozen table lists the changed layers.
-     - the ECO trial's frozen figures and sign-off (``runs/eco_trial.rst``)
+     - The ECO holds every untouched net as special wiring in a scratch session read from the DEF, routes only the changed nets there and splices their wiring back into the routed database. A frozen table lists the changed layers. Each revision bit's net is routed to both ties and the via of V1 onto the unused tie is taken out after detailed routing (``revision_join.tcl``, ``revision_split.tcl``), so a flip moves one via and is not routed.
+     - the ECO trial's frozen figures and sign-off (``runs/eco_trial.rst``); floorplan check (verdict ``revision wires``) on the final design, which fails on the copies ``revision_via_doubled`` and ``revision_via_unprepared`` (``make routed-faults``)
    * - Q3
      - The floorplan check fails the place stage on any plain flop, while spare flops are plain flops off the chains.
      - medium

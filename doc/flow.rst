@@ -59,12 +59,14 @@ The checks have targets of their own:
      - ``scripts/check_floorplan.tcl`` on the placed database
    * - ``make floorplan-faults``
      - the floorplan check on three faulty copies of the placed database, written by the scripts in ``tests/cases/faults`` (a spare flop renamed out of its pattern, a revision pair split, the revision pairs removed); it fails when the check passes any of them
+   * - ``make routed-faults``
+     - the floorplan check on two faulty copies of the final database (a revision bit's via onto both ties, a revision bit without the kept place of its other via); it fails when the check passes either
    * - ``make review-cases``
      - ``scripts/review_cases --faults``, the review benches P1 to P3 at RTL, each also on its faulty copy
    * - ``make ci``
      - the RTL and bench checks and the review cases beside synthesis, placement, the early sign-off and the floorplan check
    * - ``make signoff``
-     - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the review cases, the idle power with its limits (``scripts/idle_power``) and the floorplan check on the final design, and ``make floorplan-faults``. Every check runs even when one before it fails.
+     - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the review cases, the idle power with its limits (``scripts/idle_power``) and the floorplan check on the final design, ``make floorplan-faults`` and ``make routed-faults``. Every check runs even when one before it fails.
    * - ``make record``
      - ``signoff run --record``, which renews ``runs/signoff.csv`` from what ``make signoff`` built
    * - ``make release``
@@ -182,7 +184,7 @@ The settings are in ``flow/config.mk``, apart from those of the clock tree and l
      - gap to the latest region that balancing leaves, and most rounds
    * - global routing
      - ``GRT_SETUP_MARGIN``, ``GRT_HOLD_MARGIN``
-     - 20 ps, 15 ps
+     - 20 ps, 17 ps
      - repair margins after global routing
    * - global routing
      - ``GRT_SLEW_MARGIN``
@@ -219,6 +221,8 @@ After global placement and the scan stitch, ``place_spares.tcl`` lays a grid of 
 A spare flop takes the clock net of the nearest functional flop, so that it lands on the branch of its region. A ``lnk_clk`` flop gives ``lnk_clk`` itself, since the write gates open only for writes. If no island gets ``ring_clk`` this way, the island nearest the ring node takes it.
 
 The same script places each revision pair in one row beside the load of its bit, the tie-high and tie-low cells abutting, and fixes them. The cells were set dont_touch by ``revision_cells.tcl`` before the floorplan stage. ``global_connect`` skips dont_touch cells, so the script lifts the mark around it to connect the new cells' supply pins. With the 1,088 spare cells the placed design of run L filled 52.73 % of the frozen core.
+
+Each revision bit's wire is drawn so that a metal fix moves one via. Before detailed routing (ORFS's ``PRE_DETAIL_ROUTE_TCL``), ``revision_join.tcl`` connects the tie that does not drive the bit to the bit's net as well, leaving that tie's own net (``.high`` or ``.low``) empty, so that the router draws a legal wire to both ties; it extends the net's guides to the second tie, which abuts the first. The join comes after global routing, so that global routing and its repair run as they would without it: with the join before global routing (run Q, ``runs/release_1_2.rst``) the cells and their places came out the same, but the routes moved and hold at FF fell from +6.9 to +5.9 ps on the flow's extraction. After detailed routing (ORFS's ``POST_DETAIL_ROUTE_TCL``), ``revision_split.tcl`` decodes the bit's wire, takes out the via of V1 onto that tie and writes the wire back, gives the tie its own net again and keeps the via's place and kind on the bit's net as the property ``revision_other_via``. The router's other shapes stay as drawn, so no shape meets another net that the router did not check. The run stops if a pair does not carry exactly one via onto each tie. On the routed design the floorplan check reads each bit's wire (verdict ``revision wires``), and ``make routed-faults`` shows it refusing two faulty copies of the final database: a via onto both ties (``revision_via_doubled``) and a bit without its kept place (``revision_via_unprepared``).
 
 Clock trunk
 -----------
@@ -426,7 +430,7 @@ An ECO is a folder under ``eco/`` with four files:
    * - File
      - Content
    * - ``connections.eco``
-     - the connection patch, one statement a line: ``net NAME`` adds a net, ``disconnect INSTANCE PIN`` and ``connect INSTANCE PIN NET`` move a pin; ``#`` starts a comment
+     - the connection patch, one statement a line: ``net NAME`` adds a net, ``disconnect INSTANCE PIN`` and ``connect INSTANCE PIN NET`` move a pin, ``flip PAIR`` moves a revision bit to the other tie of its pair (``u_ring_node.g_revision[i].u_revision_cell``); ``#`` starts a comment
    * - ``rtl.patch``, ``bench.patch``
      - the same change to the RTL and to the testbench, as unified diffs that ``make`` applies to copies of ``rtl/`` and ``tb/``
    * - ``design.json``
@@ -448,11 +452,11 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-synth``
      - the flow's synthesis of the patched RTL, for the equivalence check
    * - ``make eco-route``
-     - in rounds, at most ``ECO_ROUNDS`` (8): ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4); ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``; ``metal_eco_check.tcl`` runs the router's rule check over the changed nets' area with every net a regular net. A held net named in a router marker is released and rerouted with the changed ones in the next round; a held net that the check finds at a changed net's corner keeps its wiring and is guarded in the next round
+     - in rounds, at most ``ECO_ROUNDS`` (8): ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets, and moves the via of V1 of each flipped revision pair to the place kept on its net, whose nets it lists apart and leaves unrouted; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4); ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``; ``metal_eco_check.tcl`` runs the router's rule check over the changed nets' area with every net a regular net. A held net named in a router marker is released and rerouted with the changed ones in the next round; a held net that the check finds at a changed net's corner keeps its wiring and is guarded in the next round
    * - ``make eco-final``
      - ORFS's fill, report and GDS steps on ``5_route.odb``
    * - ``make eco-compare``
-     - ``metal_eco_def.py compare``: every untouched net's wiring, the cells, the pins and the supply wiring against the base DEF, and the layers the changed nets use
+     - ``metal_eco_def.py compare``: every untouched net's wiring, the cells, the pins and the supply wiring against the base DEF, the layers the changed nets use and, apart, the layers the flipped revision pairs change
    * - ``make eco-handoff``
      - the four view sessions of ``make handoff`` and the spare list, on the ECO's database
    * - ``make eco-bench-netlist``

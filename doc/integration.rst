@@ -381,7 +381,7 @@ Spare cells and revision field
 
 The block carries 68 spare-cell islands of 16 cells, 1,088 cells in all, for fixes made in metal alone (Specification, section Spare cells). Each island holds two plain flops, two each of INVx1, BUFx2, NAND2x1, NOR2x1 and AO21x1, one OA21x2, one XOR2x2 and a tie-high and tie-low cell. Every spare input is tied low and every output is open. The cells are fixed and named ``spare_NN_FUNCTION_K``. ``views/pulse_sequencer_spares.txt`` lists every cell with its function, place and clock, and every island with its box, and ``make handoff`` writes it again from the final database. After a metal-only ECO, the list marks each spare gate or flop whose output drives a load ``in use`` and names them in its last line; the release's list has no such mark. Of the 136 spare flops, 120 are on ``core_clk``, 14 on ``lnk_clk`` and 2 on ``ring_clk``, each on the clock branch of the region it stands in, so a fix can take a flop that the tree already balances. The spare flops are not on the scan chains.
 
-The low byte of ``RING_ID`` is the revision field, 0x01 in release 1.2, so the register reads 0x50530001 as before (Interface, section Ring-node registers). Each bit comes from an abutting pair of tie cells in the ring node, ``u_ring_node.g_revision[i].u_revision_cell.u_high`` and ``u_low``, and the bit's net is joined to one of them. A metal-only fix raises the field by moving bit nets between the two cells of their pairs, with no new cell. When you take a later revision, read ``RING_ID`` to tell which revision a part carries.
+The low byte of ``RING_ID`` is the revision field, 0x01 in release 1.2, so the register reads 0x50530001 as before (Interface, section Ring-node registers). Each bit comes from an abutting pair of tie cells in the ring node, ``u_ring_node.g_revision[i].u_revision_cell.u_high`` and ``u_low``, and the bit's net is joined to one of them. A metal-only fix raises the field by moving bit nets between the two cells of their pairs, with no new cell. In release 1.2's database each bit's net is routed to its driving cell only, so a flip there needs new wire on M1 to M3 (``runs/eco_trial.rst``). The flow after release 1.2 ends each bit's M2 wire over both cells and reaches one of them through one via of V1, so that a flip changes the V1 mask and no metal layer; the patch line ``flip u_ring_node.g_revision[i].u_revision_cell`` of the metal-only ECO stage (Flow, section Metal-only ECO) makes that change. No released database has that wiring yet. When you take a later revision, read ``RING_ID`` to tell which revision a part carries.
 
 Hold margin kept for the chip
 -----------------------------

@@ -242,7 +242,7 @@ These registers live in the ring node and answer while the core is in reset.
      - read
      - bit 0 the core-in-reset flag, bit 1 the last core access ended with status 1
 
-The revision field counts metal-only fixes of the slice. Release 1.2 reads 1. Each bit comes from a pair of tie cells in the ring node, and a metal fix raises the field by moving bits to the other cell of their pairs, so that firmware can tell which fix a part carries. Bits 31 to 8 never change.
+The revision field counts metal-only fixes of the slice. Release 1.2 reads 1. Each bit comes from a pair of tie cells in the ring node, and a metal fix raises the field by moving bits to the other cell of their pairs, with no new cell, so that firmware can tell which fix a part carries. Bits 31 to 8 never change.
 
 Core registers
 ~~~~~~~~~~~~~~

@@ -466,10 +466,12 @@ The low byte of ``RING_ID`` is the revision field. Each of its eight bits comes 
 
 The flow's floorplan stage removes dead logic, which would delete the unused cell of each pair, and its tie fan-out repair replaces a tie cell that drives a net with new cells beside the loads. A hook that runs before the floorplan stage therefore sets the sixteen cells and their nets dont_touch, and placement fixes each pair in one row beside the load of its bit. The floorplan check counts the pairs and reads the field.
 
+The bit's wire is drawn for a flip of one mask. The bit net is routed to both cells of its pair, and after detailed routing the via of V1 onto the cell that does not drive the bit is taken out, so that the net's M2 wire ends over both cells and reaches the driving one through a single via of V1. The place of the other via stays on the net in the database. A metal-only fix flips a bit by moving that via: the V1 mask changes and no metal layer does. On the routed design the floorplan check also reads each bit's wire: one via onto the driving cell, none onto the other, and the kept place of the other via on the wire's M2. Release 1.2's routed database was built before this wiring, and its bit nets reach the driving cell only; the flow after it draws the wiring, and no release carries it yet.
+
 Hold margin
 -----------
 
-The block keeps at least 6.0 ps of hold slack at FF in both modes on its extracted routed design, for register and port paths alike, because chip-level flat timing usually reads hold inside a block a few picoseconds worse than the block alone. The flow repairs hold to 15 ps on estimated wiring after the tree and after global routing. Extraction of release 1.1 read register paths up to 6 ps shorter than that estimate, a scan input's path to its chain head 14 ps shorter and a library's write-data input 11 ps shorter. The flow constraints therefore time every input port 10 ps early on its hold side and raise the hold uncertainty at the macro clock pins by 10 ps, so those paths are repaired to 25 ps. The sign-off modes keep the budgets of this document.
+The block keeps at least 6.0 ps of hold slack at FF in both modes on its extracted routed design, for register and port paths alike, because chip-level flat timing usually reads hold inside a block a few picoseconds worse than the block alone. The flow repairs hold to 15 ps on estimated wiring after the tree and to 17 ps after global routing. Extraction of release 1.1 read register paths up to 6 ps shorter than that estimate, a scan input's path to its chain head 14 ps shorter and a library's write-data input 11 ps shorter, and a later build of release 1.2 read one register path of a scan chain 9 ps shorter, so the repair after global routing aims 2 ps higher than the one after the tree. The flow constraints also time every input port 10 ps early on its hold side and raise the hold uncertainty at the macro clock pins by 10 ps, so those paths are repaired to 27 ps. The sign-off modes keep the budgets of this document.
 
 Verification
 ------------

@@ -41,12 +41,13 @@ STAGE_INPUTS_synth = $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk \
   $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc) $(FLOW_SCRIPTS)/check_constraints.tcl
 STAGE_INPUTS_floorplan = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/outline.mk \
   $(addprefix $(FLOW_SCRIPTS)/,plan.tcl floorplan_size.tcl revision_cells.tcl scan_swap.tcl place_pins.tcl place_macros.tcl pdn.tcl)
-STAGE_INPUTS_place = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+STAGE_INPUTS_place = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/scripts/check_floorplan.tcl $(FLOW_SCRIPTS)/revision_wire.tcl \
   $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_pointers.tcl place_spares.tcl post_place.tcl report_placed.tcl)
 STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc) \
   $(FLOW_ROOT)/scripts/trunk_report.tcl $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl post_cts.tcl port_buffers.tcl)
 STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt.mk
-STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk
+STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk \
+  $(addprefix $(FLOW_SCRIPTS)/,revision_join.tcl revision_split.tcl revision_wire.tcl)
 STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
 
@@ -129,8 +130,17 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.sha
 	touch $@
 
 # Route in detail and fill
+# revision_join.tcl joins each revision bit's net to both ties of its pair
+# before detailed routing, so that the router draws a wire to either tie, and
+# revision_split.tcl, after it, takes the via onto the unused tie out of the
+# wire and gives that tie its own net back. Global routing and its repair
+# stay as without the pairs' second tie: with the join before global routing
+# (run Q) the cells and places were the same, but the routes moved and hold
+# at FF fell from +6.9 to +5.9 ps on the flow's extraction.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(ORFS) do-5_2_route do-5_3_fillcell PRE_DETAIL_ROUTE_TCL=$(FLOW_SCRIPTS)/revision_join.tcl \
+	  POST_DETAIL_ROUTE_TCL=$(FLOW_SCRIPTS)/revision_split.tcl
+	grep -h "revision_split:" $(FLOW_WORK_PATH)/logs/asap7/pulse_sequencer/base/5_2_route.log
 	touch $@
 
 # Repair the last timing misses on the extracted wires

@@ -73,6 +73,8 @@ eco-bad-patch:
 	@echo "eco-bad-patch: $(notdir $(ECO_BAD_PATCH)) refused"
 
 # Apply the connection patch to a copy of the routed database, route the changed nets and splice them back
+# A flipped revision pair moves its via in the patch step and is held with
+# the untouched nets; only the check below looks at it with the changed nets.
 # The scratch routing session starts from the patched DEF, in which every
 # untouched net is held as special wiring, and only the changed nets' new
 # wiring leaves it, through changed_wires.def. When the router's markers
@@ -89,7 +91,7 @@ eco-bad-patch:
 ECO_ROUNDS    ?= 8
 ECO_TOP_LAYER ?= M4
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_SCRIPTS)/metal_eco_patch.tcl \
+$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_SCRIPTS)/metal_eco_patch.tcl $(FLOW_SCRIPTS)/revision_wire.tcl \
     $(FLOW_SCRIPTS)/metal_eco_def.py $(FLOW_SCRIPTS)/metal_eco_route.tcl $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
     $(FLOW_SCRIPTS)/metal_eco_check.tcl
 	rm -rf $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS)
@@ -125,7 +127,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_
 	    ECO_RESULT_ODB=$(ECO_RESULTS)/5_route.odb $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
 	    > $(ECO_LOGS)/splice.log 2>&1 || { tail -20 $(ECO_LOGS)/splice.log; exit 1; }; \
 	  grep -h -e '^metal_eco_splice: wrote' -e 'took' $(ECO_LOGS)/splice.log; \
-	  $(call eco_time,check) env ECO_CHECK_ODB=$(ECO_RESULTS)/5_route.odb ECO_CHANGED_NETS=$(ECO_PATH)/patch/changed_nets.txt \
+	  cat $(ECO_PATH)/patch/changed_nets.txt $(ECO_PATH)/patch/flipped_nets.txt > $(ECO_PATH)/patch/checked_nets.txt; \
+	  $(call eco_time,check) env ECO_CHECK_ODB=$(ECO_RESULTS)/5_route.odb ECO_CHANGED_NETS=$(ECO_PATH)/patch/checked_nets.txt \
 	    ECO_DRC_REPORT=$(ECO_PATH)/route/check_drc.rpt $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/metal_eco_check.tcl \
 	    > $(ECO_LOGS)/check_$$round.log 2>&1; \
 	  status=$$?; grep -h -e '^metal_eco_check:' -e 'took' -e '^Error' $(ECO_LOGS)/check_$$round.log; \
@@ -152,7 +155,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 eco-compare: $(ECO_RESULTS)/6_final.gds
 	$(ECO_DEF_TOOL) compare --base $(ECO_BASE_DEF) --eco $(ECO_RESULTS)/6_final.def \
 	  --changed $(ECO_PATH)/patch/changed_nets.txt --released $(ECO_PATH)/patch/released_nets.txt \
-	  --lef $(ECO_TECH_LEF) --report $(ECO_PATH)/frozen.txt
+	  --flipped $(ECO_PATH)/patch/flipped_nets.txt --lef $(ECO_TECH_LEF) --report $(ECO_PATH)/frozen.txt
 
 # Write the hand-off views of the result
 # The sessions are those of make handoff, on the ECO's database.

@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow scripts plan.tcl]
+source [file join $root flow scripts revision_wire.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -521,6 +522,76 @@ for {set bit 0} {$bit < $::plan::revision_bits} {incr bit} {
 verdict "revision pairs" [expr {[llength $pair_faults] == 0}] \
   [expr {[llength $pair_faults] ? "[llength $pair_faults] faults, such as [lindex $pair_faults 0]" : \
     [format "%d pairs, revision field 0x%02x" $::plan::revision_bits $revision]}]
+
+# Check the revision wires on a routed database
+# Each bit's wire reaches its driving tie through one via of V1 and none onto
+# the other tie, and reaches the place kept for the other tie's via on M2,
+# where the other tie's net holds the via's M1 box (revision_split.tcl), so
+# that a flip moves one via. A placed database has
+# no wires, and this check is skipped on it.
+set routed_bits 0
+for {set bit 0} {$bit < $::plan::revision_bits} {incr bit} {
+  set bit_net [$block findNet "u_ring_node.g_revision\\\[$bit\\\].u_revision_cell.value"]
+  if {$bit_net ne "NULL" && [$bit_net getWire] ne "NULL"} {
+    incr routed_bits
+  }
+}
+if {$routed_bits == 0} {
+  puts "check_floorplan: skip  revision wires: [file tail $placed_odb] has no wire on any revision bit"
+} else {
+  set wire_faults {}
+  for {set bit 0} {$bit < $::plan::revision_bits} {incr bit} {
+    set prefix "u_ring_node.g_revision\\\[$bit\\\].u_revision_cell"
+    set bit_net [$block findNet $prefix.value]
+    set high [$block findInst $prefix.u_high]
+    set low [$block findInst $prefix.u_low]
+    if {$bit_net eq "NULL" || $high eq "NULL" || $low eq "NULL" || [$bit_net getWire] eq "NULL"} {
+      lappend wire_faults "bit $bit has no routed net or has lost a tie"
+      continue
+    }
+    set driving {}
+    set other {}
+    foreach iterm [list [$high findITerm H] [$low findITerm L]] {
+      if {[$iterm getNet] eq $bit_net} {
+        lappend driving $iterm
+      } else {
+        lappend other $iterm
+      }
+    }
+    if {[llength $driving] != 1} {
+      lappend wire_faults "bit $bit net is on [llength $driving] ties"
+      continue
+    }
+    set ops [revision_decode [$bit_net getWire]]
+    set on_driving 0
+    set on_other 0
+    foreach via [revision_v1_vias $ops] {
+      lassign $via - x y
+      incr on_driving [revision_inside [[lindex $driving 0] getBBox] $x $y]
+      incr on_other [revision_inside [[lindex $other 0] getBBox] $x $y]
+    }
+    if {$on_driving != 1 || $on_other != 0} {
+      lappend wire_faults "bit $bit wire has $on_driving vias onto its driving tie and $on_other onto the other"
+    }
+    set property [odb::dbStringProperty_find $bit_net $::revision_other_via_property]
+    if {$property eq "NULL"} {
+      lappend wire_faults "bit $bit net has no kept place for the other tie's via"
+      continue
+    }
+    lassign [$property getValue] x y via_name
+    if {[list $x $y] ni [revision_m2_points $ops [[lindex $other 0] getBBox]]} {
+      lappend wire_faults "bit $bit wire does not reach ($x, $y) on M2 over the other tie"
+    }
+    set other_net [[lindex $other 0] getNet]
+    set tech_via [[ord::get_db_tech] findVia $via_name]
+    if {$other_net eq "NULL" || $tech_via eq "NULL" || ![revision_has_m1_patch $other_net $tech_via $x $y]} {
+      lappend wire_faults "bit $bit other tie's net does not hold the via's M1 box at ($x, $y)"
+    }
+  }
+  verdict "revision wires" [expr {[llength $wire_faults] == 0}] \
+    [expr {[llength $wire_faults] ? "[llength $wire_faults] faults, such as [lindex $wire_faults 0]" : \
+      "$::plan::revision_bits bits reach one tie through one via of V1 and the other tie's via place on M2, whose M1 box the other tie's net holds"}]
+}
 
 # Measure the reach from the rows to the nearest island
 # Rows are sampled every 2 um along every fourth row. Rows in the pin

@@ -2,16 +2,12 @@
 
 # Raise the revision field from 1 to 2
 # Bit 0 moves from its high tie to its low tie, and bit 1 from its low tie to
-# its high tie. The tie that stops driving a bit takes its partner's own net,
-# so that each tie keeps an output net as in the release.
-disconnect u_ring_node.g_revision[0].u_revision_cell.u_high H
-disconnect u_ring_node.g_revision[0].u_revision_cell.u_low L
-connect u_ring_node.g_revision[0].u_revision_cell.u_low L u_ring_node.g_revision[0].u_revision_cell.value
-connect u_ring_node.g_revision[0].u_revision_cell.u_high H u_ring_node.g_revision[0].u_revision_cell.low
-disconnect u_ring_node.g_revision[1].u_revision_cell.u_low L
-disconnect u_ring_node.g_revision[1].u_revision_cell.u_high H
-connect u_ring_node.g_revision[1].u_revision_cell.u_high H u_ring_node.g_revision[1].u_revision_cell.value
-connect u_ring_node.g_revision[1].u_revision_cell.u_low L u_ring_node.g_revision[1].u_revision_cell.high
+# its high tie. Each bit's wire reaches both ties of its pair on M2, and the
+# flip moves its one via of V1 onto the other tie. The tie that stops driving
+# the bit takes its partner's own net, so that each tie keeps an output net
+# as in the release.
+flip u_ring_node.g_revision[0].u_revision_cell
+flip u_ring_node.g_revision[1].u_revision_cell
 
 # Build the flag from island 29, beside the ring node
 # spare_29_flop_0 on ring_clk holds the flag inverted. Its next state is

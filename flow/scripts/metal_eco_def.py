@@ -25,11 +25,16 @@ def fail(message):
 
 
 # Technology
+# The boxes of each technology via on each of its layers, in DEF units,
+# filled by read_lef
+VIA_BOXES = {}
+
+
 def read_lef(path, units):
     """Return the default width of each routing layer and the layers of each via, in DEF units."""
     widths = {}
     via_layers = {}
-    block = kind = layer_type = None
+    block = kind = layer_type = via_layer = None
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words:
@@ -57,7 +62,10 @@ def read_lef(path, units):
             index = len(words) - 1 - words[::-1].index("SPACING")
             CORNER_SPACINGS.setdefault(block, round(float(words[index + 1]) * units))
         elif kind == "VIA" and words[0] == "LAYER":
-            via_layers[block].append(words[1].rstrip(";"))
+            via_layer = words[1].rstrip(";")
+            via_layers[block].append(via_layer)
+        elif kind == "VIA" and words[0] == "RECT" and via_layer:
+            VIA_BOXES.setdefault(block, {})[via_layer] = tuple(round(float(word) * units) for word in words[1:5])
     return widths, via_layers
 
 
@@ -426,12 +434,44 @@ def layer_shapes(rects, vias, via_layers):
     return counts
 
 
+def same_union(before, after):
+    """Tell whether two lists of rectangles cover the same area."""
+    xs = sorted({x for rect in before + after for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in before + after for y in (rect[1], rect[3])})
+
+    def cells(rects):
+        covered = set()
+        for x1, y1, x2, y2 in rects:
+            for i in range(xs.index(x1), xs.index(x2)):
+                for j in range(ys.index(y1), ys.index(y2)):
+                    covered.add((i, j))
+        return covered
+
+    return cells(before) == cells(after)
+
+
+def union_layers(shapes):
+    """The rectangles of a wiring on each layer, its vias' boxes included."""
+    rects, vias = shapes
+    layers = defaultdict(list)
+    for layer, layer_rects in rects.items():
+        layers[layer].extend(layer_rects)
+    for via, x, y in vias:
+        if via not in VIA_BOXES:
+            fail(f"via {via} has no boxes in the technology LEF")
+        for layer, (x1, y1, x2, y2) in VIA_BOXES[via].items():
+            layers[layer].append((x + x1, y + y1, x + x2, y + y2))
+    return layers
+
+
 def wire_lengths(rects):
     return {layer: sum(max(xh - xl, yh - yl) for xl, yl, xh, yh in layer_rects) for layer, layer_rects in rects.items()}
 
 
 def compare(options):
-    changed = set(Path(options.changed).read_text().split())
+    routed = set(Path(options.changed).read_text().split())
+    flipped = set(Path(options.flipped).read_text().split()) if options.flipped else set()
+    changed = routed | flipped
     base = Design(options.base)
     eco = Design(options.eco)
     widths, via_layers = read_lef(options.lef, base.units)
@@ -451,8 +491,9 @@ def compare(options):
                   f"removed: {len(removed)}")
     report.append(f"untouched nets: {held}, with their DEF statements equal to the base: {same_held}")
     released = set(Path(options.released).read_text().split()) if options.released else set()
-    report.append(f"changed nets: {len(changed)}, of them released as blockers: {len(released)}, "
-                  f"rerouted: {len([name for name in changed if name in eco.nets])}")
+    report.append(f"changed nets: {len(routed)}, of them released as blockers: {len(released)}, "
+                  f"rerouted: {len([name for name in routed if name in eco.nets])}")
+    report.append(f"nets of flipped revision pairs, not routed: {len(flipped)}")
     sections = {"COMPONENTS": "cells", "PINS": "pins"}
     for section, label in sections.items():
         before = section_lines(base.head, section)
@@ -467,6 +508,9 @@ def compare(options):
         unexpected.append("SPECIALNETS")
 
     layers_changed = set()
+    flip_layers = set()
+    flip_before = defaultdict(list)
+    flip_after = defaultdict(list)
     rows = []
     for name in sorted(changed):
         before = after = ({}, [])
@@ -478,16 +522,37 @@ def compare(options):
         counts_after = layer_shapes(*after, via_layers)
         net_layers = sorted(layer for layer in set(counts_before) | set(counts_after)
                             if counts_before.get(layer, Counter()) != counts_after.get(layer, Counter()))
-        layers_changed.update(net_layers)
+        if name in flipped:
+            # A flipped pair moves a via and keeps every other shape, so its
+            # layers are judged by the area the net covers on each layer.
+            union_before = union_layers(before)
+            union_after = union_layers(after)
+            for layer, layer_rects in union_before.items():
+                flip_before[layer].extend(layer_rects)
+            for layer, layer_rects in union_after.items():
+                flip_after[layer].extend(layer_rects)
+            net_layers = sorted(layer for layer in set(union_before) | set(union_after)
+                                if not same_union(union_before.get(layer, []), union_after.get(layer, [])))
+        if name not in flipped:
+            layers_changed.update(net_layers)
         lengths_before = wire_lengths(before[0])
         lengths_after = wire_lengths(after[0])
         metals = sorted(set(lengths_before) | set(lengths_after), key=layer_key)
-        rows.append(f"{name}{' (released)' if name in released else ''}: layers changed {' '.join(sorted(net_layers, key=layer_key)) or 'none'}; "
+        label = " (released)" if name in released else " (flipped)" if name in flipped else ""
+        rows.append(f"{name}{label}: layers changed {' '.join(sorted(net_layers, key=layer_key)) or 'none'}; "
                     f"wire by layer (um) " + ", ".join(
                         f"{layer} {lengths_before.get(layer, 0) / base.units:.3f} -> "
                         f"{lengths_after.get(layer, 0) / base.units:.3f}" for layer in metals) +
                     f"; vias {len(before[1])} -> {len(after[1])}")
+    # The flipped pairs' nets hand shapes to one another, so their layers are
+    # judged by the area all of them cover together.
+    flip_layers = {layer for layer in set(flip_before) | set(flip_after)
+                   if not same_union(flip_before.get(layer, []), flip_after.get(layer, []))}
+    layers_changed |= flip_layers
     report.append(f"layers changed: {' '.join(sorted(layers_changed, key=layer_key)) or 'none'}")
+    if flipped:
+        report.append(f"layers changed by the flipped revision pairs, by the area that their nets' DEF shapes "
+                      f"cover together: {' '.join(sorted(flip_layers, key=layer_key)) or 'none'}")
     report.extend(rows)
 
     # Check the new wires against the wider spacing of the nets with a rule
@@ -584,6 +649,7 @@ def main():
     compare_parser.add_argument("--eco", required=True)
     compare_parser.add_argument("--changed", required=True)
     compare_parser.add_argument("--released", help="nets released because they blocked a changed pin")
+    compare_parser.add_argument("--flipped", help="nets of flipped revision pairs, changed by a moved via and not routed")
     compare_parser.add_argument("--lef", required=True, help="technology LEF")
     compare_parser.add_argument("--report")
     options = parser.parse_args()
