@@ -250,6 +250,33 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers
      - 16,543 cells
+   * - ``release_1_2`` (run Q)
+     - working tree before bb43286 (join before global routing), 11 threads
+     - revision nets joined before global routing; through the final stage, no sign-off
+     - +27.8 (flow extraction)
+     - 0
+     - +5.9 (FF, flow extraction)
+     - none
+     - 0 router violations
+     - cells and places equal to run M
+   * - ``release_1_2`` (run R)
+     - working tree before bb43286 (join before detailed routing), 11 threads
+     - detailed route and the flow's extraction, stopped in the final stage
+     - +27.8 (flow extraction)
+     - 0
+     - +5.9 (FF, flow extraction)
+     - none
+     - 0 router violations
+     - cells and places equal to run M
+   * - ``release_1_2`` (run S)
+     - bb43286 flow, working checkout, 11 threads
+     - global route (hold margin 17 ps) to sign-off: SIGNOFF FAIL, 27 passed; ``routing`` failed on one M4 spacing marker to VDD, ``rebuilt`` before ``make views``; every own check passes; not released
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.2 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 1 judged routing marker (net25215 to VDD)
+     - 16,670 um2 of cells
    * - ``eco_trial`` (run N)
      - 9c50c10 scripts on run M's routed database, 4 threads
      - metal-only ECO through splice and frozen comparison; views and sign-off not run
@@ -277,3 +304,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and routing pass; 0 markers on changed nets
      - cells equal to the base; 10 spare cells in use
+   * - ``eco_trial`` (run T)
+     - bb43286 flow on run S's database, 4 threads
+     - patch with two one-via revision flips (V1 only, 0 markers) and the status flag; routing rounds stopped after 8 with 9 markers on changed nets; fill, views and sign-off not run
+     -
+     -
+     -
+     - none
+     - 9 router markers on changed nets (5 of ``_001797_`` with itself)
+     - not compared

@@ -1,7 +1,7 @@
-Metal-only ECO trial on release 1.2 (runs N, O and P)
-=====================================================
+Metal-only ECO trial on release 1.2 (runs N, O, P and T)
+========================================================
 
-The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record; runs N and O found the faults that run P's flow fixes.
+The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record on release 1.2's routed database; runs N and O found the faults that run P's flow fixes. Run T tried the same trial on run S's database, built by the flow whose revision pairs flip by one via (``runs/release_1_2.rst``, section Run S), which is not released.
 
 Base
 ----
@@ -106,7 +106,21 @@ Setup and hold moved by less than 0.2 ps. The worst paths' endpoints were not co
 One layer per flipped bit
 -------------------------
 
-No. The two flipped revision bits' value nets changed M1, V1, M2, V2 and M3 in every run (``u_ring_node.g_revision[0].u_revision_cell.value``: M2 0.131 to 0.306 um, M3 0.108 to 0.252 um; bit 1 alike). The revision nets are routed by the router like every other net, not by a prepared wire on one chosen layer, so moving a bit from one tie to the other needs new wires on two metal layers and the vias between them.
+On release 1.2's database (runs N to P): no. The two flipped revision bits' value nets changed M1, V1, M2, V2 and M3 in every run (``u_ring_node.g_revision[0].u_revision_cell.value``: M2 0.131 to 0.306 um, M3 0.108 to 0.252 um; bit 1 alike), because the router drew each bit's net to one tie only and the trial routed it again to the other.
+
+On run S's database: yes. That flow routes each bit's net to both ties and takes the via of V1 onto the unused tie out after detailed routing, keeping the via's M2 box on the bit's wire and its M1 box on the unused tie's own net (``doc/flow.rst``, section Spare cells and revision pairs). The patch line ``flip PAIR`` moves the via and hands the M1 box to the other net. A patch of the two flips alone (``flip u_ring_node.g_revision[0].u_revision_cell`` and ``[1]``), applied by ``metal_eco_patch.tcl`` to run S's ``6_final.odb`` by hand and compared by ``metal_eco_def.py compare`` with run S's ``6_final.def``:
+
+- bit 0: via of V1 moved from (156.393, 55.539) um on ``u_high`` to (156.573, 55.539) um on ``u_low``; bit 1: from (158.193, 55.197) um on ``u_low`` to (158.013, 55.305) um on ``u_high``;
+- 135,626 untouched nets with DEF statements equal to the base, cells, pins and supply wiring equal, no net rerouted;
+- ``layers changed: V1``, judged by the area that the four nets of the two pairs cover together on each layer (each value net alone shows M1 and V1, and each tie's own net M1, since the M1 box changes hands);
+- ``metal_eco_check.tcl`` over the pairs' area (154.3 to 160.3 um by 53.1 to 57.6 um): 0 markers, as on the base.
+
+Equivalence, LVS and the bench on a netlist with the two flips alone were not run; in run T the flips came with the trial's other changes, whose routing did not finish (below).
+
+Run T (4 threads)
+-----------------
+
+``make eco-trial NUM_CORES=4 ECO_SIGNOFF_FLAGS=--record`` in the working checkout with the flow of bb43286 on run S's database, 00:46 to 01:26 (2,389 s). The bad patch was refused, the bench case failed on the release RTL and passed on the trial's (``RING_ID`` 50530002), and the patch step moved the two revision vias as above. The routing rounds did not converge: after 8 rounds, with 9 held nets released and 23 guarded, the router's rule check after the splice still found 9 markers on changed nets (17 after round 2, 18 after round 5). Five of them, the same in all three checks, are ``_001797_`` (``!ring_write``, which the patch joins to ``spare_29_nand2_0``) with itself on M2 at (157.78, 53.88) um: spacing, end-of-line spacing and end-of-line keep-out. A marker of a changed net with itself names no held net, so neither a release nor a guard acts on it, and the next round leaves it in place. The other four are corner spacing between changed or released nets and held ones. The make stopped there, so fill, the frozen comparison, views, the netlist bench and the trial's sign-off were not run, and ``eco/trial/views`` still hold run P's views. No marker of any round named a revision net.
 
 Router markers in the release's own wiring
 ------------------------------------------
@@ -116,6 +130,7 @@ The check after the splice counts markers between two untouched nets apart, and 
 Open
 ----
 
-- The revision flip is not a one-layer change (above).
+- On release 1.2's own database the revision flip is not a one-layer change; on run S's it is (V1 alone), but run S is not released (above).
+- Run T's routing rounds did not converge: a marker of a changed net with itself (``_001797_``) stood in every check, and the rounds act only on held nets.
 - A released net is rerouted at or below ``ECO_TOP_LAYER``, so a net with wiring above it changes masks up to its old top layer (``net24384``: V4 to M6). Guarding such nets in place of releasing them was not tried.
 - The router's rule check lists 457 markers on the release's own routed database, which detailed routing and sign-off's sampled checks did not report; 33 of them were compared with the deck and none is a judged rule there, and the rest were not compared.

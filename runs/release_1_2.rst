@@ -1,5 +1,5 @@
-Release 1.2 runs (trial K, runs L and M)
-========================================
+Release 1.2 runs (trial K, runs L, M, Q, R and S)
+=================================================
 
 Release 1.2 adds 68 spare-cell islands, a revision field read from eight tie-cell pairs, and 10 ps more hold repair on input ports and macro data pins in the flow (Specification, sections Spare cells, Revision field and Hold margin). No function changes, and the locked testbench of release 1.0 judges that. This record covers trial K, which built the change to sign-off in the working checkout, the fix that followed it, run L, the first build of the release flow, and run M, the release run.
 
@@ -164,6 +164,83 @@ Run M
 Run M is ``make signoff`` and then ``make release`` in a clean clone at 46c8e42 with an empty ``build/`` on 11 threads. ``make signoff`` ran from 09:35 to 13:17 (3 h 42 min, with the ECO trial's synthesis sharing the machine for part of it; detailed routing alone took 60 min) and ended with status 0: SIGNOFF PASS, 29 checks passed, ``rebuilt`` included (the six committed views equal the rebuilt ones), and every own script passed (trunk and clock reports, scan flush of all ten chains, four-state reset, SLVT share, review cases, idle power, floorplan check, and the floorplan check refusing its three faulty copies). ``make release`` ran from 13:17 to 13:40 and passed (SIGNOFF PASS).
 
 Its recorded figures equal run L's: setup 0.026193 ns, hold 0.006925 ns, 130,770 cells after synthesis, 16,543 um2 of cells, 719,720 um of wire, 30.601 mW. The extracted trunk figures equal run L's (insertion 298.2 and 209.0 ps, skew 38.9 and 41.0 ps, core enables +89.5 and +504.8 ps, write enables +342.4 and +658.0 ps). The sha256 of run M's ``6_final.odb`` begins d09f4236 and that of its GDS fdd94188; run L's files were on a machine that was since replaced and were not compared byte for byte.
+
+Revision wires (runs Q and R)
+-----------------------------
+
+In run P's ECO trial a revision flip changed M1, V1, M2, V2 and M3, because the router drew each bit's net to one tie only and the trial routed the net again to the other (``runs/eco_trial.rst``). The flow now routes each bit's net to both ties and, after detailed routing, takes the via of V1 onto the unused tie out of the wire (``revision_join.tcl``, ``revision_split.tcl``; Flow, section Spare cells and revision pairs). Runs Q and R are ``make final NUM_CORES=11`` in the working checkout, rerunning global routing and the stages after it on the tree of the rebuilt base (the stages before are those of run M), with the joined nets; neither went on to sign-off, since the flow's own extraction decided the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Join
+     - Result
+   * - Q
+     - before global routing (``PRE_GLOBAL_ROUTE_TCL``)
+     - global routing and its repair gave the same cells at the same places as run M (134,815 instances without fill, compared name, master and place); detailed routing 0 violations; ``revision_split: 8 revision nets reach one tie through one via of V1``. Flow extraction: setup +27.8 ps (SS), hold +5.9 ps (FF) on ``u_fetch.head_address[200]/SI``, against +26.2 and +6.9 ps in run L
+   * - R
+     - before detailed routing (``PRE_DETAIL_ROUTE_TCL``), so that global routing runs as in run M
+     - the router extended no guide (no ``DRT-1000``), 33,595 violations in the first pass and 0 after 22 min 39 s; the same +27.8 and +5.9 ps as run Q
+
+The scan input's net (``_000108_``, six pins, the ``QN`` of ``u_measurement_input.result_count[368]``) lies about 50 um from the ring node, and its wiring in run R differs from run M's on every segment: a change of eight nets' pins moves the detailed route of distant nets. In both runs one endpoint fell under the 6.0 ps that the block keeps for the chip (the next at +7.65 ps). ``GRT_HOLD_MARGIN`` rises from 15 to 17 ps (``flow/grt.mk``), so that global-route repair keeps 2 ps more on every register path. Run R's split also showed that the via's M1 box reaches past the tie's pin at one of the two places of every pair (up to 4 nm past the pin's arm), so a flip would have changed M1 there. ``revision_split.tcl`` now keeps the via's M2 box at both places as a patch of the bit's wire and the via's M1 box at the unused place as the wire of the unused tie's own net; a flip hands that box from one tie's net to the other, and only V1 changes.
+
+Run S
+-----
+
+Run S is the flow of bb43286 in the working checkout on 11 threads: global routing with ``GRT_HOLD_MARGIN`` at 17 ps and the stages after it (``make final``, 23:40 to 00:45 with one repair described below), ``make handoff``, then ``make record`` beside the project's own checks of ``make signoff`` run by hand with the same commands, and ``make views``. It is not a release run and did not start from an empty ``build/``.
+
+.. list-table:: Stages of run S
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - global route
+     - no overflow in the global route before repair; 146 buffers by design repair and 39 by setup repair as in run L; hold repair found 2,100 endpoints under 17 ps (349 under 15 ps in run R) and inserted 2,086 hold buffers (342 in run L), ending at +17.0 ps on the estimate; cell area +0.8 %; trunk report at SS and FF on the routed estimate passed
+   * - detailed route
+     - no guide extended; 33,652 violations in the first pass, 0 after 21 min 36 s; ``revision_split: 8 revision nets reach one tie through one via of V1``
+   * - ECO stage
+     - first attempt: extraction aborted in odb's wire ordering (``tmg_conn::findConnections``) on the unused ties' nets, whose only wire was a patch rectangle. bb43286 draws that box as a short M1 segment of the layer's width. The two routed databases (``5_2_route.odb``, ``5_3_fillcell.odb``) were redrawn by hand with the same procedure and the route stage's stamp renewed, so detailed routing was not run again; the place stage's stamp was renewed the same way for the floorplan check's new verdict, which writes nothing to the database. The stage then read setup +23.7 ps (SS) and hold +7.2 ps (FF, ``u_config.qubit_enable[8]/SI``) on the flow's extraction, nothing to repair
+   * - sign-off (``make record``)
+     - SIGNOFF FAIL, 27 passed; failed ``routing`` and ``rebuilt`` (``views/`` still held run M's views before ``make views``); ``record`` wrote 17 figures
+   * - own checks
+     - all pass (status 0): trunk report at SS and FF, clock report, scan flush of 10 chains (12,660 flops, 136 spare flops not scanned), four-state reset (revision field 0x01), SLVT share 16.55 % of 136,549 cells, review cases, idle power, floorplan check on the final design with the new verdict ``revision wires`` passing, ``make floorplan-faults`` (3 copies refused) and ``make routed-faults`` (``revision_via_doubled`` and ``revision_via_unprepared`` refused)
+
+Figures of run S against run M (release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run S
+     - Run M
+   * - Setup, func, SS
+     - +23.7 ps (``u_arbiter.release_qubit[2]`` to ``u_arbiter.drop_valid[13]``)
+     - +26.2 ps
+   * - Hold at FF, both modes
+     - +7.2 ps (``u_config.library_write_data[20]`` to ``u_config.qubit_enable[8]/SI``)
+     - +6.9 ps
+   * - Cell area, wire, power (recorded)
+     - 16,670.4 um2, 720,358 um, 30.609 mW
+     - 16,543.2 um2, 719,720 um, 30.601 mW
+   * - Insertion at SS and FF, skew at SS and FF
+     - 297.7 and 209.7 ps, 38.5 and 41.4 ps
+     - 298.2 and 209.0 ps, 38.9 and 41.0 ps
+   * - Core gate enables at SS and FF, write gate enables
+     - +100.9 and +512.5 ps, +339.3 and +653.3 ps
+     - +89.5 and +504.8 ps, +342.4 and +658.0 ps
+   * - Idle with gates closed, workload, standby (TT)
+     - 6.244, 68.172, 11.478 mW
+     - 6.245, 68.127, 11.476 mW
+   * - IR drop, slew, clock slew at TT
+     - 0.89 % (VSS), worst slew 285.2 ps, 26.4 ps
+     - 0.89 %, 309.4 ps, 27.6 ps
+
+``routing`` failed on one place, found in three of its sampled strips: net25215, a 49-pin net driven by a placement buffer, stands 1 nm short of the M4 spacing and end-of-line keep-out to a VDD shape at (143.103, 66.711) um. Detailed routing had ended with 0 violations. The release's own wiring already held 457 router markers that the sampled strips of runs L and M did not meet (``runs/eco_trial.rst``, section Router markers in the release's own wiring); run S's new route put one of the judged kind, against a supply, into a sampled strip. The flow has no stage that repairs router markers after detailed routing. ``signoff/pending`` lists it, and run S is not released: release 1.2 stays at 46c8e42.
+
+A probe afterwards ran the metal-only ECO stage's routing rounds on run S's database (``make eco-route ECO_NAME=repair`` with a scratch patch that takes one load pin of net25215 off the net and puts it back, so that the net is routed again whole while every other net is held, 4 threads, 417 s). After four rounds, with 9 held nets guarded, the router's rule check over the net's area (134.4 to 155.6 um by 52.9 to 75.1 um) found no marker on net25215 and none against a supply net; 18 markers between untouched nets in the area stayed. The repaired database was not finished, timed or signed off, and the flow has no such stage yet.
+
+``make views`` copied run S's views to ``views/`` and ``make record`` renewed ``runs/signoff.csv``, so that a ``make signoff`` at this commit judges the flow of this commit; the LEF and the spare list came out equal to release 1.2's, the Liberty files and the two SDC files differ (timing, and the reference flop of the port budgets).
 
 CI time
 -------

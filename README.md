@@ -8,17 +8,19 @@ The picture is the routed design of run L, the first build of release 1.2 (`runs
 
 ## Releases
 
-Release 1.2 is commit 46c8e42. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs that a metal fix can flip, and 10 ps more hold repair on input ports and macro data pins in the flow, so that hold at FF stays above +6.0 ps on the extracted design. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run M signed it off with one `make signoff` from a clean clone at 46c8e42 with an empty `build/` on 11 threads (SIGNOFF PASS, 29 checks, every own script passing) and `make release` passing (`runs/release_1_2.rst`, section Run M). The metal-only ECO stage was tried on release 1.2's routed database (`make eco-trial`, `runs/eco_trial.rst`): run P raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks, with setup +26.3 ps and hold +6.9 ps. The trial is not released.
+Release 1.2 is commit 46c8e42. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs that a metal fix can flip, and 10 ps more hold repair on input ports and macro data pins in the flow, so that hold at FF stays above +6.0 ps on the extracted design. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run M signed it off with one `make signoff` from a clean clone at 46c8e42 with an empty `build/` on 11 threads (SIGNOFF PASS, 29 checks, every own script passing) and `make release` passing (`runs/release_1_2.rst`, section Run M). The metal-only ECO stage was tried on release 1.2's routed database (`make eco-trial`, `runs/eco_trial.rst`): run P raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks, with setup +26.3 ps and hold +6.9 ps. The trial is not released. Release 1.2's hand-off views are those in `views/` at 46c8e42.
+
+Since release 1.2 the flow routes each revision bit's net to both ties of its pair and takes the via onto the unused tie out after detailed routing, so that a metal fix flips a bit by moving one via of V1 and changes no other mask, and global-route hold repair aims at 17 ps instead of 15 ps. Run S built that flow in the working checkout at bb43286 (`runs/release_1_2.rst`, section Run S): setup +23.7 ps, hold at FF +7.2 ps in both modes, every own check passing, and a flip of two revision bits on its database changed V1 alone (`runs/eco_trial.rst`, section One layer per flipped bit). Its sign-off failed `routing` on one marker, a signal net 1 nm short of its M4 spacing to a VDD shape, which detailed routing had not reported. Run S is therefore not released, and release 1.2 stays at 46c8e42. `views/` and `runs/signoff.csv` at this commit are run S's, so that `make signoff` here judges the flow of this commit: `signoff run` on run S's build with the views, recorded figures and pending list of the commit that recorded it gave SIGNOFF OPEN, 29 checks passed (`rebuilt` and `record` among them) and `routing` open; `signoff/pending` lists the routing marker and the ECO trial on run S's database (run T), whose routing rounds did not converge.
 
 Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the configuration registers, so that idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Run J signed it off with one `make signoff` from a clean clone and `make release` (`runs/release_1_1.rst`).
 
 Release 1.0 is commit 0e893dd. Run G built and signed it off, and run H repeated that from a clean clone (`runs/release_run.rst`).
 
-The repository carries no tags, so releases are named by their commits. To build release 1.0 or 1.1, check out 0e893dd or 0583f90 in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`, as for the present release.
+The repository carries no tags, so releases are named by their commits. To build release 1.0, 1.1 or 1.2, check out 0e893dd, 0583f90 or 46c8e42 in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`. At later commits `make signoff` builds the flow of that commit, which is not a release.
 
 ## Targets and results
 
-Every figure in the Release 1.2 column comes from run L, `make signoff` in the working checkout at 797d612 on 11 threads (`build/signoff/full`, `build/own_checks`), and run M, the same command from a clean clone at 46c8e42 with an empty `build/`, gave the same figures in every row: the same recorded figures (setup 0.026193 ns, hold 0.006925 ns, 719,720 um of wire, 30.601 mW), the same trunk, clock, scan, power and floorplan verdicts, and rebuilt views equal to the committed ones. Release 1.1's figures come from run J. `runs/signoff.csv` holds run L's recorded figures.
+Every figure in the Release 1.2 column comes from run L, `make signoff` in the working checkout at 797d612 on 11 threads (`build/signoff/full`, `build/own_checks`), and run M, the same command from a clean clone at 46c8e42 with an empty `build/`, gave the same figures in every row: the same recorded figures (setup 0.026193 ns, hold 0.006925 ns, 719,720 um of wire, 30.601 mW), the same trunk, clock, scan, power and floorplan verdicts, and rebuilt views equal to the committed ones. Release 1.1's figures come from run J. The same figures of run S, the unreleased build of the later flow, are set beside run M's in `runs/release_1_2.rst`, section Run S; `runs/signoff.csv` at this commit holds run S's recorded figures.
 
 | Target | Bound | Release 1.2 (run L) | Release 1.1 (run J) |
 |---|---|---|---|
@@ -55,15 +57,17 @@ The power figures come from `scripts/idle_power`, the others from `signoff` and 
 
 ## Status
 
-Closed: release 1.2 with SIGNOFF PASS from one clean `make signoff` (run M) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +6.9 ps in both modes against the 6.0 ps target, setup +26.2 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, with the spare list in the hand-off; idle power with every gate closed at 6.245 mW against 8.0 mW and the workload at 68.127 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, while other runs shared the machine, and in 17 min 13 s at dde3464 on an otherwise idle machine (the flow half 1,033 s, the RTL and bench half 355 s beside it); the metal-only ECO trial (run P, in the working checkout with the flow of 7f67cf0 on a base rebuilt byte for byte equal to run M's routed database): 32 nets rerouted, 133,864 untouched nets equal to the base, 10 spare cells in use, the bench case passing on the ECO's netlist and SIGNOFF PASS on `signoff/eco_trial.toml` (`runs/eco_trial.rst`); `signoff/pending` holds no row.
+Closed: release 1.2 with SIGNOFF PASS from one clean `make signoff` (run M) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +6.9 ps in both modes against the 6.0 ps target, setup +26.2 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, with the spare list in the hand-off; idle power with every gate closed at 6.245 mW against 8.0 mW and the workload at 68.127 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, while other runs shared the machine, and in 17 min 13 s at dde3464 on an otherwise idle machine (the flow half 1,033 s, the RTL and bench half 355 s beside it), and again in 17 min 13 s on a clean clone holding the same files as bb43286, the last commit that changed a script CI runs (the flow half 1,033 s with the floorplan check's new verdict skipped on the placed design, the RTL and bench half 363 s), while a sign-off run shared the machine; the metal-only ECO trial (run P, in the working checkout with the flow of 7f67cf0 on a base rebuilt byte for byte equal to run M's routed database): 32 nets rerouted, 133,864 untouched nets equal to the base, 10 spare cells in use, the bench case passing on the ECO's netlist and SIGNOFF PASS on `signoff/eco_trial.toml` (`runs/eco_trial.rst`). Since release 1.2: a revision flip that moves one via of V1 and changes no other layer, measured on run S's database (135,626 untouched nets equal, no router marker in the pairs' area), with the floorplan check's `revision wires` verdict passing on run S and refusing two faulty copies (`make routed-faults`); hold at FF +7.2 ps on run S with the global-route margin at 17 ps.
 
 Open and known limits:
 
-- The revision bit nets are routed by the router like every other net, on M2 and M3 with their vias, not by a prepared wire on one chosen layer. In the ECO trial the two flipped bits changed M1, V1, M2, V2 and M3, so a flip is not a change of one layer (`runs/eco_trial.rst`).
+- Release 1.2 itself (46c8e42) routes each revision bit's net to one tie only, so on its database a flip changed M1, V1, M2, V2 and M3 (run P). The flow at this commit makes the flip one via (run S), but run S is not signed off (next item), so no released database has the one-via flip yet.
+- Run S failed sign-off's `routing` check on one marker: net25215, a 49-pin net of a placement buffer, 1 nm short of its M4 spacing and end-of-line keep-out to a VDD shape at (143.103, 66.711) um, met by three sampled strips. Detailed routing reported 0 violations, and the flow has no stage that repairs the router's markers after detailed routing. A probe with the ECO stage's routing rounds routed the net again on run S's database with no marker left on it after four rounds, but that database was not finished or signed off (`signoff/pending`, `runs/release_1_2.rst`, section Run S).
+- The ECO trial on run S's database (run T) stopped after 8 routing rounds with 9 markers on changed nets, five of them a marker of the changed net `_001797_` with itself, on which the rounds' release and guard do not act; its views and sign-off were not made (`signoff/pending`, `runs/eco_trial.rst`, section Run T).
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
 - The router's rule check lists 457 markers on release 1.2's own routed database (corner and end-of-line spacing, metal spacing, minimum width), which detailed routing and sign-off's sampled routing and DRC checks did not report. The kit's deck on clips around 33 of them found no rule that sign-off judges; the other 424 were not compared (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
 - CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
-- Hold at FF is +6.9 ps, 0.9 ps above the target, on a register path of the scan chain (`u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`); the flow's 15 ps margin on its global-route estimate is all that holds register paths, and a wider margin stalled (`runs/release_1_2.rst`, section Hold margin).
+- Hold at FF is +6.9 ps in release 1.2, 0.9 ps above the target, on a register path of the scan chain (`u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the same path on the flow's extraction, so a new route can take a picosecond either way; with the global-route margin at 17 ps run S read +7.2 ps, at the cost of 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
 - The ECO stage's timing repair stays off (`runs/slew_closure.rst`).
@@ -86,8 +90,9 @@ The tools are the installed ones: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys w
 | `make place` | synthesis, floorplan, scan swap and stitch, placement, under `build/pulse_sequencer` |
 | `make grt`, `make route`, `make eco`, `make final` | clock trunk and trees, global routing, detailed routing, the ECO stage (reports the misses on the extracted design; its repair is off in `flow/eco.mk`), fill and GDS |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty at both corners, SDC for both modes and the spare cell list, in `build/handoff` |
-| `make signoff` | everything above, the trunk and clock reports on extracted parasitics, `signoff run` (its figures compared with `runs/signoff.csv`), the scan flush, the four-state reset simulation, the SLVT share, the review cases with their faulty copies, the idle power with its limits and the floorplan check on the final design, and `make floorplan-faults` |
+| `make signoff` | everything above, the trunk and clock reports on extracted parasitics, `signoff run` (its figures compared with `runs/signoff.csv`), the scan flush, the four-state reset simulation, the SLVT share, the review cases with their faulty copies, the idle power with its limits and the floorplan check on the final design, `make floorplan-faults` and `make routed-faults` |
 | `make floorplan-faults` | the floorplan check on three faulty copies of the placed database (spare flop renamed, revision pair split, revision pairs removed), each of which it must refuse |
+| `make routed-faults` | the floorplan check on two faulty copies of the final database (a revision bit's via onto both ties, a revision bit without the kept place of its other via), each of which it must refuse |
 | `make eco-trial` | the metal-only ECO trial on the routed database (`runs/eco_trial.rst`); not part of `make signoff` |
 | `make record` | `signoff run --record` on what `make signoff` built, to renew `runs/signoff.csv` after a change that moves the figures |
 | `make release` | `signoff run --release` on what `make signoff` built: nothing may be open |
