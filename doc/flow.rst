@@ -32,6 +32,9 @@ Each stage depends on the one before it and runs again only when the content of 
    * - ``make route``
      - detailed routing and fill
      - ``5_3_fillcell.odb``
+   * - ``make repair``
+     - the router's checker over the whole die, and the nets it marks routed again with every other wire held (see Marker repair below)
+     - ``5_3_repair.odb``, ``repair/before/markers.txt``, ``repair/after/markers.txt``
    * - ``make eco``
      - the timing ECO on the extracted routed design (``eco.tcl``)
      - ``5_route.odb``, ``5_4_eco.log``
@@ -212,6 +215,17 @@ The settings are in ``flow/config.mk``, apart from those of the clock tree and l
      - ORFS's metrics reports are skipped
 
 Each margin's reason is given beside it in its file. The ECO stage extracts the routed design and reports its slack and electrical misses. With misses and ``ECO_REPAIR`` at 1 it repairs them, legalizes only the new and changed cells, routes every signal net again and writes ``5_route.odb`` before it extracts the result, because extraction drops the router's patches. With no miss, or with repair off, it copies the routed database unchanged. Run E passed through with repair at 0.
+
+Marker repair
+~~~~~~~~~~~~~
+
+Detailed routing can end with no marker of its own and still leave wiring that the router's checker, run afresh over the finished database, marks. Run S (``runs/release_1_2.rst``) ended detailed routing with 0 violations, and sign-off's ``routing`` check then found a signal net 1 nm short of its M4 spacing to a VDD shape. The repair stage between detailed routing and the ECO stage removes such markers:
+
+1. ``route_markers.tcl`` runs the router's checker (``drt::check_drc``) over the whole die of ``5_3_fillcell.odb`` and writes every marker to ``repair/before/markers.txt``. The checker works in tiles of seven global-routing cells, and a marker where two tiles meet can be false, which sign-off's ``routing`` check leaves out. ``router_tiles.tcl`` marks a marker within 0.05 um of the tile edges (lines 3.5 cells and then every 7 cells from the gcell grid's origin: 1.995 um and every 3.99 um) as ``tile-edge``; the others are ``judged``. On run U's routed database the checker gave 569 markers, 567 of them on those lines; the two others were the marker of net25215 against VDD that sign-off judged on run S (``runs/release_1_2.rst``, section Run U). The script writes a patch of the metal-only ECO stage with one ``reroute NET`` line for each signal net in a judged marker, and fails when a judged marker names no signal net, since routing again cannot remove that one.
+2. With a net to route, the ECO stage's routing rounds (``make eco-route`` with ``ECO_NAME=repair``, work in ``build/pulse_sequencer/repair/eco``) remove those nets' wires, route them again in a scratch session in which every other net is held as special wiring, splice the new wiring back and check it with the router's rules (see Metal-only ECO below). The repaired nets may use every signal layer up to ``MAX_ROUTING_LAYER``. With no judged marker, the routed database goes on unchanged.
+3. ``route_markers.tcl`` checks the result the same way with ``MARKER_EXPECT_NONE=1`` and fails the stage when a judged marker is left. On run U's unrepaired database it failed on the two markers of net25215.
+
+The ECO stage reads ``5_3_repair.odb``. A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
 
 Spare cells and revision pairs
 ------------------------------
@@ -430,7 +444,7 @@ An ECO is a folder under ``eco/`` with four files:
    * - File
      - Content
    * - ``connections.eco``
-     - the connection patch, one statement a line: ``net NAME`` adds a net, ``disconnect INSTANCE PIN`` and ``connect INSTANCE PIN NET`` move a pin, ``flip PAIR`` moves a revision bit to the other tie of its pair (``u_ring_node.g_revision[i].u_revision_cell``); ``#`` starts a comment
+     - the connection patch, one statement a line: ``net NAME`` adds a net, ``disconnect INSTANCE PIN`` and ``connect INSTANCE PIN NET`` move a pin, ``flip PAIR`` moves a revision bit to the other tie of its pair (``u_ring_node.g_revision[i].u_revision_cell``), ``reroute NET`` routes a net again with its pins unchanged (the flow's marker repair); ``#`` starts a comment
    * - ``rtl.patch``, ``bench.patch``
      - the same change to the RTL and to the testbench, as unified diffs that ``make`` applies to copies of ``rtl/`` and ``tb/``
    * - ``design.json``
@@ -464,4 +478,4 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-views``, ``make eco-signoff``
      - copy the views to ``eco/<name>/views``; ``signoff run`` on ``signoff/eco_<name>.toml``
 
-The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The router keeps only the layer's spacing from special wiring, not the 20 nm corner-to-corner spacing of M2 and M3, so a round's wiring can be clean in the scratch session and still break that rule against a held net. The check after the splice finds it; the net it names is guarded in the next round, which means that its wires in the scratch DEF get a copy widened by the difference (2 nm) on every side, and the changed nets route around it. The check counts markers between untouched nets in the area apart and does not judge them: the release's own wiring has such markers (``runs/eco_trial.rst``, section Run P).
+The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The router keeps only the layer's spacing from special wiring, not the 20 nm corner-to-corner spacing of M2 and M3, so a round's wiring can be clean in the scratch session and still break that rule against a held net. The check after the splice finds it; the net it names is guarded in the next round, which means that its wires in the scratch DEF get a copy widened by the difference (2 nm) on every side, and the changed nets route around it. The check leaves out the markers on the checker's tile edges (``router_tiles.tcl``, see Marker repair), as sign-off's ``routing`` check does; run T's marker of ``_001797_`` with itself at (157.78, 53.88) um, which no round could clear, was recorded at y = 53.88 um, within 0.05 um of the edge at 53.865 um. It counts markers between untouched nets in the area apart and does not judge them: the release's own wiring has such markers (``runs/eco_trial.rst``, section Run P).

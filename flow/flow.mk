@@ -48,10 +48,12 @@ STAGE_INPUTS_cts = $(FLOW_ROOT)/flow/route.mk $(wildcard $(FLOW_ROOT)/flow/const
 STAGE_INPUTS_grt = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt.mk
 STAGE_INPUTS_route = $(FLOW_ROOT)/flow/route.mk \
   $(addprefix $(FLOW_SCRIPTS)/,revision_join.tcl revision_split.tcl revision_wire.tcl)
+STAGE_INPUTS_repair = $(FLOW_ROOT)/flow/metal_eco.mk \
+  $(addprefix $(FLOW_SCRIPTS)/,route_markers.tcl router_tiles.tcl metal_eco_patch.tcl metal_eco_def.py metal_eco_route.tcl metal_eco_splice.tcl metal_eco_check.tcl revision_wire.tcl)
 STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
 
-.PHONY: synth floorplan place cts grt route eco final flow-force
+.PHONY: synth floorplan place cts grt route repair eco final flow-force
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -59,6 +61,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+repair: $(FLOW_STAMPS)/repair.done
 eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
@@ -143,12 +146,45 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.sha
 	grep -h "revision_split:" $(FLOW_WORK_PATH)/logs/asap7/pulse_sequencer/base/5_2_route.log
 	touch $@
 
+# Route again the nets in the router's markers
+# Detailed routing can end with no marker and leave one that the router's
+# checker finds on the finished database: run S's sign-off failed on a
+# signal net 1 nm short of its M4 spacing to a VDD shape. route_markers.tcl
+# checks the whole die and writes a patch that names each signal net in a
+# marker; the metal-only ECO stage's routing rounds route those nets again
+# while every other wire is held, and the checker must then find no marker.
+# With no marker the routed database goes on unchanged.
+REPAIR_WORK := $(FLOW_WORK_PATH)/repair
+REPAIR_ODB  := $(FLOW_RESULTS)/5_3_repair.odb
+ROUTE_MARKERS = $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/route_markers.tcl
+
+$(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/repair.sha
+	rm -rf $(REPAIR_WORK) $(REPAIR_ODB)
+	mkdir -p $(REPAIR_WORK)/before $(REPAIR_WORK)/after
+	MARKER_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb MARKER_REPORT=$(REPAIR_WORK)/before/markers.txt \
+	  MARKER_PATCH=$(REPAIR_WORK)/repair.eco $(ROUTE_MARKERS) > $(REPAIR_WORK)/before.log 2>&1 || \
+	  { tail -20 $(REPAIR_WORK)/before.log; exit 1; }
+	grep -h -e '^route_markers:' -e 'took' $(REPAIR_WORK)/before.log
+	if grep -q '^reroute ' $(REPAIR_WORK)/repair.eco; then \
+	  $(MAKE) --no-print-directory eco-route ECO_NAME=repair ECO_WORK=$(REPAIR_WORK)/eco ECO_TOP_LAYER= \
+	    ECO_BASE_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_BASE_SDC=$(FLOW_RESULTS)/5_1_grt.sdc \
+	    ECO_PATCH=$(REPAIR_WORK)/repair.eco && \
+	  cp $(REPAIR_WORK)/eco/flow/results/asap7/pulse_sequencer/eco_repair/5_route.odb $(REPAIR_ODB); \
+	else \
+	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(REPAIR_ODB); \
+	fi
+	MARKER_ODB=$(REPAIR_ODB) MARKER_REPORT=$(REPAIR_WORK)/after/markers.txt MARKER_PATCH=$(REPAIR_WORK)/after/left.eco \
+	  MARKER_EXPECT_NONE=1 $(ROUTE_MARKERS) > $(REPAIR_WORK)/after.log 2>&1; \
+	  status=$$?; grep -h -e '^route_markers:' -e 'took' $(REPAIR_WORK)/after.log; exit $$status
+	touch $@
+
 # Repair the last timing misses on the extracted wires
-# eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb, which the finishing
+# eco.tcl reads 5_3_repair.odb and writes 5_route.odb, which the finishing
 # stage reads in place of ORFS's plain copy.
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/eco.sha
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/repair.done $(FLOW_STAMPS)/eco.sha
 	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=$(ECO_REPAIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=$(ECO_REPAIR) \
+	  ROUTED_INPUT_ODB=$(notdir $(REPAIR_ODB))
 	test -s $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
 	grep -h "eco:" $(FLOW_WORK_PATH)/logs/asap7/pulse_sequencer/base/5_4_eco.log

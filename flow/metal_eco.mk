@@ -93,7 +93,7 @@ ECO_TOP_LAYER ?= M4
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_SCRIPTS)/metal_eco_patch.tcl $(FLOW_SCRIPTS)/revision_wire.tcl \
     $(FLOW_SCRIPTS)/metal_eco_def.py $(FLOW_SCRIPTS)/metal_eco_route.tcl $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
-    $(FLOW_SCRIPTS)/metal_eco_check.tcl
+    $(FLOW_SCRIPTS)/metal_eco_check.tcl $(FLOW_SCRIPTS)/router_tiles.tcl
 	rm -rf $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS)
 	mkdir -p $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS) $(ECO_LOGS)
 	touch $(ECO_PATH)/patch/released_nets.txt $(ECO_PATH)/patch/guarded_nets.txt

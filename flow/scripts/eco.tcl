@@ -1,7 +1,8 @@
 # Timing ECO on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The flow passes the routed database after its marker repair
+load_design $::env(ROUTED_INPUT_ODB) 5_1_grt.sdc
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]
 

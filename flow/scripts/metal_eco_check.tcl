@@ -54,27 +54,36 @@ if {[$block getGCellGrid] eq "NULL"} {
 drt::check_drc -box $area -output_file $drc_report -marker_name metal_eco
 
 # Count the markers that touch a changed net
-set input [open $drc_report r]
-set text [read $input]
-close $input
+# Markers on the edges of the checker's tiles (router_tiles.tcl) are counted
+# apart and not judged, as sign-off's routing check leaves them out. The
+# report keeps the judged markers, which the guard step reads; the checker's
+# own report stays beside it.
+source [file join [file dirname [file normalize [info script]]] router_tiles.tcl]
+say [router_tiles::setup $block]
+file rename -force $drc_report $drc_report.checker
 set found 0
 set others 0
-foreach {- type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} $text] {
-  set names [regexp -all -inline {net:\S+} $sources]
+set edge 0
+set judged {}
+foreach marker [router_tiles::read_markers $drc_report.checker] {
   set touched 0
-  foreach name $names {
-    if {[string range $name 4 end] in $changed} {
+  foreach name [dict get $marker nets] {
+    if {$name in $changed} {
       set touched 1
     }
   }
-  if {$touched} {
+  if {[router_tiles::marker_on_edge $marker $dbu]} {
+    incr edge
+  } elseif {$touched} {
     incr found
-    say "marker $type: [join $names { }]"
+    lappend judged $marker
+    say "marker [dict get $marker type] [dict get $marker layer] ([join [dict get $marker box] { }]): [join [dict get $marker nets] { }]"
   } else {
     incr others
   }
 }
-say "$found markers on changed nets, $others on untouched wiring in the area"
+router_tiles::write_markers $drc_report $judged
+say "$found markers on changed nets, $others on untouched wiring in the area, $edge on tile edges"
 if {$found > 0} {
   error "metal_eco_check: the spliced wiring has $found markers on changed nets, see [file tail $drc_report]"
 }

@@ -50,6 +50,7 @@ proc find_named {kind name} {
 #   connect INST PIN NET     the pin joins the net
 #   disconnect INST PIN      the pin leaves its net
 #   flip PAIR                the revision pair's bit moves to its other tie
+#   reroute NET              the net keeps its pins and is routed again
 # and # starts a comment.
 set steps {}
 set input [open $patch_file r]
@@ -162,7 +163,7 @@ proc flip_plan {pair} {
 
 set pin_nets {}
 set new_nets {}
-set arguments {net 2 connect 4 disconnect 3 flip 2}
+set arguments {net 2 connect 4 disconnect 3 flip 2 reroute 2}
 foreach step $steps {
   lassign $step number text words
   set command [lindex $words 0]
@@ -213,6 +214,17 @@ foreach step $steps {
         refuse $number $text "$inst_name/$pin_name is on $current_name; disconnect it first"
       } else {
         dict set pin_nets $iterm $net_name
+      }
+    }
+    reroute {
+      set name [lindex $words 1]
+      set net [find_named Net $name]
+      if {$net eq "NULL"} {
+        refuse $number $text "no net $name"
+      } elseif {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        refuse $number $text "$name is a supply or special net"
+      } elseif {[$net getWire] eq "NULL"} {
+        refuse $number $text "$name has no wire to route again"
       }
     }
     disconnect {
@@ -318,6 +330,9 @@ foreach step $steps {
       }
       lappend changed_nets $net
       lappend changed_insts $inst
+    }
+    reroute {
+      lappend changed_nets [find_named Net [lindex $words 1]]
     }
     disconnect {
       lassign $words - inst_name pin_name

@@ -88,7 +88,7 @@ The tools are the installed ones: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys w
 | `make views` | copies the views and the spare list from `build/handoff` to `views/` |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement, under `build/pulse_sequencer` |
-| `make grt`, `make route`, `make eco`, `make final` | clock trunk and trees, global routing, detailed routing, the ECO stage (reports the misses on the extracted design; its repair is off in `flow/eco.mk`), fill and GDS |
+| `make grt`, `make route`, `make repair`, `make eco`, `make final` | clock trunk and trees, global routing, detailed routing, the repair of the router's markers off its checker's tile edges (`doc/flow.rst`, Marker repair), the ECO stage (reports the misses on the extracted design; its repair is off in `flow/eco.mk`), fill and GDS |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty at both corners, SDC for both modes and the spare cell list, in `build/handoff` |
 | `make signoff` | everything above, the trunk and clock reports on extracted parasitics, `signoff run` (its figures compared with `runs/signoff.csv`), the scan flush, the four-state reset simulation, the SLVT share, the review cases with their faulty copies, the idle power with its limits and the floorplan check on the final design, `make floorplan-faults` and `make routed-faults` |
 | `make floorplan-faults` | the floorplan check on three faulty copies of the placed database (spare flop renamed, revision pair split, revision pairs removed), each of which it must refuse |
