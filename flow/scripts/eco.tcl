@@ -60,14 +60,14 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 # 28,014 V1 enclosure errors at sign-off).
 if {$misses == 0} {
   utl::info FLW 974 "eco: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ROUTED_INPUT_ODB) $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
 # Pass the design through with its misses when repair is off
 if {!$::env(ECO_REPAIR)} {
   utl::warn FLW 975 "eco: $misses misses left unrepaired, since ECO_REPAIR is 0"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ROUTED_INPUT_ODB) $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
