@@ -6,7 +6,7 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view and every measured figure in this document comes from release 1.2. The views were written by run L, one ``make signoff`` of the release flow in the working checkout on 11 threads, and run M, one ``make signoff`` from a clean clone of the release commit 46c8e42 with an empty ``build/``, rebuilt views equal to those of run L and the same recorded figures. Figures marked run I or run J come from release 1.1 and were not measured again. When the design is run again, the tables are refreshed from the new run.
+Every view in ``views/`` and the figures of the Status section come from release 1.2 at 95905ab: run U, the flow in the working checkout on 11 threads, wrote the views and the recorded figures, and run V, one ``make signoff`` from a clean clone with an empty ``build/``, rebuilt views equal to them and the same recorded figures, and ``make release`` passed. The other tables of release 1.2 (ports, pins, loads, the timing-model comparison) come from runs L and M of the earlier build at 46c8e42, whose routing differs from 95905ab's (2,086 hold buffers against 342, and the revision wires), and were not measured again; they are marked so. Figures marked run I or run J come from release 1.1 and were not measured again. When the design is run again, the tables are refreshed from the new run.
 
 .. list-table::
    :header-rows: 1
@@ -14,11 +14,13 @@ Every view and every measured figure in this document comes from release 1.2. Th
    * - Item
      - Source
    * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
-     - run L at 797d612, repeated by run M at 46c8e42
+     - run U in the working checkout (33e2a1d to 95905ab), repeated by run V from a clean clone of 95905ab with databases equal byte for byte
    * - Views in ``views/`` (LEF, both timing models, both SDC files and the spare cell list)
-     - copied from run L's ``build/handoff``
+     - copied from run U's ``build/handoff``
    * - Whole sign-off run and own checks on that GDS and database
-     - run M's ``make signoff``
+     - run V's ``make signoff`` and ``make release``
+   * - Port, pin and load tables and the timing-model comparison below
+     - runs L and M at 46c8e42, not measured again
 
 Views
 -----
@@ -568,34 +570,34 @@ Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and t
 Status
 ------
 
-Release 1.2 (commit 46c8e42) is signed off: run M, one ``make signoff`` from a clean clone with an empty ``build/`` on 11 threads, gave SIGNOFF PASS with every own script passing, and ``make release`` passed. The repair after global routing buffered 59 nets with 146 buffers and added 342 hold buffers, and the ECO stage found nothing to repair.
+Release 1.2 (commit 95905ab) is signed off: run V, one ``make signoff`` from a clean clone with an empty ``build/`` on 11 threads, gave SIGNOFF PASS with every own script passing, and ``make release`` passed. The repair after global routing buffered 59 nets with 146 buffers and added 2,086 hold buffers, the marker repair routed one net again (net25215), and the ECO stage found nothing to repair.
 
-.. list-table:: Sign-off of release 1.2 (runs L and M)
+.. list-table:: Sign-off of release 1.2 (runs U and V)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - SIGNOFF PASS, 29 checks passed (run M); run L passed every check but ``rebuilt``, since ``views/`` then held release 1.1's views
+     - SIGNOFF PASS, 30 checks passed (run V); run U passed every check but ``routing``, which failed only on its stale pending row
    * - setup
-     - +26.2 ps (functional, SS), +853.2 ps (shift, SS)
+     - +23.7 ps (functional, SS), +853.7 ps (shift, SS)
    * - hold
-     - +6.9 ps (FF, both modes), on a register path; the worst port path is an output hold of +61.4 ps
+     - +7.2 ps (FF, both modes), on a register path (``u_config.library_write_data[20]`` to ``u_config.qubit_enable[8]/SI``); the 15 worst hold paths of the report are register paths
    * - slew
-     - 0 pins over the 320 ps limit at SS, TT and FF, worst 309.4 ps at FF
+     - 0 pins over the 320 ps limit at SS, TT and FF, worst 285.2 ps at SS
    * - clock slew at TT
-     - 27.6 ps, limit 60 ps
+     - 26.4 ps, limit 60 ps
    * - routing
-     - 0 violations, 0 opens, 0 shorts
+     - 0 violations, 0 opens, 0 shorts; the router's checker over the whole die lists 566 markers, all on its tile edges
    * - DRC
      - no error in the judged rules, on 79 of the die's 392 windows
    * - LVS
      - 0 shorts, 0 opens, 239 port labels in place
    * - views in ``views/``
-     - the six committed views equal the rebuilt ones (run M)
+     - the six committed views equal the rebuilt ones (run V)
    * - record
-     - ``runs/signoff.csv`` renewed from run L; run M's 19 recorded figures match it
+     - ``runs/signoff.csv`` renewed from run U; run V's 19 recorded figures match it
    * - own checks
-     - trunk report at SS and FF (spare flops counted), clock report, scan flush of the ten chains with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (16.76 %), floorplan check with its spare and revision verdicts, the floorplan check refusing its three faulty copies, review cases and idle power within its limits all pass
+     - trunk report at SS and FF (spare flops counted), clock report, scan flush of the ten chains with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (16.55 %), floorplan check with its spare and revision verdicts, the floorplan check refusing its three faulty placed copies and two faulty routed copies, review cases and idle power within its limits all pass
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

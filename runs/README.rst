@@ -277,6 +277,33 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 1 judged routing marker (net25215 to VDD)
      - 16,670 um2 of cells
+   * - ``release_1_2`` (run U, first repair)
+     - working tree before 98b94ff, on run U's routed database, 11 threads
+     - every net in any router marker (282 nets) routed again with every other wire held; 3 rounds, then 122 markers on changed nets and 225 held nets met, mostly on the checker's tile edges; stopped
+     -
+     -
+     -
+     - none
+     - 569 router markers before, 567 on tile edges
+     - not finished
+   * - ``release_1_2`` (run U)
+     - 33e2a1d to e646777 in the working checkout, from an empty ``build/``, 11 threads
+     - synthesis to ``make record``; the repair stage routed net25215 again in 3 rounds; sign-off at 98b94ff OPEN on ``routing`` (the ECO stage passed the unrepaired database), at e646777 every check passed but ``routing``, which failed only on its stale pending row
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.2 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 judged routing markers (566 on tile edges)
+     - 16,670 um2 of cells
+   * - ``release_1_2`` (run V)
+     - 95905ab, clean clone from an empty ``build/`` (route at 98b94ff, no stage input changed after), 11 threads
+     - ``make signoff``: SIGNOFF PASS, 30 checks, every own script passes; databases equal run U's; ``make release``: SIGNOFF PASS, 30 checks
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.2 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 routing markers judged
+     - 16,670 um2 of cells
    * - ``eco_trial`` (run N)
      - 9c50c10 scripts on run M's routed database, 4 threads
      - metal-only ECO through splice and frozen comparison; views and sign-off not run

@@ -242,6 +242,42 @@ A probe afterwards ran the metal-only ECO stage's routing rounds on run S's data
 
 ``make views`` copied run S's views to ``views/`` and ``make record`` renewed ``runs/signoff.csv``, so that a ``make signoff`` at this commit judges the flow of this commit; the LEF and the spare list came out equal to release 1.2's, the Liberty files and the two SDC files differ (timing, and the reference flop of the port budgets).
 
+Run U: marker repair
+--------------------
+
+The machine was replaced after run S, so ``build/`` started empty. Run U is the flow in the working checkout on 11 threads: ``make route`` from 02:43 to 03:57 at the files of 33e2a1d (the flow of bb43286 with run S's records), then the marker repair stage of 98b94ff, ``make handoff`` after the fix of e646777, ``make views`` and ``make record``.
+
+.. list-table:: Stages of run U
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis to detailed route
+     - the same as run S: 130,774 cells after synthesis; global route with 146 design-repair, 39 setup-repair and 2,086 hold buffers (2,100 endpoints under 17 ps); detailed routing 33,652 violations in the first pass and 0 at the end, 31 min; ``revision_split: 8 revision nets reach one tie through one via of V1``. The revision wires were drawn by the committed segment code, not redrawn by hand as in run S
+   * - router's checker on ``5_3_fillcell.odb``
+     - 569 markers over the whole die in 3 min 23 s (337 end-of-line keep-out, 91 metal spacing, 86 corner spacing, 42 end-of-line spacing, 13 minimum width); 567 lie within 0.05 um of the lines 1.995 um and every 3.99 um from the origin in x or y, which are the edges of the checker's tiles of seven gcells (570 nm), and the checker on boxes of 6 and 20 um around four of them gave the same markers again; the two others are net25215's metal spacing and end-of-line keep-out markers against VDD on M4 at (143.103, 66.702) um, the place where sign-off's ``routing`` failed on run S
+   * - first repair, every net in any marker (working tree before 98b94ff)
+     - 282 nets routed again with every other wire held: round 1 took 17 min and the scratch router ended with 16 markers against held nets (7 released), round 2 released one more, round 3 routed clean in the scratch session, and the check of the spliced design then found 122 markers on changed nets alone and 225 held nets at changed nets' corners, most of them on the tile edges. The rounds were stopped: routing nets again puts new markers on the tile edges
+   * - repair stage of 98b94ff (judged markers only)
+     - net25215 alone routed again, 05:18 to 05:31: round 1 guarded 7 held nets (8 markers on the changed net), round 2 one more (1 marker), round 3 clean (0 markers on the changed net, 18 on tile edges in its area); the checker on ``5_3_repair.odb`` then found 566 markers, all on tile edges. ``MARKER_EXPECT_NONE=1`` on the unrepaired database failed, as it must, on net25215's two markers
+   * - ECO stage and sign-off at 98b94ff
+     - setup +23.7 ps, hold +7.2 ps at FF on the flow's extraction; ``signoff run`` (``make signoff``) gave SIGNOFF OPEN, 29 passed, ``routing`` open on the same net25215 marker, and ``rebuilt`` passed with run S's views: the ECO stage had passed ``5_3_fillcell.odb`` through, not the repaired database. e646777 passes the repaired one
+   * - ECO stage, final, hand-off, views and record at e646777
+     - nothing to repair (setup +23.7 ps, hold +7.2 ps on the flow's extraction); both Liberty views changed, the LEF, the SDC files and the spare list stayed equal to run S's; ``make record``: every check passed but ``routing``, which passed its rules (``router_violations`` 0, 0 opens, 0 shorts) and failed only because ``signoff/pending`` still held its row; the figures were written to ``runs/signoff.csv``, and 95905ab removed the row
+
+Figures of run U against run S (sign-off, ``make record``): setup +23.7 ps (func, SS; 0.023728 ns in both), hold at FF +7.24 ps in both modes (0.007243 ns against 0.007247), cell area 16,670.4 um2 in both, wire 720,362 um against 720,358 um (1,353,058 vias), power 30.609 mW in both, IR drop 0.89 %, clock slew 26.4 ps at TT, DRC 0 judged markers (31,126 stock markers), LVS pass.
+
+Run V: release run
+------------------
+
+Run V is the release run of 95905ab, in a clean clone with an empty ``build/`` on 11 threads, beside run U's later stages and the ECO trial of run W on the same machine. ``make route`` ran at 98b94ff from 05:34 to 07:20 (detailed routing shared the machine with run U's sign-off). The checkout then moved to e646777, which changed only the ECO stage's script, and ``make signoff`` ran from 07:21 to 08:40; before its ``signoff run`` started, the checkout moved to 95905ab, which changed only ``views/``, ``runs/signoff.csv`` and ``signoff/pending``, none of them a stage input. Every stage therefore ran on the files of 95905ab. ``make release`` followed.
+
+- ``5_3_fillcell.odb`` and ``6_final.odb`` are byte for byte run U's (sha256 ``dcbb092f`` and ``e07a993a``); the GDS files differ in their bytes (``9b6008eb`` against ``0e931f8c``) and were not compared further.
+- Repair stage: net25215 routed again in 3 rounds, as in run U; 566 markers left, all on tile edges.
+- ``signoff run``: SIGNOFF PASS, 30 checks passed (``rebuilt``: the six committed views equal the rebuilt ones; ``record``: 19 figures equal to ``runs/signoff.csv``; ``routing``: 0 violations, opens and shorts); every figure equal to run U's but the RTL simulation's run time.
+- Own checks, all passing (``make signoff`` exit 0): trunk report at SS and FF (insertion 297.7 and 209.7 ps, skew 38.5 and 41.4 ps, 87.1 % gated, core enables +100.8 and +512.0 ps, write enables +339.3 and +652.8 ps), clock report, scan flush of 10 chains (12,660 flops, 136 spare flops not scanned), four-state reset (16 enables and the field 0x01 known, 12 flops resolved), SLVT share 16.55 % of 136,549 cells, review cases, idle power (6.244 mW with the gates closed, 68.172 mW workload, 11.478 mW standby), the floorplan check on the final design, ``make floorplan-faults`` (3 copies refused) and ``make routed-faults`` (2 copies refused).
+- ``make release`` from 08:41 to 09:04: SIGNOFF PASS, 30 checks, nothing open.
+
 CI time
 -------
 

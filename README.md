@@ -4,70 +4,68 @@
 
 ![Routed layout](runs/img/routed.png)
 
-The picture is the routed design of run L, the first build of release 1.2 (`runs/release_1_2.rst`), 271.1 x 135.5 um, from the flow's final report image: stream buffers in two rows of four at the west end, the envelope libraries at the east end, drive and measurement pins on the east edge, the M7 supply straps running north to south.
+The picture is the routed design of run U, the build of release 1.2 (`runs/release_1_2.rst`), 271.1 x 135.5 um, from the flow's final report image: stream buffers in two rows of four at the west end, the envelope libraries at the east end, drive and measurement pins on the east edge, the M7 supply straps running north to south.
 
 ## Releases
 
-Release 1.2 is commit 46c8e42. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs that a metal fix can flip, and 10 ps more hold repair on input ports and macro data pins in the flow, so that hold at FF stays above +6.0 ps on the extracted design. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run M signed it off with one `make signoff` from a clean clone at 46c8e42 with an empty `build/` on 11 threads (SIGNOFF PASS, 29 checks, every own script passing) and `make release` passing (`runs/release_1_2.rst`, section Run M). The metal-only ECO stage was tried on release 1.2's routed database (`make eco-trial`, `runs/eco_trial.rst`): run P raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks, with setup +26.3 ps and hold +6.9 ps. The trial is not released. Release 1.2's hand-off views are those in `views/` at 46c8e42.
+Release 1.2 is commit 95905ab. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs, each bit's wire reaching both ties so that a metal fix flips the bit by moving one via of V1, and more hold repair in the flow (10 ps more on input ports and macro data pins, and a global-route margin of 17 ps), so that hold at FF stays above +6.0 ps on the extracted design. A repair stage after detailed routing routes again each net that the router's checker marks off its tile edges. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run V signed it off from a clean clone with an empty `build/` on 11 threads: `make route` at 98b94ff, then `make signoff` at e646777, with the checkout moved to 95905ab before its `signoff run` (the later commits change no stage input: only the ECO stage's script at e646777, before that stage ran, and the views, recorded figures and pending list at 95905ab); SIGNOFF PASS, 30 checks, every own script passing, and `make release` (`runs/release_1_2.rst`, section Run V). Its databases equal run U's, the working checkout's build that gave the views and recorded figures, byte for byte (`6_final.odb`). An earlier build of release 1.2 at 46c8e42 (run M) also signed off; it routes each revision bit to one tie only, so a flip there changes M1 to M3 (run P), and 95905ab supersedes it.
 
-Since release 1.2 the flow routes each revision bit's net to both ties of its pair and takes the via onto the unused tie out after detailed routing, so that a metal fix flips a bit by moving one via of V1 and changes no other mask, and global-route hold repair aims at 17 ps instead of 15 ps. Run S built that flow in the working checkout at bb43286 (`runs/release_1_2.rst`, section Run S): setup +23.7 ps, hold at FF +7.2 ps in both modes, every own check passing, and a flip of two revision bits on its database changed V1 alone (`runs/eco_trial.rst`, section One layer per flipped bit). Its sign-off failed `routing` on one marker, a signal net 1 nm short of its M4 spacing to a VDD shape, which detailed routing had not reported. Run S is therefore not released, and release 1.2 stays at 46c8e42. `views/` and `runs/signoff.csv` at this commit are run S's, so that `make signoff` here judges the flow of this commit: `signoff run` on run S's build with the views, recorded figures and pending list of the commit that recorded it gave SIGNOFF OPEN, 29 checks passed (`rebuilt` and `record` among them) and `routing` open; `signoff/pending` lists the routing marker and the ECO trial on run S's database (run T), whose routing rounds did not converge.
+The metal-only ECO stage was tried on release 1.2's routed databases (`make eco-trial`, `runs/eco_trial.rst`): run P on 46c8e42's raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks. Run W repeats the trial on 95905ab's database. The trial is not released.
 
 Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the configuration registers, so that idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Run J signed it off with one `make signoff` from a clean clone and `make release` (`runs/release_1_1.rst`).
 
 Release 1.0 is commit 0e893dd. Run G built and signed it off, and run H repeated that from a clean clone (`runs/release_run.rst`).
 
-The repository carries no tags, so releases are named by their commits. To build release 1.0, 1.1 or 1.2, check out 0e893dd, 0583f90 or 46c8e42 in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`. At later commits `make signoff` builds the flow of that commit, which is not a release.
+The repository carries no tags, so releases are named by their commits. To build release 1.0, 1.1 or 1.2, check out 0e893dd, 0583f90 or 95905ab in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`. At later commits `make signoff` builds the flow of that commit, which is not a release.
 
 ## Targets and results
 
-Every figure in the Release 1.2 column comes from run L, `make signoff` in the working checkout at 797d612 on 11 threads (`build/signoff/full`, `build/own_checks`), and run M, the same command from a clean clone at 46c8e42 with an empty `build/`, gave the same figures in every row: the same recorded figures (setup 0.026193 ns, hold 0.006925 ns, 719,720 um of wire, 30.601 mW), the same trunk, clock, scan, power and floorplan verdicts, and rebuilt views equal to the committed ones. Release 1.1's figures come from run J. The same figures of run S, the unreleased build of the later flow, are set beside run M's in `runs/release_1_2.rst`, section Run S; `runs/signoff.csv` at this commit holds run S's recorded figures.
+Every figure in the Release 1.2 column comes from run V, the release run from a clean clone (`build/signoff/full`, `build/own_checks`); run U in the working checkout gave the same recorded figures (setup 0.023728 ns, hold 0.007243 ns, 720,362 um of wire, 30.609 mW), which `runs/signoff.csv` holds. Release 1.1's figures come from run J.
 
-| Target | Bound | Release 1.2 (run L) | Release 1.1 (run J) |
+| Target | Bound | Release 1.2 (run V) | Release 1.1 (run J) |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +26.2 ps (func, SS), shift mode +853.2 ps | +18.2 ps, +850.3 ps |
-| Hold at FF, both modes | at least +6.0 ps | +6.9 ps, register path `u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`; worst port path +61.4 ps (`ring_out_data[7]`) | +0.9 ps, `scan_in[7]` to the head of chain 7 |
+| Clock | 900 MHz (1.111 ns) | sign-off, both modes, SS, TT and FF with extracted parasitics: worst setup +23.7 ps (func, SS), shift mode +853.7 ps | +18.2 ps, +850.3 ps |
+| Hold at FF, both modes | at least +6.0 ps | +7.2 ps, register path `u_config.library_write_data[20]` to `u_config.qubit_enable[8]/SI`; the 15 worst hold paths of the report are register paths | +0.9 ps, `scan_in[7]` to the head of chain 7 |
 | Release latency | at most 13 cycles | 12 (bench `latency`) | 12 |
 | Branch latency | at most 20 cycles | 15 (bench `latency`) | 15 |
 | Engine use in the workload | at least 98% | 100% | 100% |
 | Line and branch coverage | at least 90% | 100% of lines, 99.7% of branches | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same |
-| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 130,774 cells and 10 macros after synthesis (16 of them revision cells), 134,805 placed cells after routing with the 1,088 spare cells | 129,481 and 132,584 |
+| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 130,774 cells and 10 macros after synthesis (16 of them revision cells), 136,549 placed cells after routing with the 1,088 spare cells | 129,481 and 132,584 |
 | Utilization | 53% | 53.13% of the frozen core after synthesis with scan flops and macros, 52.73% placed | 52.75% |
 | Spare cells | about 1,000 in about 60 islands, no row more than about 20 um from one | 1,088 cells in 68 islands, 136 spare flops (120 on `core_clk`, 14 on `lnk_clk`, 2 on `ring_clk`), every row within 15.9 um of an island (33.8 um in the stream buffers' pin channels) | none |
-| Revision field | eight revision cells, value 1 | 8 abutting pairs, fixed, field 0x01 on the placed and routed designs and after reset in four-state simulation | folded constant |
-| Insertion delay at SS and FF | at most 350 ps | 298.2 and 209.0 ps, extracted routed design | 308.2 and 217.7 ps |
-| Skew over core flops and macro clock pins | at most 80 ps | 38.9 ps (SS), 41.0 ps (FF), 120 spare flops included | 52.3 and 52.6 ps |
+| Revision field | eight revision cells, value 1 | 8 abutting pairs, fixed, field 0x01 on the placed and routed designs and after reset in four-state simulation; each bit's wire reaches both ties on M2 and one through V1 | folded constant |
+| Insertion delay at SS and FF | at most 350 ps | 297.7 and 209.7 ps, extracted routed design | 308.2 and 217.7 ps |
+| Skew over core flops and macro clock pins | at most 80 ps | 38.5 ps (SS), 41.4 ps (FF), 120 spare flops included | 52.3 and 52.6 ps |
 | Core flops behind a regional gate | at least 70% | 87.1% (10,207 of 11,720, 116 of the 120 core spare flops), routed netlist | 87.0% |
-| Gate enables at their own clock arrival | closed | core gates worst +89.5 ps (SS), +504.8 ps (FF); write gates +342.4 ps (SS), +658.0 ps (FF) | +232.6, +590.1, +298.9, +646.0 ps |
-| `lnk_clk` insertion and skew | reported | 175.6 and 26.2 ps (SS), 112.2 and 18.7 ps (FF); port register skew 12.0 ps (SS), limit 80 ps | 177.6 and 29.0 ps (SS) |
-| SLVT share | at most 35% of cells | 16.76% of 134,805 routed cells | 18.42% |
-| Idle power, every gate closed, TT | at most 8.0 mW | 6.245 mW | 6.301 mW |
-| Workload power, TT | at most release 1.0's 80.82 mW | 68.127 mW | 67.905 mW |
-| Standby power, every qubit enabled, TT | reported | 11.476 mW | 11.515 mW |
-| Static IR drop | 2.5% | 0.89% (6.25 mV on VSS, 0.88% on VDD), on the chip's feed points at 30.60 mW (TT, bench workload) | 0.89% at 30.61 mW |
-| Slew | 320 ps | no pin over, worst 309.4 ps at FF | 277.2 ps |
-| Clock slew at TT | 60 ps | 27.6 ps, no clock pin over | 47.7 ps |
+| Gate enables at their own clock arrival | closed | core gates worst +100.8 ps (SS), +512.0 ps (FF); write gates +339.3 ps (SS), +652.8 ps (FF) | +232.6, +590.1, +298.9, +646.0 ps |
+| `lnk_clk` insertion and skew | reported | 175.8 and 26.5 ps (SS), 111.8 and 18.4 ps (FF); port skew 22.6 ps, limit 80 ps | 177.6 and 29.0 ps (SS) |
+| SLVT share | at most 35% of cells | 16.55% of 136,549 routed cells | 18.42% |
+| Idle power, every gate closed, TT | at most 8.0 mW | 6.244 mW | 6.301 mW |
+| Workload power, TT | at most release 1.0's 80.82 mW | 68.172 mW | 67.905 mW |
+| Standby power, every qubit enabled, TT | reported | 11.478 mW | 11.515 mW |
+| Static IR drop | 2.5% | 0.89% (6.25 mV), on the chip's feed points at 30.61 mW (TT, bench workload) | 0.89% at 30.61 mW |
+| Slew | 320 ps | no pin over, worst 285.2 ps at SS | 277.2 ps |
+| Clock slew at TT | 60 ps | 26.4 ps, no clock pin over | 47.7 ps |
 | Scan chains | ten, flushed | PASS: all 10 chains, 12,660 flops, on the routed netlist; 136 spare flops listed as not scanned | 12,660 flops |
 | Control outputs, gate enables and revision field after reset | known | PASS, four-state simulation of the routed netlist, 16 gate enables and the field 0x01 known after resolving 12 flops | enables only |
 | Review cases P1 to P3, Q1 and Q3 | pass, and fail on the faulty copies | PASS, each faulty copy fails its case; the floorplan check refuses the three faulty placed copies | P1 to P3 |
 | Hand-off views | built and equal to `views/` | GDS, LEF, netlists, SPEF and Liberty at SS and FF, SDC for both modes, and the spare cell list; the six committed views equal the rebuilt ones | five views |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in runs L (every check but `rebuilt`, whose views were release 1.1's) and M (all 29, and `make release` passing) | SIGNOFF PASS, 29 checks |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in run V from a clean clone, and `make release` passing; run U passed every check but `routing`, whose pending row was still in place | SIGNOFF PASS, 29 checks |
 
 The power figures come from `scripts/idle_power`, the others from `signoff` and the project's own checks. Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the macro library's typical figure or the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws. In a clone the lock check has no locked limits beside it to compare, and `signoff lock` in the working checkout passed.
 
 ## Status
 
-Closed: release 1.2 with SIGNOFF PASS from one clean `make signoff` (run M) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +6.9 ps in both modes against the 6.0 ps target, setup +26.2 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, with the spare list in the hand-off; idle power with every gate closed at 6.245 mW against 8.0 mW and the workload at 68.127 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, while other runs shared the machine, and in 17 min 13 s at dde3464 on an otherwise idle machine (the flow half 1,033 s, the RTL and bench half 355 s beside it), and again in 17 min 13 s on a clean clone holding the same files as bb43286, the last commit that changed a script CI runs (the flow half 1,033 s with the floorplan check's new verdict skipped on the placed design, the RTL and bench half 363 s), while a sign-off run shared the machine; the metal-only ECO trial (run P, in the working checkout with the flow of 7f67cf0 on a base rebuilt byte for byte equal to run M's routed database): 32 nets rerouted, 133,864 untouched nets equal to the base, 10 spare cells in use, the bench case passing on the ECO's netlist and SIGNOFF PASS on `signoff/eco_trial.toml` (`runs/eco_trial.rst`). Since release 1.2: a revision flip that moves one via of V1 and changes no other layer, measured on run S's database (135,626 untouched nets equal, no router marker in the pairs' area), with the floorplan check's `revision wires` verdict passing on run S and refusing two faulty copies (`make routed-faults`); hold at FF +7.2 ps on run S with the global-route margin at 17 ps.
+Closed: release 1.2 at 95905ab with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run V) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, and in 17 min 13 s on a clean clone holding the same files as bb43286 (the flow half 1,033 s, the RTL and bench half 363 s), while a sign-off run shared the machine; no script that CI runs changed after bb43286, and CI was not run again at 95905ab; the metal-only ECO trial on 46c8e42's database (run P): 32 nets rerouted, 133,864 untouched nets equal to the base, 10 spare cells in use, the bench case passing on the ECO's netlist and SIGNOFF PASS on `signoff/eco_trial.toml` (`runs/eco_trial.rst`).
 
 Open and known limits:
 
-- Release 1.2 itself (46c8e42) routes each revision bit's net to one tie only, so on its database a flip changed M1, V1, M2, V2 and M3 (run P). The flow at this commit makes the flip one via (run S), but run S is not signed off (next item), so no released database has the one-via flip yet.
-- Run S failed sign-off's `routing` check on one marker: net25215, a 49-pin net of a placement buffer, 1 nm short of its M4 spacing and end-of-line keep-out to a VDD shape at (143.103, 66.711) um, met by three sampled strips. Detailed routing reported 0 violations, and the flow has no stage that repairs the router's markers after detailed routing. A probe with the ECO stage's routing rounds routed the net again on run S's database with no marker left on it after four rounds, but that database was not finished or signed off (`signoff/pending`, `runs/release_1_2.rst`, section Run S).
-- The ECO trial on run S's database (run T) stopped after 8 routing rounds with 9 markers on changed nets, five of them a marker of the changed net `_001797_` with itself, on which the rounds' release and guard do not act; its views and sign-off were not made (`signoff/pending`, `runs/eco_trial.rst`, section Run T).
+- The ECO trial on 95905ab's database (run W) is recorded in `runs/eco_trial.rst`; `signoff/pending` holds its row until its sign-off passes.
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
-- The router's rule check lists 457 markers on release 1.2's own routed database (corner and end-of-line spacing, metal spacing, minimum width), which detailed routing and sign-off's sampled routing and DRC checks did not report. The kit's deck on clips around 33 of them found no rule that sign-off judges; the other 424 were not compared (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
+- The router's checker lists 566 markers on release 1.2's routed database, all of them within 0.05 um of the edges of its tiles (lines every 3.99 um, from 1.995 um), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile edges were found from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
 - CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
-- Hold at FF is +6.9 ps in release 1.2, 0.9 ps above the target, on a register path of the scan chain (`u_measurement_input.result_count[368]` to `u_fetch.head_address[200]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the same path on the flow's extraction, so a new route can take a picosecond either way; with the global-route margin at 17 ps run S read +7.2 ps, at the cost of 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
+- Hold at FF is +7.2 ps, 1.2 ps above the target, on a register path of the scan chain (`u_config.library_write_data[20]` to `u_config.qubit_enable[8]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the flow's extraction with the earlier 15 ps global-route margin, so a new route can take a picosecond either way; the 17 ps margin costs 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
 - The ECO stage's timing repair stays off (`runs/slew_closure.rst`).
