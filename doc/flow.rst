@@ -225,7 +225,7 @@ Detailed routing can end with no marker of its own and still leave wiring that t
 2. With a net to route, the ECO stage's routing rounds (``make eco-route`` with ``ECO_NAME=repair``, work in ``build/pulse_sequencer/repair/eco``) remove those nets' wires, route them again in a scratch session in which every other net is held as special wiring, splice the new wiring back and check it with the router's rules (see Metal-only ECO below). The repaired nets may use every signal layer up to ``MAX_ROUTING_LAYER``. With no judged marker, the routed database goes on unchanged.
 3. ``route_markers.tcl`` checks the result the same way with ``MARKER_EXPECT_NONE=1`` and fails the stage when a judged marker is left. On run U's unrepaired database it failed on the two markers of net25215.
 
-The ECO stage reads ``5_3_repair.odb``. A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
+The ECO stage reads ``5_3_repair.odb``. The tile-edge rule was read from run U's markers, not from the router, and can hide a real marker next to an edge: in the ECO trial of run W, sign-off judged a corner-spacing marker 0.02 um from an edge that the ECO's check had left out (``runs/eco_trial.rst``, section Run W). A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
 
 Spare cells and revision pairs
 ------------------------------

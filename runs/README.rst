@@ -340,3 +340,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 9 router markers on changed nets (5 of ``_001797_`` with itself)
      - not compared
+   * - ``eco_trial`` (run W)
+     - 95905ab on release 1.2's database (run U's, equal to run V's), 4 threads
+     - the whole trial: routing rounds ended after 6 (4 released, 17 guarded), flips changed V1 alone, bench passes on the ECO's netlist; sign-off FAIL, 28 passed, ``routing`` and ``drc`` failed at one corner-spacing marker that the ECO's check took for a tile-edge marker
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.3 (FF, sign-off)
+     - none
+     - 1 router marker and 1 deck marker (M2.S.6) at (169.55, 56.91) um
+     - cells equal to the base; 135,613 untouched nets equal

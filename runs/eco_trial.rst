@@ -1,7 +1,7 @@
-Metal-only ECO trial on release 1.2 (runs N, O, P and T)
-========================================================
+Metal-only ECO trial on release 1.2 (runs N, O, P, T and W)
+===========================================================
 
-The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record on release 1.2's routed database; runs N and O found the faults that run P's flow fixes. Run T tried the same trial on run S's database, built by the flow whose revision pairs flip by one via (``runs/release_1_2.rst``, section Run S), which is not released.
+The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record on release 1.2's routed database; runs N and O found the faults that run P's flow fixes. Run T tried the same trial on run S's database, built by the flow whose revision pairs flip by one via (``runs/release_1_2.rst``, section Run S), which is not released. Run W is the trial on the database of release 1.2 at 95905ab (runs U and V), with the same flow.
 
 Base
 ----
@@ -122,15 +122,27 @@ Run T (4 threads)
 
 ``make eco-trial NUM_CORES=4 ECO_SIGNOFF_FLAGS=--record`` in the working checkout with the flow of bb43286 on run S's database, 00:46 to 01:26 (2,389 s). The bad patch was refused, the bench case failed on the release RTL and passed on the trial's (``RING_ID`` 50530002), and the patch step moved the two revision vias as above. The routing rounds did not converge: after 8 rounds, with 9 held nets released and 23 guarded, the router's rule check after the splice still found 9 markers on changed nets (17 after round 2, 18 after round 5). Five of them, the same in all three checks, are ``_001797_`` (``!ring_write``, which the patch joins to ``spare_29_nand2_0``) with itself on M2 at (157.78, 53.88) um: spacing, end-of-line spacing and end-of-line keep-out. A marker of a changed net with itself names no held net, so neither a release nor a guard acts on it, and the next round leaves it in place. The other four are corner spacing between changed or released nets and held ones. The make stopped there, so fill, the frozen comparison, views, the netlist bench and the trial's sign-off were not run, and ``eco/trial/views`` still hold run P's views. No marker of any round named a revision net.
 
+Run W (4 threads)
+-----------------
+
+``make eco-trial NUM_CORES=4 ECO_SIGNOFF_FLAGS=--record`` in the working checkout at 95905ab on run U's ``6_final.odb``, which is run V's byte for byte, 07:30 to 08:55, beside runs U and V; then, with the frozen exceptions corrected (below), ``make eco-views`` and ``make eco-signoff NUM_CORES=4 ECO_SIGNOFF_FLAGS=--record`` from 08:57.
+
+- The bad patch was refused; the bench case failed on the release RTL (``RING_STATUS`` read 00000003, expected 00000007) and passed on the trial's.
+- The two flips moved their vias of V1 as on run S: bit 0 from (156.393, 55.539) um on ``u_high`` to (156.573, 55.539) um on ``u_low``, bit 1 from (158.193, 55.197) um on ``u_low`` to (158.013, 55.305) um on ``u_high``.
+- Routing rounds, 07:34 to 08:06: 6 of the 8 allowed. The router released 4 held nets in the way of changed pins (``net26765``, ``_007545_``, ``_113605_``, ``_033733_``) and the check after the splice guarded 17 held nets met at a corner; the last check found no marker on a changed net. Leaving out the markers on the checker's tile edges is what let the rounds end: run T's marker of ``_001797_`` with itself lay on such an edge.
+- Frozen comparison: 135,613 untouched nets with DEF statements equal to the base, cells, pins and supply wiring equal, 23 changed nets (4 of them released), 10 nets added; layers changed M1, V1, M2, V2, M3, V3, M4, V4 and M5; the flipped pairs alone changed V1 (``One layer per flipped bit`` above holds on this database too). V4 and M5 changed because the released net ``_007545_`` had an M5 wire in the base and was routed again at or below M4.
+- The bench case passed on the ECO's hand-off netlist (``RING_ID`` 50530002).
+- The first sign-off failed ``frozen`` on the released nets: ``signoff/eco_trial.toml`` still excepted run P's released nets, and run W released others. The exceptions now name run W's four; the checks that had ended before the stop (lock, design, structure, grid, LVS, crossings, bench among them) passed. The sign-off with the corrected exceptions (08:57 to 09:38: SIGNOFF FAIL, 28 checks passed) passed ``frozen``, equivalence with the patched RTL, LVS, gate simulation, the bench and timing (setup +23.7 ps at SS, hold +7.3 ps at FF, against the base's +23.7 and +7.2 ps), and failed ``routing`` and ``drc`` (M2.S.6, corner-to-corner spacing of 20 nm) at one place, a corner-spacing marker on M2 between the new net ``eco_core_reset_seen`` and the held net ``net23363`` at (169.553, 56.907) um. The ECO's own check after the splice had found it and left it out as a marker on the checker's tile edges: it lies about 0.02 um from the edge line at 169.575 um, inside the 0.05 um that ``router_tiles.tcl`` allows, so no round guarded ``net23363``. The tile-edge rule, read from run U's markers, can therefore hide a real marker next to an edge. ``signoff/pending`` lists the marker, and the trial's database was not repaired further in this run.
+
 Router markers in the release's own wiring
 ------------------------------------------
 
-The check after the splice counts markers between two untouched nets apart, and found 23 in run P's area (152 to 184 um by 31 to 95 um). The router's rule check on the base database over the same box gives the same 23 markers, and over the whole die 457 (55 corner spacing, 275 end-of-line keep-out, 39 end-of-line spacing, 76 metal spacing, 12 minimum width; 124 on M2, 298 on M3). Detailed routing of the release ended with 0 markers, and sign-off's ``routing`` and ``drc`` checks, which sample tiles and windows, passed. A probe by hand, whose scripts are not in the repository, ran the kit's deck as sign-off runs it on 6 um clips of the release GDS around 33 of the markers (up to two of each type and layer), found no metal or via rule within 0.3 um of 20 of them and, near the other 13, only rules that sign-off does not judge because stock blocks break them too (M1.S.6, M4.S.5, M5.S.5, V1.S.4 and the via AUX rules). The other 424 markers were not compared with the deck.
+The check after the splice counts markers between two untouched nets apart, and found 23 in run P's area (152 to 184 um by 31 to 95 um). The router's rule check on the base database over the same box gives the same 23 markers, and over the whole die 457 (55 corner spacing, 275 end-of-line keep-out, 39 end-of-line spacing, 76 metal spacing, 12 minimum width; 124 on M2, 298 on M3). Detailed routing of the release ended with 0 markers, and sign-off's ``routing`` and ``drc`` checks, which sample tiles and windows, passed. A probe by hand, whose scripts are not in the repository, ran the kit's deck as sign-off runs it on 6 um clips of the release GDS around 33 of the markers (up to two of each type and layer), found no metal or via rule within 0.3 um of 20 of them and, near the other 13, only rules that sign-off does not judge because stock blocks break them too (M1.S.6, M4.S.5, M5.S.5, V1.S.4 and the via AUX rules). The other 424 markers were not compared with the deck. On the later release database of runs U and V, 567 of the 569 markers over the whole die lie within 0.05 um of the edges of the checker's tiles, which sign-off's ``routing`` check leaves out, and the two others were the marker that sign-off judged on run S (``runs/release_1_2.rst``, section Run U: marker repair); the markers of the earlier database were not sorted that way.
 
 Open
 ----
 
-- On release 1.2's own database the revision flip is not a one-layer change; on run S's it is (V1 alone), but run S is not released (above).
-- Run T's routing rounds did not converge: a marker of a changed net with itself (``_001797_``) stood in every check, and the rounds act only on held nets.
-- A released net is rerouted at or below ``ECO_TOP_LAYER``, so a net with wiring above it changes masks up to its old top layer (``net24384``: V4 to M6). Guarding such nets in place of releasing them was not tried.
-- The router's rule check lists 457 markers on the release's own routed database, which detailed routing and sign-off's sampled checks did not report; 33 of them were compared with the deck and none is a judged rule there, and the rest were not compared.
+- Run W's sign-off failed ``routing`` on a corner-spacing marker that the ECO's check had taken for a tile-edge marker (above). A narrower tile-edge rule, or one that judges only the marker types found on the edges, was not tried.
+- A trial's frozen exceptions name the held nets that its routing released, and these depend on the base: run W released other nets than run P. The list in ``signoff/eco_trial.toml`` is run W's.
+- A released net is rerouted at or below ``ECO_TOP_LAYER``, so a net with wiring above it changes masks up to its old top layer (run P: ``net24384``, V4 to M6; run W: ``_007545_``, V4 and M5). Guarding such nets in place of releasing them was not tried.
+- The router's checker lists 566 markers on the release's routed database, all on its tile edges; 33 of the 457 such markers of the earlier build were compared with the deck and none is a judged rule there, and the rest were not compared.

@@ -10,7 +10,7 @@ The picture is the routed design of run U, the build of release 1.2 (`runs/relea
 
 Release 1.2 is commit 95905ab. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs, each bit's wire reaching both ties so that a metal fix flips the bit by moving one via of V1, and more hold repair in the flow (10 ps more on input ports and macro data pins, and a global-route margin of 17 ps), so that hold at FF stays above +6.0 ps on the extracted design. A repair stage after detailed routing routes again each net that the router's checker marks off its tile edges. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run V signed it off from a clean clone with an empty `build/` on 11 threads: `make route` at 98b94ff, then `make signoff` at e646777, with the checkout moved to 95905ab before its `signoff run` (the later commits change no stage input: only the ECO stage's script at e646777, before that stage ran, and the views, recorded figures and pending list at 95905ab); SIGNOFF PASS, 30 checks, every own script passing, and `make release` (`runs/release_1_2.rst`, section Run V). Its databases equal run U's, the working checkout's build that gave the views and recorded figures, byte for byte (`6_final.odb`). An earlier build of release 1.2 at 46c8e42 (run M) also signed off; it routes each revision bit to one tie only, so a flip there changes M1 to M3 (run P), and 95905ab supersedes it.
 
-The metal-only ECO stage was tried on release 1.2's routed databases (`make eco-trial`, `runs/eco_trial.rst`): run P on 46c8e42's raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks. Run W repeats the trial on 95905ab's database. The trial is not released.
+The metal-only ECO stage was tried on release 1.2's routed databases (`make eco-trial`, `runs/eco_trial.rst`): run P on 46c8e42's raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks. Run W repeated the trial on 95905ab's database: the two revision flips changed V1 alone, 135,613 untouched nets kept their wiring, the bench case passed on the ECO's netlist, and its sign-off passed 28 checks (setup +23.7 ps, hold +7.3 ps) but failed `routing` and `drc` at one place, a corner-spacing marker between a new wire and a held net that the ECO's own check had taken for a marker on the router checker's tile edges (`signoff/pending`, `runs/eco_trial.rst`, section Run W). The trial is not released.
 
 Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the configuration registers, so that idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Run J signed it off with one `make signoff` from a clean clone and `make release` (`runs/release_1_1.rst`).
 
@@ -61,7 +61,7 @@ Closed: release 1.2 at 95905ab with SIGNOFF PASS (30 checks) from a clean clone 
 
 Open and known limits:
 
-- The ECO trial on 95905ab's database (run W) is recorded in `runs/eco_trial.rst`; `signoff/pending` holds its row until its sign-off passes.
+- The ECO trial on 95905ab's database (run W) failed sign-off's `routing` and `drc` (M2.S.6) on one corner-spacing marker on M2 (`eco_core_reset_seen` against the held `net23363` at (169.553, 56.907) um), about 0.02 um from an edge of the router checker's tiles, which the ECO's check leaves out within 0.05 um. The tile-edge rule comes from run U's markers and can hide a real marker next to an edge; the same rule decides what the flow's marker repair stage routes again, and sign-off's `routing` passed on the release (run V) (`signoff/pending`, `runs/eco_trial.rst`, section Run W).
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
 - The router's checker lists 566 markers on release 1.2's routed database, all of them within 0.05 um of the edges of its tiles (lines every 3.99 um, from 1.995 um), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile edges were found from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
 - CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
