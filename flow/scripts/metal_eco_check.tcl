@@ -51,39 +51,39 @@ say "checking [llength $changed] changed nets in ([join [lmap value $area {forma
 if {[$block getGCellGrid] eq "NULL"} {
   error "metal_eco_check: [file tail $spliced_odb] has no gcell grid"
 }
-drt::check_drc -box $area -output_file $drc_report -marker_name metal_eco
-
-# Count the markers that touch a changed net
-# Markers on the edges of the checker's tiles (router_tiles.tcl) are counted
-# apart and not judged, as sign-off's routing check leaves them out. The
-# report keeps the judged markers, which the guard step reads; the checker's
-# own report stays beside it.
 source [file join [file dirname [file normalize [info script]]] router_tiles.tcl]
 say [router_tiles::setup $block]
-file rename -force $drc_report $drc_report.checker
+
+# Count the markers that touch a changed net
+# The checker runs twice, the second time with its tiles moved
+# (router_tiles.tcl). A marker that one run alone finds on its own tile
+# edges is counted apart and not judged; every other marker is. The report
+# keeps the judged markers on changed nets, which the guard step reads; the
+# checker's own reports stay beside it (.checker and .moved).
+set runs [router_tiles::check_twice $block $area $drc_report metal_eco]
 set found 0
 set others 0
 set edge 0
 set judged {}
-foreach marker [router_tiles::read_markers $drc_report.checker] {
+foreach marker [router_tiles::sort_markers $runs $dbu] {
   set touched 0
   foreach name [dict get $marker nets] {
     if {$name in $changed} {
       set touched 1
     }
   }
-  if {[router_tiles::marker_on_edge $marker $dbu]} {
+  if {[dict get $marker verdict] eq "tile-edge"} {
     incr edge
   } elseif {$touched} {
     incr found
     lappend judged $marker
-    say "marker [dict get $marker type] [dict get $marker layer] ([join [dict get $marker box] { }]): [join [dict get $marker nets] { }]"
+    say "marker [dict get $marker type] [dict get $marker layer] ([join [dict get $marker box] { }]) found [dict get $marker run]: [join [dict get $marker nets] { }]"
   } else {
     incr others
   }
 }
 router_tiles::write_markers $drc_report $judged
-say "$found markers on changed nets, $others on untouched wiring in the area, $edge on tile edges"
+say "$found markers on changed nets, $others on untouched wiring in the area, $edge found by one run on its tile edges"
 if {$found > 0} {
   error "metal_eco_check: the spliced wiring has $found markers on changed nets, see [file tail $drc_report]"
 }

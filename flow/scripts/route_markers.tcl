@@ -5,15 +5,16 @@
 # run S ended detailed routing with 0 violations, and sign-off's routing
 # check then found a signal net 1 nm short of its M4 spacing to a VDD shape.
 # This script runs the checker over the whole die and writes
-#   MARKER_REPORT   every marker with its type, layer, box and nets, and
-#                   whether it lies on an edge of the checker's tiles
+#   MARKER_REPORT   every marker with its verdict, the runs that found it,
+#                   its type, layer, box and nets
 #   MARKER_PATCH    a patch of the metal-only ECO stage with one
-#                   'reroute NET' line for each signal net in a marker off
-#                   the tile edges
-# Markers on the tile edges (router_tiles.tcl) are counted and listed but not
-# routed again. The script fails when a marker off the edges names no signal
-# net, since routing again cannot remove it, and with MARKER_EXPECT_NONE = 1
-# when any marker off the edges is left.
+#                   'reroute NET' line for each signal net in a judged marker
+# The checker runs twice, the second time with its tiles moved
+# (router_tiles.tcl): a marker that both runs find is judged, and one that a
+# single run finds on its own tile edges is counted and listed but not
+# routed again. The script fails when a judged marker names no signal net,
+# since routing again cannot remove it, and with MARKER_EXPECT_NONE = 1 when
+# any judged marker is left.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -41,15 +42,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 say "[file tail $odb_file]: [router_tiles::setup $block]"
 
-# Check the whole die
+# Check the whole die, with the tiles in place and moved
 set die [$block getDieArea]
-set raw_report "$report_file.checker"
-file delete $raw_report
-drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $raw_report -marker_name route_markers
-if {![file exists $raw_report]} {
-  error "route_markers: the checker wrote no report"
-}
-set markers [router_tiles::read_markers $raw_report]
+set runs [router_tiles::check_twice $block [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $report_file route_markers]
+say "the checker found [llength [lindex $runs 0]] markers with the tiles in place and [llength [lindex $runs 1]] with them moved"
+set markers [router_tiles::sort_markers $runs $dbu]
 
 # Sort the markers
 set supply {}
@@ -65,8 +62,8 @@ set unmovable 0
 set output [open $report_file w]
 puts $output "# Router markers on [file tail $odb_file], written by flow/scripts/route_markers.tcl"
 foreach marker $markers {
-  set on_edge [router_tiles::marker_on_edge $marker $dbu]
-  set line [format "%s %s %s (%s) nets: %s%s" [expr {$on_edge ? "tile-edge" : "judged"}] [dict get $marker type] \
+  set on_edge [expr {[dict get $marker verdict] eq "tile-edge"}]
+  set line [format "%s %s %s %s (%s) nets: %s%s" [dict get $marker verdict] [dict get $marker run] [dict get $marker type] \
     [dict get $marker layer] [join [dict get $marker box] " "] [join [dict get $marker nets] " "] \
     [expr {[llength [dict get $marker others]] ? " other: [join [dict get $marker others] { }]" : ""}]]
   puts $output $line
@@ -101,11 +98,11 @@ foreach name $reroute {
   puts $output "reroute $name"
 }
 close $output
-say "[llength $markers] markers: $edge on tile edges, $judged off them; [llength $reroute] signal nets to route again, $unmovable markers off the edges on no signal net; wrote [file tail $report_file] and [file tail $patch_file]"
+say "[llength $markers] markers: $edge found by one run on its tile edges, $judged judged; [llength $reroute] signal nets to route again, $unmovable judged markers on no signal net; wrote [file tail $report_file] and [file tail $patch_file]"
 
 if {$unmovable > 0} {
-  error "route_markers: $unmovable markers name no signal net, which routing again cannot remove"
+  error "route_markers: $unmovable judged markers name no signal net, which routing again cannot remove"
 }
 if {$expect_none && $judged > 0} {
-  error "route_markers: $judged markers off the tile edges are left on [file tail $odb_file]"
+  error "route_markers: $judged judged markers are left on [file tail $odb_file]"
 }
