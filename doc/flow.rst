@@ -221,11 +221,11 @@ Marker repair
 
 Detailed routing can end with no marker of its own and still leave wiring that the router's checker, run afresh over the finished database, marks. Run S (``runs/release_1_2.rst``) ended detailed routing with 0 violations, and sign-off's ``routing`` check then found a signal net 1 nm short of its M4 spacing to a VDD shape. The repair stage between detailed routing and the ECO stage removes such markers:
 
-1. ``route_markers.tcl`` runs the router's checker (``drt::check_drc``) over the whole die of ``5_3_fillcell.odb`` and writes every marker to ``repair/before/markers.txt``. The checker works in tiles of seven global-routing cells, and a marker where two tiles meet can be false, which sign-off's ``routing`` check leaves out. ``router_tiles.tcl`` marks a marker within 0.05 um of the tile edges (lines 3.5 cells and then every 7 cells from the gcell grid's origin: 1.995 um and every 3.99 um) as ``tile-edge``; the others are ``judged``. On run U's routed database the checker gave 569 markers, 567 of them on those lines; the two others were the marker of net25215 against VDD that sign-off judged on run S (``runs/release_1_2.rst``, section Run U). The script writes a patch of the metal-only ECO stage with one ``reroute NET`` line for each signal net in a judged marker, and fails when a judged marker names no signal net, since routing again cannot remove that one.
+1. ``route_markers.tcl`` runs the router's checker (``drt::check_drc``) over the whole die of ``5_3_fillcell.odb`` twice and writes every marker to ``repair/before/markers.txt``. The checker works in tiles of seven global-routing cells, and a marker where two tiles meet can be false, which sign-off's ``routing`` check leaves out. On this grid the false markers lie on lines 3.5 cells and then every 7 cells from the gcell grid's origin (1.995 um and every 3.99 um). ``router_tiles.tcl`` runs the checker a second time with the gcell grid's origin moved by two cells (1.14 um), which moves every tile edge by as much, and puts the grid back. A marker that both runs find is ``judged``; one that a single run finds within 0.1 um of that run's own tile edges is ``tile-edge``, and one that a single run finds off them is judged too. On run U's routed database the first run gave 569 markers and the second 595; they shared only the two markers of net25215 against VDD that sign-off judged on run S, and every other marker lay within 0.039 um of the first run's edges or 0.050 um of the second's (an end-of-line keep-out on M6). On the repaired database (runs U and V) they shared none (566 and 593 markers). These figures come from probe scripts outside the repository that ran the same two checker runs (``runs/eco_trial.rst``, section Two checker runs). The script writes a patch of the metal-only ECO stage with one ``reroute NET`` line for each signal net in a judged marker, and fails when a judged marker names no signal net, since routing again cannot remove that one.
 2. With a net to route, the ECO stage's routing rounds (``make eco-route`` with ``ECO_NAME=repair``, work in ``build/pulse_sequencer/repair/eco``) remove those nets' wires, route them again in a scratch session in which every other net is held as special wiring, splice the new wiring back and check it with the router's rules (see Metal-only ECO below). The repaired nets may use every signal layer up to ``MAX_ROUTING_LAYER``. With no judged marker, the routed database goes on unchanged.
 3. ``route_markers.tcl`` checks the result the same way with ``MARKER_EXPECT_NONE=1`` and fails the stage when a judged marker is left. On run U's unrepaired database it failed on the two markers of net25215.
 
-The ECO stage reads ``5_3_repair.odb``. The tile-edge rule was read from run U's markers, not from the router, and can hide a real marker next to an edge: in the ECO trial of run W, sign-off judged a corner-spacing marker 0.02 um from an edge that the ECO's check had left out (``runs/eco_trial.rst``, section Run W). A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
+The ECO stage reads ``5_3_repair.odb``. Up to 98b94ff and release 1.2 (95905ab), a marker was left out whenever it lay within 0.05 um of the tile edges, in one checker run. That rule hid a real corner-spacing marker 0.02 um from an edge in the ECO trial of run W, which sign-off judged (``runs/eco_trial.rst``, section Run W); both checker runs find that marker, and the check of 5acd029 fails on run W's database. On release 1.2's databases the two rules judge the same markers, so the repair stage routes the same net. A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
 
 Spare cells and revision pairs
 ------------------------------
@@ -478,4 +478,4 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-views``, ``make eco-signoff``
      - copy the views to ``eco/<name>/views``; ``signoff run`` on ``signoff/eco_<name>.toml``
 
-The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The router keeps only the layer's spacing from special wiring, not the 20 nm corner-to-corner spacing of M2 and M3, so a round's wiring can be clean in the scratch session and still break that rule against a held net. The check after the splice finds it; the net it names is guarded in the next round, which means that its wires in the scratch DEF get a copy widened by the difference (2 nm) on every side, and the changed nets route around it. The check leaves out the markers on the checker's tile edges (``router_tiles.tcl``, see Marker repair), as sign-off's ``routing`` check does; run T's marker of ``_001797_`` with itself at (157.78, 53.88) um, which no round could clear, was recorded at y = 53.88 um, within 0.05 um of the edge at 53.865 um. It counts markers between untouched nets in the area apart and does not judge them: the release's own wiring has such markers (``runs/eco_trial.rst``, section Run P).
+The base is the release's routed database, ``ECO_BASE_ODB`` and ``ECO_BASE_DEF`` (``6_final.odb`` and ``6_final.def`` of the flow's results by default). The sign-off configuration of an ECO includes only the locked limits, names the patched RTL's synthesis for equivalence and compares the result with the base in its ``[frozen]`` table, so timing, DRC, LVS and every other check are judged on the ECO's own database. The router keeps only the layer's spacing from special wiring, not the 20 nm corner-to-corner spacing of M2 and M3, so a round's wiring can be clean in the scratch session and still break that rule against a held net. The check after the splice finds it; the net it names is guarded in the next round, which means that its wires in the scratch DEF get a copy widened by the difference (2 nm) on every side, and the changed nets route around it. The check sorts the markers as the repair stage does, by two checker runs with the tiles in place and moved (``router_tiles.tcl``, see Marker repair), and leaves out those that a single run finds on its own tile edges, as sign-off's ``routing`` check leaves out markers on the tile edges; run T's marker of ``_001797_`` with itself at (157.78, 53.88) um, which no round could clear, lies on the edge at 53.865 um, and on run W's database only the first run finds it. It counts markers between untouched nets in the area apart and does not judge them: the release's own wiring has such markers (``runs/eco_trial.rst``, section Run P).

@@ -134,6 +134,37 @@ Run W (4 threads)
 - The bench case passed on the ECO's hand-off netlist (``RING_ID`` 50530002).
 - The first sign-off failed ``frozen`` on the released nets: ``signoff/eco_trial.toml`` still excepted run P's released nets, and run W released others. The exceptions now name run W's four; the checks that had ended before the stop (lock, design, structure, grid, LVS, crossings, bench among them) passed. The sign-off with the corrected exceptions (08:57 to 09:38: SIGNOFF FAIL, 28 checks passed) passed ``frozen``, equivalence with the patched RTL, LVS, gate simulation, the bench and timing (setup +23.7 ps at SS, hold +7.3 ps at FF, against the base's +23.7 and +7.2 ps), and failed ``routing`` and ``drc`` (M2.S.6, corner-to-corner spacing of 20 nm) at one place, a corner-spacing marker on M2 between the new net ``eco_core_reset_seen`` and the held net ``net23363`` at (169.553, 56.907) um. The ECO's own check after the splice had found it and left it out as a marker on the checker's tile edges: it lies about 0.02 um from the edge line at 169.575 um, inside the 0.05 um that ``router_tiles.tcl`` allows, so no round guarded ``net23363``. The tile-edge rule, read from run U's markers, can therefore hide a real marker next to an edge. ``signoff/pending`` lists the marker, and the trial's database was not repaired further in this run.
 
+Two checker runs
+----------------
+
+After run W, probe scripts outside the repository ran the router's checker (``drt::check_drc``) twice on one database in one session: once as the flow does, and once with the gcell grid's origin moved by two cells (1.14 um in x and y, the grid's count cut by two), which moves every edge of the checker's tiles by as much. A marker is matched between the runs by type, layer, box and sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, box
+     - First run
+     - Moved run
+     - Found by both
+     - Largest distance of the others from their own run's edges
+   * - run W's ECO database (``6_final.odb``), 150 to 180 um by 30 to 80 um, 4 threads
+     - 43
+     - 35
+     - 1: the M2 corner spacing of ``eco_core_reset_seen`` and ``net23363`` that sign-off judged
+     - 0.033 um (first), 0.033 um (moved)
+   * - run U's ``5_3_fillcell.odb`` (before marker repair), whole die, 8 threads, 115 s and 109 s
+     - 569
+     - 595
+     - 2: ``net25215`` against VDD on M4 (spacing and end-of-line keep-out), the markers that sign-off judged on run S
+     - 0.039 um (first), 0.050 um (moved: an end-of-line keep-out on M6 between ``_003835_`` and a stream buffer's read data net)
+   * - run U's ``6_final.odb`` (release 1.2, equal to run V's), whole die, 8 threads, 101 s and 98 s
+     - 566
+     - 593
+     - 0
+     - 0.039 um (first), 0.050 um (moved)
+
+A real fault does not depend on where the tiles are cut, and the two runs' edges lie 1.14 um apart, so 5acd029 judges each marker that both runs find and leaves out one that a single run finds within 0.1 um of its own edges (``flow/scripts/router_tiles.tcl``, used by the repair stage and by the ECO's check after the splice). ``metal_eco_check.tcl`` of 5acd029 on run W's ``5_route.odb`` with its 27 checked nets failed, naming the corner-spacing marker (found by both runs) and leaving out 83 single-run markers on tile edges. The distance rule alone had passed the same database. On release 1.2's databases the two rules judge the same markers.
+
 Router markers in the release's own wiring
 ------------------------------------------
 
