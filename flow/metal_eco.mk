@@ -85,7 +85,10 @@ eco-bad-patch:
 # again by the router with every net as a regular net (metal_eco_check.tcl).
 # A held net that a changed net meets there keeps its wiring and is guarded
 # in the next round: its wires are widened by the difference in the scratch
-# design. The result stands as 5_route.odb of the ECO's own variant, so that
+# design. The changed nets that no marker names are settled: the next round
+# holds them with their wiring of this round, beside the untouched nets, and
+# routes again only the changed nets in markers. A settled net that the
+# router finds in a changed net's way is routed again, not released. The result stands as 5_route.odb of the ECO's own variant, so that
 # ORFS's fill, report and GDS steps write the variant's 6_final as they do
 # the block's.
 ECO_ROUNDS    ?= 8
@@ -96,7 +99,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_
     $(FLOW_SCRIPTS)/metal_eco_check.tcl $(FLOW_SCRIPTS)/router_tiles.tcl
 	rm -rf $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS)
 	mkdir -p $(ECO_PATH)/patch $(ECO_PATH)/route $(ECO_RESULTS) $(ECO_LOGS)
-	touch $(ECO_PATH)/patch/released_nets.txt $(ECO_PATH)/patch/guarded_nets.txt
+	touch $(ECO_PATH)/patch/released_nets.txt $(ECO_PATH)/patch/guarded_nets.txt $(ECO_PATH)/patch/settled_nets.txt
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "metal_eco: round $$round"; \
@@ -106,6 +109,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_
 	  grep -h -e '^metal_eco_patch:' -e 'took' $(ECO_LOGS)/patch.log; \
 	  $(call eco_time,hold) $(ECO_DEF_TOOL) hold --def $(ECO_PATH)/patch/patched.def \
 	    --changed $(ECO_PATH)/patch/changed_nets.txt --guarded $(ECO_PATH)/patch/guarded_nets.txt \
+	    --settled $(ECO_PATH)/patch/settled_nets.txt --settled-def $(ECO_PATH)/route/settled_wires.def \
 	    --lef $(ECO_TECH_LEF) --out $(ECO_PATH)/route/scratch.def || exit 1; \
 	  rm -f $(ECO_PATH)/route/route_drc.rpt $(ECO_PATH)/route/check_drc.rpt; \
 	  $(call eco_time,route) $(ECO_ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT) run \
@@ -118,10 +122,11 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_
 	    if [ $$round -eq $(ECO_ROUNDS) ] || [ ! -s $(ECO_PATH)/route/route_drc.rpt ]; then exit 1; fi; \
 	    cp $(ECO_PATH)/route/route_drc.rpt $(ECO_PATH)/route/route_drc_$$round.rpt; \
 	    $(ECO_DEF_TOOL) blockers --drc $(ECO_PATH)/route/route_drc.rpt --changed $(ECO_PATH)/patch/changed_nets.txt \
-	      --released $(ECO_PATH)/patch/released_nets.txt || exit 1; \
+	      --released $(ECO_PATH)/patch/released_nets.txt --settled $(ECO_PATH)/patch/settled_nets.txt || exit 1; \
 	    continue; \
 	  fi; \
 	  $(ECO_DEF_TOOL) extract --def $(ECO_PATH)/route/routed.def --changed $(ECO_PATH)/patch/changed_nets.txt \
+	    --settled $(ECO_PATH)/patch/settled_nets.txt --settled-def $(ECO_PATH)/route/settled_wires.def \
 	    --out $(ECO_PATH)/route/changed_wires.def || exit 1; \
 	  $(call eco_time,splice) env ECO_PATCHED_ODB=$(ECO_PATH)/patch/patched.odb ECO_WIRES_DEF=$(ECO_PATH)/route/changed_wires.def \
 	    ECO_RESULT_ODB=$(ECO_RESULTS)/5_route.odb $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/metal_eco_splice.tcl \
@@ -137,7 +142,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(FLOW_
 	  if [ $$round -eq $(ECO_ROUNDS) ] || [ ! -s $(ECO_PATH)/route/check_drc.rpt ]; then exit 1; fi; \
 	  cp $(ECO_PATH)/route/check_drc.rpt $(ECO_PATH)/route/check_drc_$$round.rpt; \
 	  $(ECO_DEF_TOOL) guard --drc $(ECO_PATH)/route/check_drc.rpt --changed $(ECO_PATH)/patch/changed_nets.txt \
-	    --guarded $(ECO_PATH)/patch/guarded_nets.txt || exit 1; \
+	    --guarded $(ECO_PATH)/patch/guarded_nets.txt --settled $(ECO_PATH)/patch/settled_nets.txt || exit 1; \
+	  cp $(ECO_PATH)/route/changed_wires.def $(ECO_PATH)/route/settled_wires.def; \
 	done; \
 	exit 1
 

@@ -282,6 +282,35 @@ def even_rects(rect):
     return [(xl, yl, xh, yh - 1), (xl, yl + 1, xh, yh)]
 
 
+def read_list(path):
+    """Read a list of net names; a missing or empty file is an empty list."""
+    if not path or not Path(path).exists():
+        return []
+    return Path(path).read_text().split()
+
+
+def settled_wiring(options, changed):
+    """Read the settled nets and their wiring of the last spliced round.
+
+    A settled net is a changed net that the check after the last splice named
+    in no marker: it keeps the wiring of that round and is held with the
+    untouched nets, so that a round routes again only the nets in markers.
+    """
+    settled = set(read_list(options.settled))
+    if not settled:
+        return settled, {}
+    if not options.settled_def:
+        fail("settled nets are listed but no --settled-def gives their wiring")
+    outside = sorted(settled - changed)
+    if outside:
+        fail(f"settled nets that are not changed: {' '.join(outside[:10])}")
+    wires = Design(options.settled_def)
+    missing = sorted(settled - set(wires.nets))
+    if missing:
+        fail(f"settled nets missing in {wires.path.name}: {' '.join(missing[:10])}")
+    return settled, wires.nets
+
+
 # Hold every untouched net as special wiring
 def hold(options):
     changed = set(Path(options.changed).read_text().split())
@@ -289,7 +318,9 @@ def hold(options):
     design = Design(options.def_file)
     widths, via_layers = read_lef(options.lef, design.units)
     via_layers.update(design.via_layers)
-    say(f"read {design.path.name}: {len(design.nets)} nets, {len(changed)} changed, {len(guarded)} guarded")
+    settled, settled_nets = settled_wiring(options, changed)
+    say(f"read {design.path.name}: {len(design.nets)} nets, {len(changed)} changed ({len(settled)} of them settled), "
+        f"{len(guarded)} guarded")
     missing = sorted(guarded - set(design.nets))
     if missing:
         fail(f"guarded nets missing in {design.path.name}: {' '.join(missing[:10])}")
@@ -302,8 +333,16 @@ def hold(options):
     unrouted = []
     for name in design.order:
         text = design.nets[name]
+        if name in settled:
+            # A settled net takes its wiring of the last round, with the patched connections
+            base_connections = parse_net(text)[1]
+            text = settled_nets[name]
+            if sorted(parse_net(text)[1]) != sorted(base_connections):
+                fail(f"settled net {name} connects other pins than in {design.path.name}")
         net, connections, attributes, wiring = parse_net(text)
-        if name in changed or not wiring:
+        if name in settled and not wiring:
+            fail(f"settled net {name} has no wiring")
+        if (name in changed and name not in settled) or not wiring:
             kept.append(text)
             if name not in changed and len(connections) > 1:
                 unrouted.append(name)
@@ -371,55 +410,78 @@ def hold(options):
 
 
 # Keep the changed nets' new wiring for the splice
+# A settled net was held in the routing session and keeps its wiring of the
+# last spliced round.
 def extract(options):
     changed = set(Path(options.changed).read_text().split())
     design = Design(options.def_file)
-    missing = sorted(changed - set(design.nets))
+    settled, settled_nets = settled_wiring(options, changed)
+    missing = sorted(changed - settled - set(design.nets))
     if missing:
         fail(f"changed nets missing in {design.path.name}: {' '.join(missing[:10])}")
     with open(options.out, "w") as output:
         output.writelines(section_lines(design.head, "VIAS"))
         output.write(f"NETS {len(changed)} ;\n")
         for name in sorted(changed):
-            output.write(design.nets[name])
+            output.write(settled_nets[name] if name in settled else design.nets[name])
         output.write("END NETS\n")
-    say(f"wrote the wiring of {len(changed)} changed nets to {options.out}")
+    say(f"wrote the wiring of {len(changed)} changed nets to {options.out}, {len(settled)} of them settled")
 
 
 # Find the held nets that the router met on a changed net's way
+# A settled net in the way is routed again in the next round, in place of
+# being released.
 def blockers(options):
     changed = set(Path(options.changed).read_text().split())
+    settled = read_list(options.settled)
     released = Path(options.released)
     known = released.read_text().split() if released.exists() else []
     found = []
+    unsettled = []
     for line in Path(options.drc).read_text().splitlines():
         if line.strip().startswith("srcs:"):
             nets = re.findall(r"net:(\S+)", line)
-            if any(net in changed for net in nets):
+            if any(net in changed and net not in settled for net in nets):
                 found += [net for net in nets if net not in changed and net not in known and net not in found]
-    if not found:
-        fail(f"the router's markers in {Path(options.drc).name} involve no held net, so releasing nets cannot clear them")
+                unsettled += [net for net in nets if net in settled and net not in unsettled]
+    if not found and not unsettled:
+        fail(f"the router's markers in {Path(options.drc).name} involve no held or settled net, so neither "
+             f"releasing nor routing again can clear them")
     released.write_text("".join(f"{net}\n" for net in known + found))
-    say(f"released {len(found)} held nets in the way of changed nets: {' '.join(found)}")
+    if options.settled:
+        Path(options.settled).write_text("".join(f"{net}\n" for net in settled if net not in unsettled))
+    say(f"released {len(found)} held nets in the way of changed nets: {' '.join(found)}; "
+        f"{len(unsettled)} settled nets to route again: {' '.join(unsettled)}")
 
 
 # Find the held nets that a changed net's new wires met at a corner
 # The check of the spliced design names them; they keep their wiring and
-# are guarded in the next round.
+# are guarded in the next round. With --settled, the changed nets that no
+# marker names are settled: they keep this round's wiring in the next one,
+# which routes again only the changed nets in markers.
 def guard(options):
     changed = set(Path(options.changed).read_text().split())
     guarded = Path(options.guarded)
     known = guarded.read_text().split() if guarded.exists() else []
     found = []
+    named = set()
     for line in Path(options.drc).read_text().splitlines():
         if line.strip().startswith("srcs:"):
             nets = re.findall(r"net:(\S+)", line)
             if any(net in changed for net in nets):
                 found += [net for net in nets if net not in changed and net not in known and net not in found]
-    if not found:
+                named.update(net for net in nets if net in changed)
+    if not named:
+        fail(f"the markers in {Path(options.drc).name} name no changed net")
+    if not found and not options.settled:
         fail(f"the markers in {Path(options.drc).name} name no held net that is not guarded already")
     guarded.write_text("".join(f"{net}\n" for net in known + found))
-    say(f"guarded {len(found)} held nets that changed nets met: {' '.join(found)}")
+    message = f"guarded {len(found)} held nets that changed nets met: {' '.join(found)}"
+    if options.settled:
+        settled = sorted(changed - named)
+        Path(options.settled).write_text("".join(f"{net}\n" for net in settled))
+        message += f"; {len(named)} changed nets in markers to route again: {' '.join(sorted(named))}; {len(settled)} settled"
+    say(message)
 
 
 # Compare the ECO's wiring with the base
@@ -632,18 +694,24 @@ def main():
     hold_parser.add_argument("--lef", required=True, help="technology LEF")
     hold_parser.add_argument("--out", required=True)
     hold_parser.add_argument("--guarded", help="nets whose wires get the corner spacing as extra width")
+    hold_parser.add_argument("--settled", help="changed nets that keep their wiring of the last round")
+    hold_parser.add_argument("--settled-def", help="the wiring of the last spliced round (changed_wires.def)")
     extract_parser = commands.add_parser("extract")
     extract_parser.add_argument("--def", dest="def_file", required=True)
     extract_parser.add_argument("--changed", required=True)
     extract_parser.add_argument("--out", required=True)
+    extract_parser.add_argument("--settled", help="changed nets that kept their wiring of the last round")
+    extract_parser.add_argument("--settled-def", help="the wiring of the last spliced round")
     blockers_parser = commands.add_parser("blockers")
     blockers_parser.add_argument("--drc", required=True, help="the router's marker report")
     blockers_parser.add_argument("--changed", required=True)
     blockers_parser.add_argument("--released", required=True, help="list of released nets, extended in place")
+    blockers_parser.add_argument("--settled", help="list of settled nets, from which nets in the way are taken")
     guard_parser = commands.add_parser("guard")
     guard_parser.add_argument("--drc", required=True, help="the check's marker report of the spliced design")
     guard_parser.add_argument("--changed", required=True)
     guard_parser.add_argument("--guarded", required=True, help="list of guarded nets, extended in place")
+    guard_parser.add_argument("--settled", help="list of settled nets, written anew")
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("--base", required=True)
     compare_parser.add_argument("--eco", required=True)
