@@ -466,7 +466,7 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-synth``
      - the flow's synthesis of the patched RTL, for the equivalence check
    * - ``make eco-route``
-     - in rounds, at most ``ECO_ROUNDS`` (8): ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets, and moves the via of V1 of each flipped revision pair to the place kept on its net, whose nets it lists apart and leaves unrouted; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4); ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``; ``metal_eco_check.tcl`` runs the router's rule check over the changed nets' area with every net a regular net. A held net named in a router marker is released and rerouted with the changed ones in the next round; a held net that the check finds at a changed net's corner keeps its wiring and is guarded in the next round
+     - in rounds, at most ``ECO_ROUNDS`` (8): ``metal_eco_patch.tcl`` applies the patch to a copy of the routed database and lists the changed nets, and moves the via of V1 of each flipped revision pair to the place kept on its net, whose nets it lists apart and leaves unrouted; ``metal_eco_def.py hold`` writes a scratch DEF in which every other net is special wiring; ``metal_eco_route.tcl`` routes the changed nets up to ``ECO_TOP_LAYER`` (M4); ``metal_eco_splice.tcl`` writes the new wiring into the patched database as ``5_route.odb`` of the variant ``eco_<name>``; ``metal_eco_check.tcl`` runs the router's rule check over the changed nets' area with every net a regular net. A held net named in a router marker is released and rerouted with the changed ones in the next round; a held net that the check finds at a changed net's corner keeps its wiring and is guarded in the next round. After a failed check the changed nets that no marker names are settled: the next round holds them with that round's wiring (``route/settled_wires.def``, listed in ``patch/settled_nets.txt``) beside the untouched nets and routes only the changed nets in markers, and a settled net in a router marker is routed again rather than released
    * - ``make eco-final``
      - ORFS's fill, report and GDS steps on ``5_route.odb``
    * - ``make eco-compare``

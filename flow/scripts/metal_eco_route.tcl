@@ -70,9 +70,19 @@ global_route -verbose
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Check that each changed net with two or more pins has wires
+# A settled net is held as special wiring and keeps its wiring of the last
+# round, so it needs special wires.
 set missing {}
+set settled 0
 foreach net $changed {
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net isSpecial]} {
+    if {$pins > 1 && [llength [$net getSWires]] == 0} {
+      lappend missing [$net getName]
+    }
+    incr settled
+    continue
+  }
   set wire [$net getWire]
   if {$pins > 1 && $wire eq "NULL"} {
     lappend missing [$net getName]
@@ -84,6 +94,7 @@ foreach net $changed {
 if {[llength $missing] > 0} {
   error "metal_eco_route: [llength $missing] changed nets have no wires: $missing"
 }
+say "$settled changed nets held with their settled wiring"
 
 set markers 0
 if {[file exists $drc_report]} {

@@ -64,7 +64,7 @@ Open and known limits:
 - The ECO trial on 95905ab's database (run W) failed sign-off's `routing` and `drc` (M2.S.6) on one corner-spacing marker on M2 (`eco_core_reset_seen` against the held `net23363` at (169.553, 56.907) um), about 0.02 um from an edge of the router checker's tiles, which the ECO's check leaves out within 0.05 um. The tile-edge rule comes from run U's markers and can hide a real marker next to an edge; the same rule decides what the flow's marker repair stage routes again, and sign-off's `routing` passed on the release (run V) (`signoff/pending`, `runs/eco_trial.rst`, section Run W).
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
 - The router's checker lists 566 markers on release 1.2's routed database, all of them within 0.05 um of the edges of its tiles (lines every 3.99 um, from 1.995 um), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile edges were found from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
-- CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit. The cause is not known; `make ci` now prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
+- CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit; the stop at a243966, whose CI scripts are the same, reported 953 s. The cause of the slow run is not known; `make ci` prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
 - Hold at FF is +7.2 ps, 1.2 ps above the target, on a register path of the scan chain (`u_config.library_write_data[20]` to `u_config.qubit_enable[8]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the flow's extraction with the earlier 15 ps global-route margin, so a new route can take a picosecond either way; the 17 ps margin costs 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
