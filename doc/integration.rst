@@ -6,7 +6,7 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view in ``views/`` and the figures of the Status section come from release 1.2 at 95905ab: run U, the flow in the working checkout on 11 threads, wrote the views and the recorded figures, and run V, one ``make signoff`` from a clean clone with an empty ``build/``, rebuilt views equal to them and the same recorded figures, and ``make release`` passed. The other tables of release 1.2 (ports, pins, loads, the timing-model comparison) come from runs L and M of the earlier build at 46c8e42, whose routing differs from 95905ab's (2,086 hold buffers against 342, and the revision wires), and were not measured again; they are marked so. Figures marked run I or run J come from release 1.1 and were not measured again. When the design is run again, the tables are refreshed from the new run.
+Every view in ``views/`` and the figures of the Status section come from release 1.2 at 95905ab: run U, the flow in the working checkout on 11 threads, wrote the views and the recorded figures, and run V, one ``make signoff`` from a clean clone with an empty ``build/``, rebuilt views equal to them and the same recorded figures, and ``make release`` passed. The timing-model comparison comes from run Z on release 1.2's own database. The other tables of release 1.2 (ports, pins, loads) come from runs L and M of the earlier build at 46c8e42, whose routing differs from 95905ab's (2,086 hold buffers against 342, and the revision wires), and were not measured again; they are marked so. Figures marked run I or run J come from release 1.1 and were not measured again. When the design is run again, the tables are refreshed from the new run.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +475,9 @@ The script stops with an error when a file is missing, when the model lacks a pi
 Results
 ~~~~~~~
 
-The figures were taken on release 1.1's routed database of run I with the SPEF files that ``make handoff`` extracted from it, and with the models and ``pulse_sequencer_func.sdc`` that ``write_views.tcl`` wrote from the same database. The comparison was not repeated on release 1.2, whose models come from the same script. The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic.
+The figures were taken on release 1.2's routed database (run Z, equal byte for byte to run V's) with the SPEF files that ``make handoff`` extracted from it, and with the committed models and ``pulse_sequencer_func.sdc``, which the rebuilt check found equal to those that ``write_views.tcl`` wrote from the same database. Each view was written in a session of its own, so the fast model carries the fast corner's clock-to-output times (254.3 ps on ``drive_0_i[0]`` against 393.9 ps in the slow model). The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic. It is split by two more runs of the same script: the derate part is the flat figure less the flat figure with the derates unset ("flat without derate"); the driver part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions; the rest is the model's own error.
 
-.. list-table:: Timing model against flat timing (run I)
+.. list-table:: Timing model against flat timing (release 1.2, run Z)
    :header-rows: 1
 
    * - Arc
@@ -485,83 +485,107 @@ The figures were taken on release 1.1's routed database of run I with the SPEF f
      - Model (ps)
      - Flat (ps)
      - Difference (ps)
-     - Cause (ps)
+     - Derate (ps)
+     - Drivers (ps)
+     - Model error (ps)
    * - ``stream_tdata[0]`` fall, setup to ``lnk_clk``
      - slow
-     - 9.37
-     - 24.07
-     - +14.71
-     - derate +13.6, port slews +1.1
+     - 37.12
+     - 53.36
+     - +16.23
+     - +15.12
+     - +1.12
+     - +0.00
    * - ``stream_tdata[0]`` fall, setup to ``lnk_clk``
      - fast
-     - -20.91
-     - -12.24
-     - +8.67
-     - derate +7.8, port slews +0.9
+     - -8.40
+     - 1.02
+     - +9.42
+     - +8.57
+     - +0.85
+     - +0.00
    * - ``lnk_clk`` to ``stream_tready`` rise
      - slow
-     - 301.17
-     - 321.80
-     - +20.63
-     - derate +15.3, clock slew +4.1, pin wire +1.2
+     - 311.93
+     - 333.64
+     - +21.70
+     - +15.89
+     - +4.07
+     - +1.75
    * - ``lnk_clk`` to ``stream_tready`` rise
      - fast
-     - 173.54
-     - 184.42
-     - +10.88
-     - derate +8.8, clock slew +1.2, pin wire +0.9
+     - 178.30
+     - 189.73
+     - +11.43
+     - +9.03
+     - +1.25
+     - +1.15
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - slow
-     - -105.28
-     - -84.67
-     - +20.61
-     - derate +18.7, port slews +1.9
+     - -55.29
+     - -33.56
+     - +21.73
+     - +19.99
+     - +1.74
+     - +0.00
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - fast
-     - -101.19
-     - -89.13
+     - -73.37
+     - -61.85
+     - +11.52
      - +12.07
-     - derate +11.5, port slews +0.6
+     - -0.55
+     - +0.00
    * - ``core_clk`` to ``drive_0_i[0]`` rise
      - slow
-     - 409.81
-     - 436.21
-     - +26.39
-     - derate +20.8, clock slew +4.4, pin wire +1.2
+     - 393.89
+     - 426.97
+     - +33.08
+     - +20.33
+     - +4.43
+     - +8.32
    * - ``core_clk`` to ``drive_0_i[0]`` rise
      - fast
-     - 256.99
-     - 272.19
-     - +15.20
-     - derate +13.0, clock slew +1.4, pin wire +0.8
-   * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
+     - 254.32
+     - 273.28
+     - +18.96
+     - +13.02
+     - +1.41
+     - +4.53
+   * - ``ring_in_data[0]`` rise, setup to ``ring_clk``
      - slow
-     - 509.03
-     - 538.98
-     - +29.95
-     - derate +29.3, port slews +0.7
-   * - ``ring_in_data[0]`` fall, setup to ``ring_clk``
+     - 463.59
+     - 488.78
+     - +25.19
+     - +27.10
+     - -1.91
+     - +0.00
+   * - ``ring_in_data[0]`` rise, setup to ``ring_clk``
      - fast
-     - 242.00
-     - 256.91
-     - +14.91
-     - derate +14.9, port slews +0.0
+     - 240.37
+     - 251.94
+     - +11.57
+     - +14.77
+     - -3.20
+     - +0.00
    * - ``ring_clk`` to ``ring_out_data[0]`` rise
      - slow
-     - 208.43
-     - 223.25
-     - +14.82
-     - derate +10.6, clock slew +3.3, pin wire +0.9
+     - 214.78
+     - 228.74
+     - +13.96
+     - +10.89
+     - +2.24
+     - +0.83
    * - ``ring_clk`` to ``ring_out_data[0]`` rise
      - fast
-     - 111.67
-     - 117.55
-     - +5.88
-     - derate +5.6, clock slew -0.4, pin wire +0.7
+     - 117.51
+     - 122.20
+     - +4.70
+     - +5.82
+     - -1.76
+     - +0.63
 
-The difference was split with two more runs of the same script. The first part is the flat figure less the flat figure with the derates unset, which the script prints as "flat without derate". The second part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions. It comes from the drivers' transitions at the pins, 14 to 31 ps at the slow corner. The rest is the model's own error.
-
-Under the model's conditions the setup arcs agree to within 0.01 ps. The clock-to-output arcs stay 0.7 to 1.2 ps above the model, because the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. At the slow corner without derate that wire takes 1.2 ps on ``ring_out_data[0]`` and on ``drive_0_i[0]`` and 1.3 ps on ``stream_tready``. The wire delays were read at the slow corner only. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late).
+Under the model's conditions the setup arcs agree to within 0.01 ps. The clock-to-output arcs stay above the model by 0.6 to 1.8 ps on ``stream_tready`` and ``ring_out_data[0]``, and by 8.3 ps at the slow corner and 4.5 ps at the fast corner on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On release 1.1 (run I) that part was 0.7 to 1.2 ps on all three arcs; the wire from ``drive_0_i[0]``'s output buffer to its pin was not read on release 1.2, so the cause of the larger figure there is not known. Allow 8.5 ps on ``drive_0_i[0]``'s clock-to-output time in the slow model and 5 ps in the fast model beyond your derates, and treat the other drive outputs, which were not compared, alike. The driver part is negative on ``ring_in_data[0]`` and, at the fast corner, on ``meas_valid[0]`` and ``ring_out_data[0]``: a sharper transition at the clock pin than the data pin's can speed the capture clock more than the data. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late). On release 1.1 (run I) the differences were +5.9 to +30.0 ps on the same arcs.
 
 The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances were unchanged.
 

@@ -304,6 +304,15 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and LVS pass; 0 routing markers judged
      - 16,670 um2 of cells
+   * - ``release_1_2`` (run Z)
+     - d1a4f10 flow on run U's build, 11 threads
+     - ``make signoff`` from marker repair on, with the two checker runs: net25215 rerouted in 3 rounds, ``6_final.odb`` equal to run U's; SIGNOFF PASS, 30 checks, every own script passing
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.2 (FF, sign-off)
+     - none
+     - 0 judged router markers (566 and 593 single-run markers on tile edges)
+     - 16,670.4 (equal to run U)
    * - ``eco_trial`` (run N)
      - 9c50c10 scripts on run M's routed database, 4 threads
      - metal-only ECO through splice and frozen comparison; views and sign-off not run
@@ -348,4 +357,22 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - +7.3 (FF, sign-off)
      - none
      - 1 router marker and 1 deck marker (M2.S.6) at (169.55, 56.91) um
+     - cells equal to the base; 135,613 untouched nets equal
+   * - ``eco_trial`` (run X)
+     - 5acd029 on release 1.2's database (copy of run U's), 8 threads
+     - routing rounds with the two checker runs, every changed net routed again each round: 11, 8 and 8 markers on changed nets after rounds 2, 5 and 7, 12 router markers in round 8; stopped
+     -
+     -
+     -
+     - none
+     - 12 router markers in the last round
+     - not compared
+   * - ``eco_trial`` (run Y)
+     - d1a4f10 on the same base, 4 threads (sign-off 11)
+     - the whole trial with settled nets: route clean after 7 rounds (4 released, 15 guarded), flips changed V1 alone, bench passes on the ECO's netlist; first sign-off failed only its stale pending rows, the second: SIGNOFF PASS, 31 checks
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.3 (FF, sign-off)
+     - none
+     - DRC and routing pass; 0 judged markers on changed nets
      - cells equal to the base; 135,613 untouched nets equal

@@ -1,7 +1,7 @@
-Metal-only ECO trial on release 1.2 (runs N, O, P, T and W)
-===========================================================
+Metal-only ECO trial on release 1.2 (runs N, O, P, T, W, X and Y)
+=================================================================
 
-The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record on release 1.2's routed database; runs N and O found the faults that run P's flow fixes. Run T tried the same trial on run S's database, built by the flow whose revision pairs flip by one via (``runs/release_1_2.rst``, section Run S), which is not released. Run W is the trial on the database of release 1.2 at 95905ab (runs U and V), with the same flow.
+The trial raises the revision field to 2 (``eco/trial/connections.eco``, ``eco/trial/bench.patch``) and adds a sticky core-reset flag to ``RING_STATUS`` bit 2 (``eco/trial/rtl.patch``), built from spare flop ``spare_29_flop_0`` on ``ring_clk`` and nine gates of island 29. Its bench case is ``tests/cases/eco_trial_bench.sv``. The trial is not released. Run P is the trial of record on release 1.2's routed database; runs N and O found the faults that run P's flow fixes. Run T tried the same trial on run S's database, built by the flow whose revision pairs flip by one via (``runs/release_1_2.rst``, section Run S), which is not released. Run W is the trial on the database of release 1.2 at 95905ab (runs U and V), with the same flow. Runs X and Y repeat it on that database with the two checker runs of 5acd029 (section Two checker runs); run Y, whose rounds also settle the changed nets that no marker names, is the trial of record on release 1.2 at 95905ab.
 
 Base
 ----
@@ -165,6 +165,52 @@ After run W, probe scripts outside the repository ran the router's checker (``dr
 
 A real fault does not depend on where the tiles are cut, and the two runs' edges lie 1.14 um apart, so 5acd029 judges each marker that both runs find and leaves out one that a single run finds within 0.1 um of its own edges (``flow/scripts/router_tiles.tcl``, used by the repair stage and by the ECO's check after the splice). ``metal_eco_check.tcl`` of 5acd029 on run W's ``5_route.odb`` with its 27 checked nets failed, naming the corner-spacing marker (found by both runs) and leaving out 83 single-run markers on tile edges. The distance rule alone had passed the same database. On release 1.2's databases the two rules judge the same markers.
 
+Run X (8 threads)
+-----------------
+
+``make eco-trial NUM_CORES=8 ECO_SIGNOFF_FLAGS=--record`` at 5acd029 in the working checkout, 10:06 to 10:31, on a copy of run U's ``6_final.odb``, ``.def`` and ``.sdc`` (``ECO_BASE_ODB``, ``ECO_BASE_DEF`` and ``ECO_BASE_SDC`` set to it; sha256 of the database e07a993a..., run V's). The bench, synthesis and bad-patch targets were up to date from run W. The check after each splice now judged the markers that both checker runs find, and every round routed all changed nets again. The rounds did not converge: the checks after rounds 2, 5 and 7 found 11, 8 and 8 markers on changed nets (corner spacing against held nets, a different set each time, since every round's wiring was new), the router's rounds in between released ``net26765``, ``_007545_``, ``_113605_``, ``_033733_``, ``net23363`` and ``_088651_``, and round 8 ended with 12 router markers, so the make stopped and nothing after the route ran. 25 held nets were guarded by then. ``net23363``, the net of run W's sign-off marker, was among the 11 held nets that the check after round 2 named.
+
+Run Y (4 threads, sign-off 11)
+------------------------------
+
+``make eco-trial NUM_CORES=4 ECO_SIGNOFF_FLAGS=--record`` at d1a4f10 on the same base copy, 10:55 to 12:17, beside run Z; 031b9c1 settles the changed nets that a failed check names in no marker, and d1a4f10 lets the routing session count a settled net by its special wires (a first start at 031b9c1 stopped in round 4 on 12 settled nets with no regular wires). The first sign-off failed only on the two pending rows, under which nothing failed any more; with them removed, ``make eco-signoff NUM_CORES=11`` ran again (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Result
+     - Route (s)
+   * - 1
+     - router: 1 marker; ``net26765`` released
+     - 197
+   * - 2
+     - router clean; check: 11 markers on changed nets; 11 held nets guarded (``net23363`` among them), 8 changed nets to route again, 12 settled
+     - 132
+   * - 3
+     - router: 2 markers; ``_007545_`` and ``_113605_`` released
+     - 213
+   * - 4
+     - router: 1 marker; ``_033733_`` released
+     - 162
+   * - 5
+     - router clean; check: 4 markers on changed nets; 3 held nets guarded, 4 changed nets to route again, 19 settled
+     - 134
+   * - 6
+     - router clean; check: 1 marker; ``_001748_`` guarded, 1 net to route again, 22 settled
+     - 76
+   * - 7
+     - router clean; check: no marker on a changed net (83 single-run markers on tile edges left out)
+     - 37
+
+Each check took 30 to 35 s. Fill, report and GDS took 291 s, the four view sessions and the spare list 358 s.
+
+- The bad patch was refused; the bench case failed on the release RTL (``RING_STATUS`` read 00000003, expected 00000007) and passed on the trial's, and on the ECO's hand-off netlist (``RING_ID`` 50530002).
+- The two flips moved their vias of V1 as in run W.
+- Frozen comparison (``build/eco_trial/frozen.txt``): 135,613 untouched nets with DEF statements equal to the base, cells, pins and supply wiring equal, 23 changed nets rerouted (4 of them released: ``net26765``, ``_007545_``, ``_113605_``, ``_033733_``, the same as in run W), 10 nets added; layers changed M1, V1, M2, V2, M3, V3, M4, V4 and M5, the flipped pairs alone changing V1. V4 and M5 changed because ``_007545_`` had 16.7 um on M5 in the base and was routed again at or below M4 (M3 6.1 to 23.1 um).
+- First sign-off (at d1a4f10 with the corrected ``[frozen]`` reason and ``[[inserted]]`` reason, ``--record``): SIGNOFF FAIL, 28 checks passed; ``routing`` (0 violations, 0 opens, 0 shorts) and ``drc`` (0 judged markers on 79 windows) failed only on their pending rows, under which nothing failed. ``runs/signoff.csv`` took the trial's 17 figures: setup 0.02373 ns, hold 0.007314 ns, 720,500 um of wire, 30.609 mW.
+- Second sign-off (``make eco-signoff NUM_CORES=11``, 12:19 to 12:38, with both pending rows removed): SIGNOFF PASS, 31 checks passed, ``antenna``, ``levels`` and ``faults`` not applicable: among them ``frozen`` (21 items), equivalence with the patched RTL, LVS, gate simulation, the bench, DRC (79 windows, 0 judged markers), ``routing`` (0 violations, opens and shorts), ``rebuilt`` (the six views that run Y's ``make eco-views`` copied to ``eco/trial/views``) and ``record`` (19 figures equal to ``runs/signoff.csv``). Setup +23.73 ps (func, SS) and hold +7.31 ps (FF), against the base's +23.73 and +7.24 ps; 720,500 um of wire against 720,362; 30.609 mW as the base.
+
 Router markers in the release's own wiring
 ------------------------------------------
 
@@ -173,7 +219,7 @@ The check after the splice counts markers between two untouched nets apart, and 
 Open
 ----
 
-- Run W's sign-off failed ``routing`` on a corner-spacing marker that the ECO's check had taken for a tile-edge marker (above). A narrower tile-edge rule, or one that judges only the marker types found on the edges, was not tried.
-- A trial's frozen exceptions name the held nets that its routing released, and these depend on the base: run W released other nets than run P. The list in ``signoff/eco_trial.toml`` is run W's.
-- A released net is rerouted at or below ``ECO_TOP_LAYER``, so a net with wiring above it changes masks up to its old top layer (run P: ``net24384``, V4 to M6; run W: ``_007545_``, V4 and M5). Guarding such nets in place of releasing them was not tried.
+- Run W's sign-off failed ``routing`` on a corner-spacing marker that the ECO's check had taken for a tile-edge marker. 5acd029 judges markers by two checker runs in place of the distance rule (section Two checker runs); with it alone the rounds did not converge (run X), and with settled nets they did (run Y). The single-run markers on tile edges that both checks leave out were compared with the kit's deck only where sign-off's 79 windows fall.
+- A trial's frozen exceptions name the held nets that its routing released, and these depend on the base and the flow: run W and run Y released the same four nets, run P others. The list in ``signoff/eco_trial.toml`` is theirs.
+- A released net is rerouted at or below ``ECO_TOP_LAYER``, so a net with wiring above it changes masks up to its old top layer (run P: ``net24384``, V4 to M6; runs W and Y: ``_007545_``, V4 and M5). Guarding such nets in place of releasing them was not tried.
 - The router's checker lists 566 markers on the release's routed database, all on its tile edges; 33 of the 457 such markers of the earlier build were compared with the deck and none is a judged rule there, and the rest were not compared.

@@ -1,5 +1,5 @@
-Release 1.2 runs (trial K, runs L, M, Q, R and S)
-=================================================
+Release 1.2 runs (trial K, runs L, M, Q, R, S, U, V and Z)
+==========================================================
 
 Release 1.2 adds 68 spare-cell islands, a revision field read from eight tie-cell pairs, and 10 ps more hold repair on input ports and macro data pins in the flow (Specification, sections Spare cells, Revision field and Hold margin). No function changes, and the locked testbench of release 1.0 judges that. This record covers trial K, which built the change to sign-off in the working checkout, the fix that followed it, run L, the first build of the release flow, and run M, the release run.
 
@@ -277,6 +277,18 @@ Run V is the release run of 95905ab, in a clean clone with an empty ``build/`` o
 - ``signoff run``: SIGNOFF PASS, 30 checks passed (``rebuilt``: the six committed views equal the rebuilt ones; ``record``: 19 figures equal to ``runs/signoff.csv``; ``routing``: 0 violations, opens and shorts); every figure equal to run U's but the RTL simulation's run time.
 - Own checks, all passing (``make signoff`` exit 0): trunk report at SS and FF (insertion 297.7 and 209.7 ps, skew 38.5 and 41.4 ps, 87.1 % gated, core enables +100.8 and +512.0 ps, write enables +339.3 and +652.8 ps), clock report, scan flush of 10 chains (12,660 flops, 136 spare flops not scanned), four-state reset (16 enables and the field 0x01 known, 12 flops resolved), SLVT share 16.55 % of 136,549 cells, review cases, idle power (6.244 mW with the gates closed, 68.172 mW workload, 11.478 mW standby), the floorplan check on the final design, ``make floorplan-faults`` (3 copies refused) and ``make routed-faults`` (2 copies refused).
 - ``make release`` from 08:41 to 09:04: SIGNOFF PASS, 30 checks, nothing open.
+
+Run Z: the later repair stage on release 1.2
+--------------------------------------------
+
+5acd029, 031b9c1 and d1a4f10 change the repair stage's inputs (the two checker runs, settled nets in the ECO's rounds). Run Z is ``make signoff NUM_CORES=11`` in the working checkout at d1a4f10 on run U's build, 10:55 to 11:54: the stages up to ``5_3_fillcell.odb`` were up to date, so the repair stage and every stage after it ran again. It is not a release run and did not start from an empty ``build/``.
+
+- Repair stage: the first checker run found 569 markers and the moved run 595; both found only the two markers of net25215 against VDD. The ECO's rounds routed net25215 again in 3 rounds, as in runs U and V (8 and 1 markers on the net after rounds 1 and 2, 8 held nets guarded, none after round 3). The final check found 566 and 593 markers and none that both runs share.
+- ``6_final.odb`` is run U's byte for byte (sha256 ``e07a993a``), as is ``5_3_fillcell.odb`` (``dcbb092f``); the GDS's bytes differ (``31647a18``) and were not compared further.
+- ``signoff run``: SIGNOFF PASS, 30 checks passed, ``record`` with 19 figures equal to ``runs/signoff.csv`` (setup 0.023728 ns, hold 0.007243 ns, 720,362 um, 30.609 mW) and ``rebuilt`` with the six committed views equal to the rebuilt ones.
+- Own checks, all passing (``make signoff`` exit 0): trunk report (insertion 297.7 and 209.7 ps, skew 38.5 and 41.4 ps, 87.1 % gated, core enables +100.8 and +512.0 ps, write enables +339.3 and +652.8 ps), scan flush of 10 chains, four-state reset, SLVT share 16.55 %, review cases, idle power (6.244 and 68.172 mW), the spare list, ``make floorplan-faults`` and ``make routed-faults`` refusing their copies.
+
+So the flow at d1a4f10 rebuilds release 1.2's routed database unchanged.
 
 CI time
 -------

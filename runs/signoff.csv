@@ -8,14 +8,14 @@ eco_trial,core_area_um2,35580.4
 eco_trial,die_area_um2,36742.2
 eco_trial,excepted_endpoints,1940
 eco_trial,exceptions,18
-eco_trial,hold_slack_ns,0.00733
+eco_trial,hold_slack_ns,0.007314
 eco_trial,max_delays_ns,1.111
 eco_trial,period_ns,1.111
 eco_trial,power_mw,30.6091
 eco_trial,setup_slack_ns,0.02373
 eco_trial,synth_cells,133085
 eco_trial,timed_endpoints,52305
-eco_trial,wire_length_um,720501
+eco_trial,wire_length_um,720500
 pulse_sequencer,bench_branch_latency_cycles,15
 pulse_sequencer,bench_cycles,17202
 pulse_sequencer,bench_engine_busy_pct,100

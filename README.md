@@ -8,9 +8,9 @@ The picture is the routed design of run U, the build of release 1.2 (`runs/relea
 
 ## Releases
 
-Release 1.2 is commit 95905ab. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs, each bit's wire reaching both ties so that a metal fix flips the bit by moving one via of V1, and more hold repair in the flow (10 ps more on input ports and macro data pins, and a global-route margin of 17 ps), so that hold at FF stays above +6.0 ps on the extracted design. A repair stage after detailed routing routes again each net that the router's checker marks off its tile edges. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run V signed it off from a clean clone with an empty `build/` on 11 threads: `make route` at 98b94ff, then `make signoff` at e646777, with the checkout moved to 95905ab before its `signoff run` (the later commits change no stage input: only the ECO stage's script at e646777, before that stage ran, and the views, recorded figures and pending list at 95905ab); SIGNOFF PASS, 30 checks, every own script passing, and `make release` (`runs/release_1_2.rst`, section Run V). Its databases equal run U's, the working checkout's build that gave the views and recorded figures, byte for byte (`6_final.odb`). An earlier build of release 1.2 at 46c8e42 (run M) also signed off; it routes each revision bit to one tie only, so a flip there changes M1 to M3 (run P), and 95905ab supersedes it.
+Release 1.2 is commit 95905ab. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs, each bit's wire reaching both ties so that a metal fix flips the bit by moving one via of V1, and more hold repair in the flow (10 ps more on input ports and macro data pins, and a global-route margin of 17 ps), so that hold at FF stays above +6.0 ps on the extracted design. A repair stage after detailed routing routes again each net that the router's checker marks off its tile edges. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. Run V signed it off from a clean clone with an empty `build/` on 11 threads: `make route` at 98b94ff, then `make signoff` at e646777, with the checkout moved to 95905ab before its `signoff run` (the later commits change no stage input: only the ECO stage's script at e646777, before that stage ran, and the views, recorded figures and pending list at 95905ab); SIGNOFF PASS, 30 checks, every own script passing, and `make release` (`runs/release_1_2.rst`, section Run V). Its databases equal run U's, the working checkout's build that gave the views and recorded figures, byte for byte (`6_final.odb`). The later commits change the marker rule of the repair stage (see below); with them the stages from marker repair on rebuilt run U's `6_final.odb` byte for byte and signed it off again (run Z, `make signoff` at d1a4f10 in the working checkout, SIGNOFF PASS, 30 checks, every own script passing; `runs/release_1_2.rst`, section Run Z). An earlier build of release 1.2 at 46c8e42 (run M) also signed off; it routes each revision bit to one tie only, so a flip there changes M1 to M3 (run P), and 95905ab supersedes it.
 
-The metal-only ECO stage was tried on release 1.2's routed databases (`make eco-trial`, `runs/eco_trial.rst`): run P on 46c8e42's raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks. Run W repeated the trial on 95905ab's database: the two revision flips changed V1 alone, 135,613 untouched nets kept their wiring, the bench case passed on the ECO's netlist, and its sign-off passed 28 checks (setup +23.7 ps, hold +7.3 ps) but failed `routing` and `drc` at one place, a corner-spacing marker between a new wire and a held net that the ECO's own check had taken for a marker on the router checker's tile edges (`signoff/pending`, `runs/eco_trial.rst`, section Run W). The trial is not released.
+The metal-only ECO stage was tried on release 1.2's routed databases (`make eco-trial`, `runs/eco_trial.rst`): run P on 46c8e42's raised the revision field to 2 and added a status flag built from 10 spare cells of one island, kept the wiring of every untouched net, and its own `signoff run` (signoff/eco_trial.toml: the locked limits, the patched RTL and bench, and a `[frozen]` comparison with the released database) gave SIGNOFF PASS, 31 checks. Run W repeated the trial on 95905ab's database and failed `routing` and `drc` at one corner-spacing marker between a new wire and a held net, which the ECO's own check had left out as a marker on the router checker's tile edges. From 5acd029 the checks judge every marker that two checker runs, the second with its tiles moved by 1.14 um, both find; with that alone the routing rounds did not converge (run X), and from 031b9c1 a round routes again only the changed nets in markers and holds the others with their last wiring. Run Y, the trial of record on 95905ab's database, routed in 7 rounds, the two revision flips changed V1 alone, 135,613 untouched nets kept their wiring, 23 nets were rerouted (4 of them held nets released as blockers), the bench case passed on the ECO's netlist, and its sign-off gave SIGNOFF PASS, 31 checks (setup +23.7 ps, hold +7.3 ps; `runs/eco_trial.rst`, section Run Y). The trial is not released.
 
 Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the configuration registers, so that idle power with every gate closed falls from 21.06 to 6.30 mW at TT. Run J signed it off with one `make signoff` from a clean clone and `make release` (`runs/release_1_1.rst`).
 
@@ -20,7 +20,7 @@ The repository carries no tags, so releases are named by their commits. To build
 
 ## Targets and results
 
-Every figure in the Release 1.2 column comes from run V, the release run from a clean clone (`build/signoff/full`, `build/own_checks`); run U in the working checkout gave the same recorded figures (setup 0.023728 ns, hold 0.007243 ns, 720,362 um of wire, 30.609 mW), which `runs/signoff.csv` holds. Release 1.1's figures come from run J.
+Every figure in the Release 1.2 column comes from run V, the release run from a clean clone (`build/signoff/full`, `build/own_checks`); run U in the working checkout gave the same recorded figures (setup 0.023728 ns, hold 0.007243 ns, 720,362 um of wire, 30.609 mW), which `runs/signoff.csv` holds, and run Z at d1a4f10 gave them again on the same database. Release 1.1's figures come from run J.
 
 | Target | Bound | Release 1.2 (run V) | Release 1.1 (run J) |
 |---|---|---|---|
@@ -57,13 +57,13 @@ The power figures come from `scripts/idle_power`, the others from `signoff` and 
 
 ## Status
 
-Closed: release 1.2 at 95905ab with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run V) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, and in 17 min 13 s on a clean clone holding the same files as bb43286 (the flow half 1,033 s, the RTL and bench half 363 s), while a sign-off run shared the machine; no script that CI runs changed after bb43286, and CI was not run again at 95905ab; the metal-only ECO trial on 46c8e42's database (run P): 32 nets rerouted, 133,864 untouched nets equal to the base, 10 spare cells in use, the bench case passing on the ECO's netlist and SIGNOFF PASS on `signoff/eco_trial.toml` (`runs/eco_trial.rst`).
+Closed: release 1.2 at 95905ab with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run V) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, and in 17 min 13 s on a clean clone holding the same files as bb43286 (the flow half 1,033 s, the RTL and bench half 363 s), while a sign-off run shared the machine; no script that CI runs changed after bb43286, and CI was not run again at 95905ab; the metal-only ECO trial on 95905ab's database (run Y): 7 routing rounds, 23 nets rerouted, 135,613 untouched nets equal to the base, the two revision flips changing V1 alone, the bench case passing on the ECO's netlist and SIGNOFF PASS, 31 checks, on `signoff/eco_trial.toml` (`runs/eco_trial.rst`), as run P had on 46c8e42's database; the flow of d1a4f10 rebuilding release 1.2's routed database byte for byte from marker repair on, with SIGNOFF PASS and every own script passing (run Z).
 
 Open and known limits:
 
-- The ECO trial on 95905ab's database (run W) failed sign-off's `routing` and `drc` (M2.S.6) on one corner-spacing marker on M2 (`eco_core_reset_seen` against the held `net23363` at (169.553, 56.907) um), about 0.02 um from an edge of the router checker's tiles, which the ECO's check leaves out within 0.05 um. The tile-edge rule comes from run U's markers and can hide a real marker next to an edge; the same rule decides what the flow's marker repair stage routes again, and sign-off's `routing` passed on the release (run V) (`signoff/pending`, `runs/eco_trial.rst`, section Run W).
-- ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4 (`runs/eco_trial.rst`).
-- The router's checker lists 566 markers on release 1.2's routed database, all of them within 0.05 um of the edges of its tiles (lines every 3.99 um, from 1.995 um), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile edges were found from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
+- Marker rule: release 1.2 (95905ab) left out a router marker within 0.05 um of the checker's tile edges, a rule read from run U's markers, which hid a real marker in the ECO trial of run W. From 5acd029 the repair stage and the ECO's check run the checker twice, the second time with the tiles moved by 1.14 um, and judge each marker that both runs find; on release 1.2's databases both rules judge the same markers (run Z rebuilt the release's database unchanged), and the trial of run Y passed sign-off with the new rule. A marker found by one run alone on its own tile edges is still left out unread (`doc/flow.rst`, section Marker repair; `runs/eco_trial.rst`, section Two checker runs).
+- ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4; in runs W and Y `_007545_` lost its 16.7 um of M5, so V4 and M5 changed (`runs/eco_trial.rst`).
+- The router's checker lists 566 markers on release 1.2's routed database with its tiles in place and 593 with them moved, none of them found by both runs, each within 0.1 um of its own run's tile edges (0.039 and 0.050 um at most), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines come from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck, beyond sign-off's 79 windows (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
 - CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit; the stop at a243966, whose CI scripts are the same, reported 953 s. The cause of the slow run is not known; `make ci` prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
 - Hold at FF is +7.2 ps, 1.2 ps above the target, on a register path of the scan chain (`u_config.library_write_data[20]` to `u_config.qubit_enable[8]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the flow's extraction with the earlier 15 ps global-route margin, so a new route can take a picosecond either way; the 17 ps margin costs 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
@@ -73,7 +73,7 @@ Open and known limits:
 - The plain four-state simulation leaves the fetch gate's enable unknown after reset, from fetch read-pointer flops whose reset logic reads their own output on both branches. The four-state check resolves them exactly before it judges (`doc/verification.rst`, section Four-state reset), and the idle power benches start every flop at 0.
 - Two of the release 1.1 reviewer's expected effects were not reproduced: the ring reply moving by a `ring_clk` cycle (P1) and a replay after a short core reset with a registered reset term (P3). The faulty copies fail their benches by other effects (`doc/design_review.rst`).
 - Three surviving mutants are argued unobservable in `doc/verification.rst`.
-- The timing models were compared with flat timing on release 1.1 only (`doc/integration.rst`, section Timing model against flat timing).
+- The timing models were compared with flat timing on six arcs of release 1.2 (run Z): under the model's own conditions the setup arcs agree within 0.01 ps, and the model's clock-to-output is 8.3 ps (SS) and 4.5 ps (FF) optimistic on `drive_0_i[0]`, against 0.6 to 1.8 ps on the other two outputs and 1.2 ps on release 1.1; the cause was not read. Hold arcs and the other ports were not compared (`doc/integration.rst`, section Timing model against flat timing).
 
 ## Using it
 
