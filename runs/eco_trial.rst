@@ -163,7 +163,7 @@ After run W, probe scripts outside the repository ran the router's checker (``dr
      - 0
      - 0.039 um (first), 0.050 um (moved)
 
-A real fault does not depend on where the tiles are cut, and the two runs' edges lie 1.14 um apart, so 5acd029 judges each marker that both runs find and leaves out one that a single run finds within 0.1 um of its own edges (``flow/scripts/router_tiles.tcl``, used by the repair stage and by the ECO's check after the splice). ``metal_eco_check.tcl`` of 5acd029 on run W's ``5_route.odb`` with its 27 checked nets failed, naming the corner-spacing marker (found by both runs) and leaving out 83 single-run markers on tile edges. The distance rule alone had passed the same database. On release 1.2's databases the two rules judge the same markers.
+A real fault does not depend on where the tiles are cut, and the two runs' edges lie 1.14 um apart, so 5acd029 judges each marker that both runs find and leaves out one that a single run finds within 0.1 um of its own edges (``flow/scripts/router_tiles.tcl``, used by the repair stage and by the ECO's check after the splice). ``metal_eco_check.tcl`` of 5acd029 on run W's ``5_route.odb`` with its 27 checked nets failed, naming the corner-spacing marker (found by both runs) and leaving out 83 single-run markers on tile edges. The distance rule alone had passed the same database. ``route_markers.tcl`` of 5acd029 with ``MARKER_EXPECT_NONE=1`` on run U's unrepaired ``5_3_fillcell.odb`` (11 threads, by hand after run Z) failed on the two net25215 markers that both runs find. ``metal_eco_def.py hold`` of 031b9c1 refused a settled list that names a net outside the changed nets (a probe on run X's files). On release 1.2's databases the two rules judge the same markers.
 
 Run X (8 threads)
 -----------------
