@@ -585,7 +585,7 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - -1.76
      - +0.63
 
-Under the model's conditions the setup arcs agree to within 0.01 ps. The clock-to-output arcs stay above the model by 0.6 to 1.8 ps on ``stream_tready`` and ``ring_out_data[0]``, and by 8.3 ps at the slow corner and 4.5 ps at the fast corner on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On release 1.1 (run I) that part was 0.7 to 1.2 ps on all three arcs; the wire from ``drive_0_i[0]``'s output buffer to its pin was not read on release 1.2, so the cause of the larger figure there is not known. Allow 8.5 ps on ``drive_0_i[0]``'s clock-to-output time in the slow model and 5 ps in the fast model beyond your derates, and treat the other drive outputs, which were not compared, alike. The driver part is negative on ``ring_in_data[0]`` and, at the fast corner, on ``meas_valid[0]`` and ``ring_out_data[0]``: a sharper transition at the clock pin than the data pin's can speed the capture clock more than the data. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late). On release 1.1 (run I) the differences were +5.9 to +30.0 ps on the same arcs.
+Under the model's conditions the setup arcs agree to within 0.01 ps. The clock-to-output arcs stay above the model by 0.6 to 1.8 ps on ``stream_tready`` and ``ring_out_data[0]``, and by 8.3 ps at the slow corner and 4.5 ps at the fast corner on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On release 1.1 (run I) that part was 0.7 to 1.2 ps on all three arcs. On release 1.2 the wire from ``drive_0_i[0]``'s output buffer (``output13357``, BUFx2) to its pin takes 5.98 ps at the slow corner without derate and without the drivers, with 2.5 fF of wire beside the 10 fF load, against 1.06 ps on ``ring_out_data[0]`` (a path report of the flat design, run by hand with the comparison's inputs); the rest of the 8.3 ps is the buffer's own delay into that wire. The buffer stands 13.0 um south and 2.3 um west of its pin (cell origin at (268.54, 99.09) um, pin at (270.89, 112.08) um), where ``ring_out_data[0]``'s stands 1.4 um from its own; why the placer left it there was not read, and the other drive outputs' buffers were not measured. Allow 8.5 ps on ``drive_0_i[0]``'s clock-to-output time in the slow model and 5 ps in the fast model beyond your derates, and treat the other drive outputs, which were not compared, alike. The driver part is negative on ``ring_in_data[0]`` and, at the fast corner, on ``meas_valid[0]`` and ``ring_out_data[0]``: a sharper transition at the clock pin than the data pin's can speed the capture clock more than the data. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late). On release 1.1 (run I) the differences were +5.9 to +30.0 ps on the same arcs.
 
 The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances were unchanged.
 

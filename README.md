@@ -73,7 +73,7 @@ Open and known limits:
 - The plain four-state simulation leaves the fetch gate's enable unknown after reset, from fetch read-pointer flops whose reset logic reads their own output on both branches. The four-state check resolves them exactly before it judges (`doc/verification.rst`, section Four-state reset), and the idle power benches start every flop at 0.
 - Two of the release 1.1 reviewer's expected effects were not reproduced: the ring reply moving by a `ring_clk` cycle (P1) and a replay after a short core reset with a registered reset term (P3). The faulty copies fail their benches by other effects (`doc/design_review.rst`).
 - Three surviving mutants are argued unobservable in `doc/verification.rst`.
-- The timing models were compared with flat timing on six arcs of release 1.2 (run Z): under the model's own conditions the setup arcs agree within 0.01 ps, and the model's clock-to-output is 8.3 ps (SS) and 4.5 ps (FF) optimistic on `drive_0_i[0]`, against 0.6 to 1.8 ps on the other two outputs and 1.2 ps on release 1.1; the cause was not read. Hold arcs and the other ports were not compared (`doc/integration.rst`, section Timing model against flat timing).
+- The timing models were compared with flat timing on six arcs of release 1.2 (run Z): under the model's own conditions the setup arcs agree within 0.01 ps, and the model's clock-to-output is 8.3 ps (SS) and 4.5 ps (FF) optimistic on `drive_0_i[0]`, against 0.6 to 1.8 ps on the other two outputs and 1.2 ps on release 1.1, most of it the 6.0 ps wire from the output buffer to the pin, which the model does not see. Hold arcs and the other ports were not compared (`doc/integration.rst`, section Timing model against flat timing).
 
 ## Using it
 
