@@ -201,7 +201,9 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/final.sha
 # Write the hand-off views and the spare cell list from the final database
 # Each corner and each mode is read in its own session, because with both
 # corners loaded write_timing_model gives the fast model the slow corner's
-# clock-to-output times. The mode sessions read the slow SPEF.
+# clock-to-output times. The early session reads the fast SPEF and sets the
+# fast model's clock-to-output tables to the earliest times. The mode
+# sessions read the slow SPEF.
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_ODB        ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS        ?= $(FLOW_RESULTS)/6_final.gds
@@ -212,12 +214,13 @@ WRITE_VIEWS = VIEW_ODB=$(abspath $(HANDOFF_ODB)) VIEW_OUT=$(abspath $(HANDOFF_DI
 
 .PHONY: handoff
 handoff: $(FLOW_STAMPS)/final.done
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR)_floored
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/pulse_sequencer.gds
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(WRITE_VIEWS) > $(FLOW_WORK_PATH)/handoff_$$corner.log 2>&1; \
-	  status=$$?; grep -h -e '^write_views:' -e '^read_corner:' -e 'ERROR' -e '^Error' $(FLOW_WORK_PATH)/handoff_$$corner.log; \
+	for session in slow fast early; do \
+	  case $$session in early) setting="VIEW_CORNER=fast VIEW_MODE=early" ;; *) setting="VIEW_CORNER=$$session" ;; esac; \
+	  env $$setting $(WRITE_VIEWS) > $(FLOW_WORK_PATH)/handoff_$$session.log 2>&1; \
+	  status=$$?; grep -h -e '^write_views:' -e '^read_corner: reading' -e 'ERROR' -e '^Error' $(FLOW_WORK_PATH)/handoff_$$session.log; \
 	  if [ $$status -ne 0 ]; then exit $$status; fi; \
 	done
 	for mode in func shift; do \

@@ -169,12 +169,12 @@ ECO_WRITE_VIEWS = VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_OUT=$(ECO_HANDOFF) VI
   FLOW_HOME=$(FLOW_HOME) $(OPENROAD_BATCH) $(FLOW_SCRIPTS)/write_views.tcl
 
 $(ECO_HANDOFF)/done: $(ECO_RESULTS)/6_final.gds $(FLOW_SCRIPTS)/write_views.tcl $(FLOW_ROOT)/scripts/spare_list.tcl
-	rm -rf $(ECO_HANDOFF)
+	rm -rf $(ECO_HANDOFF) $(ECO_HANDOFF)_floored
 	mkdir -p $(ECO_HANDOFF) $(ECO_LOGS)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/pulse_sequencer.gds
 	start=$$(date +%s); \
-	for session in slow fast func shift; do \
-	  case $$session in slow|fast) setting="VIEW_CORNER=$$session" ;; *) setting="VIEW_CORNER=slow VIEW_MODE=$$session" ;; esac; \
+	for session in slow fast early func shift; do \
+	  case $$session in slow|fast) setting="VIEW_CORNER=$$session" ;; early) setting="VIEW_CORNER=fast VIEW_MODE=early" ;; *) setting="VIEW_CORNER=slow VIEW_MODE=$$session" ;; esac; \
 	  env $$setting $(ECO_WRITE_VIEWS) > $(ECO_LOGS)/handoff_$$session.log 2>&1; \
 	  status=$$?; grep -h -e '^write_views:' -e 'ERROR' -e '^Error' $(ECO_LOGS)/handoff_$$session.log; \
 	  if [ $$status -ne 0 ]; then exit $$status; fi; \

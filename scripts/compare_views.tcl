@@ -91,9 +91,10 @@ proc port_load {constraints port} {
 }
 
 # Report the worst path of a selection as text
-proc path_report {args} {
+# delay is max for the latest path (setup) or min for the earliest (hold).
+proc path_report {delay args} {
   sta::redirect_string_begin
-  report_checks {*}$args -path_delay max -format full_clock_expanded -digits 4 -fields {slew}
+  report_checks {*}$args -path_delay $delay -format full_clock_expanded -digits 4 -fields {slew}
   set report [sta::redirect_string_end]
   if {[string first "data arrival time" $report] < 0} {
     error "compare_views: no path for $args"
@@ -123,17 +124,22 @@ proc report_line {lines text} {
   return $number
 }
 
-# Time an input to its setup check, from the port pin to the clock pin
+# Time an input to its setup or hold check, from the port pin to the clock pin
 # The drivers in front of both ports are left out, as the model leaves them
-# to the STA of the chip.
-proc flat_setup {port clock edge} {
-  set lines [path_report -${edge}_from [get_ports $port] -to [get_clocks $clock]]
+# to the STA of the chip. The figure is the check's constraint at the pins:
+# the register's setup or hold time plus the capture clock's latency from the
+# clock pin, less the data delay from the port pin (setup: data delay plus
+# setup time less latency). The clock uncertainty is left out, as the model
+# leaves it to the chip's constraints.
+proc flat_check {port clock edge check} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set lines [path_report $delay -${edge}_from [get_ports $port] -to [get_clocks $clock]]
   lassign [pin_point $lines $port] - port_time port_slew
   set capture [report_line $lines "data arrival time"]
   set data_time [lindex [regexp -inline {[-0-9.]+} [lindex $lines $capture]] 0]
   lassign [pin_point $lines $clock $capture] - clock_time clock_slew
-  set setup_line [lindex $lines [report_line $lines "library setup time"]]
-  set setup [expr {-[lindex $setup_line 0]}]
+  set library_line [lindex $lines [report_line $lines "library $check time"]]
+  set library_time [lindex $library_line 0]
 
   # The clock pin is the last pin before the uncertainty line
   set register_time ""
@@ -147,16 +153,46 @@ proc flat_setup {port clock edge} {
   if {$register_time eq ""} {
     error "compare_views: no register clock pin for $port"
   }
-  set figure [expr {($data_time - $port_time) - ($register_time - $clock_time) + $setup}]
+  set data_delay [expr {$data_time - $port_time}]
+  set latency [expr {$register_time - $clock_time}]
+  if {$check eq "setup"} {
+    # The report gives the setup time as a negative number
+    set figure [expr {$data_delay - $latency - $library_time}]
+  } else {
+    set figure [expr {$latency + $library_time - $data_delay}]
+  }
   return [list $figure $port_slew $clock_slew]
 }
 
 # Time a clock to an output, from the clock pin to the output pin
-proc flat_output {port clock edge} {
-  set lines [path_report -from [get_clocks $clock] -${edge}_to [get_ports $port]]
+# delay is max for the latest path or min for the earliest.
+proc flat_output {port clock edge delay} {
+  set lines [path_report $delay -from [get_clocks $clock] -${edge}_to [get_ports $port]]
   lassign [pin_point $lines $clock] - clock_time clock_slew
   lassign [pin_point $lines $port] - port_time
   return [list [expr {$port_time - $clock_time}] 0.0 $clock_slew]
+}
+
+# List the model's clock-to-output arcs as port and clock
+proc model_outputs {library} {
+  set outputs {}
+  set position 0
+  while {[regexp -start $position -indices {pin\("([^"]+)"\) \{} $library match name]} {
+    set port [string range $library {*}$name]
+    lassign [group_body $library [lindex $match 0]] body position
+    if {[string first "direction : output;" $body] < 0} {
+      continue
+    }
+    set timing_position 0
+    while {[set start [string first "timing() \{" $body $timing_position]] >= 0} {
+      lassign [group_body $body $start] timing timing_position
+      if {[string first "timing_type : rising_edge;" $timing] >= 0
+          && [regexp {related_pin : "([^"]*)";} $timing -> clock]} {
+        lappend outputs $port $clock
+      }
+    }
+  }
+  return $outputs
 }
 
 # Check the settings and the inputs
@@ -168,13 +204,21 @@ set design_odb [setting COMPARE_ODB build/pulse_sequencer/results/6_final.odb]
 set spef [setting COMPARE_SPEF build/handoff/pulse_sequencer_$corner.spef]
 set sdc [setting COMPARE_SDC views/pulse_sequencer_func.sdc]
 set model [setting COMPARE_LIB views/pulse_sequencer_$corner.lib]
+set drivers [setting COMPARE_DRIVERS 1]
+set ports [setting COMPARE_PORTS sample]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
+if {$drivers ni {0 1}} {
+  error "compare_views: COMPARE_DRIVERS is 0 or 1, not '$drivers'"
+}
+if {$ports ni {sample outputs}} {
+  error "compare_views: COMPARE_PORTS is sample or outputs, not '$ports'"
+}
 foreach path [list $design_odb $spef $sdc $model] {
   if {![file exists $path]} {
     error "compare_views: no file $path"
   }
 }
-puts "compare_views: $corner corner, model $model, flat $design_odb with $spef and $sdc"
+puts "compare_views: $corner corner, model $model, flat $design_odb with $spef and $sdc, drivers $drivers, ports $ports"
 
 # Read the model and the output loads of the constraints
 set channel [open $model r]
@@ -184,23 +228,44 @@ set channel [open $sdc r]
 set constraints [read $channel]
 close $channel
 
-set arcs {
-  lnk_clk  setup  stream_tdata[0]
-  lnk_clk  output stream_tready
-  core_clk setup  meas_valid[0]
-  core_clk output drive_0_i[0]
-  ring_clk setup  ring_in_data[0]
-  ring_clk output ring_out_data[0]
+# Choose the arcs
+# The sample takes one input and one output of each clock. Each input is
+# compared on its setup and hold checks, each output on its clock-to-output
+# time against the latest (max) and the earliest (min) flat path, since the
+# model has one table for both.
+if {$ports eq "sample"} {
+  set arcs {
+    lnk_clk  setup  stream_tdata[0]
+    lnk_clk  hold   stream_tdata[0]
+    lnk_clk  max    stream_tready
+    lnk_clk  min    stream_tready
+    core_clk setup  meas_valid[0]
+    core_clk hold   meas_valid[0]
+    core_clk max    drive_0_i[0]
+    core_clk min    drive_0_i[0]
+    ring_clk setup  ring_in_data[0]
+    ring_clk hold   ring_in_data[0]
+    ring_clk max    ring_out_data[0]
+    ring_clk min    ring_out_data[0]
+  }
+} else {
+  set arcs {}
+  foreach {port clock} [model_outputs $library] {
+    lappend arcs $clock max $port $clock min $port
+  }
+  if {[llength $arcs] == 0} {
+    error "compare_views: the model has no clock-to-output arc"
+  }
 }
 
 # Take each arc's figures from the model
-# Setup checks are scalar. Clock-to-output tables are read at the port's
-# load in the constraints.
+# Setup and hold checks are scalar. Clock-to-output tables are read at the
+# port's load in the constraints.
 set results {}
 foreach {clock kind port} $arcs {
   foreach edge {rise fall} {
-    if {$kind eq "setup"} {
-      set timing [model_timing $library $port $clock setup_rising]
+    if {$kind in {setup hold}} {
+      set timing [model_timing $library $port $clock ${kind}_rising]
       set load 0.0
       set figure [model_value $timing ${edge}_constraint 0.0]
     } else {
@@ -214,10 +279,21 @@ foreach {clock kind port} $arcs {
 puts "compare_views: read [dict size $results] model figures"
 
 # Read the flat design
+# Without drivers, set_driving_cell is stubbed while the constraints are read,
+# as write_views.tcl does when it writes the model, so that the flat design is
+# timed under the model's own conditions.
 source [file join [file dirname [file normalize [info script]]] .. flow scripts read_corner.tcl]
 read_db $design_odb
 read_spef $spef
+if {!$drivers} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+}
 read_sdc $sdc
+if {!$drivers} {
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+}
 puts "compare_views: flat design read"
 
 # Time each arc on the flat design, with and without the derates
@@ -228,10 +304,10 @@ foreach derated {1 0} {
   foreach key [dict keys $results] {
     lassign $key kind port edge
     set clock [dict get $results $key clock]
-    if {$kind eq "setup"} {
-      lassign [flat_setup $port $clock $edge] figure port_slew clock_slew
+    if {$kind in {setup hold}} {
+      lassign [flat_check $port $clock $edge $kind] figure port_slew clock_slew
     } else {
-      lassign [flat_output $port $clock $edge] figure port_slew clock_slew
+      lassign [flat_output $port $clock $edge $kind] figure port_slew clock_slew
     }
     set name [expr {$derated ? "flat" : "plain"}]
     dict set results $key $name $figure
@@ -241,17 +317,43 @@ foreach derated {1 0} {
 }
 
 # Print the comparison
+# The difference is the flat figure less the model's. The model is optimistic
+# where the difference is positive on a setup, hold or latest clock-to-output
+# figure, and where it is negative on an earliest clock-to-output figure,
+# which the chip's hold check reads from the same table.
+set worst {}
 foreach key [dict keys $results] {
   lassign $key kind port edge
   set result [dict get $results $key]
   set clock [dict get $result clock]
   set model_figure [dict get $result model]
   set flat_figure [dict get $result flat]
+  set plain_figure [dict get $result plain]
   set difference [expr {$flat_figure - $model_figure}]
+  set plain_difference [expr {$plain_figure - $model_figure}]
+  set sign [expr {$kind eq "min" ? -1.0 : 1.0}]
+  set optimism [expr {$sign * $plain_difference}]
+  set verdict [expr {$optimism > 0.0 ? "model optimistic" : "model pessimistic"}]
   set share [expr {abs($model_figure) < 1.0 ? "n/a" : [format "%+.1f %%" [expr {100.0 * $difference / abs($model_figure)}]]}]
-  set label [expr {$kind eq "setup" ? "$port $edge setup to $clock" : "$clock to $port $edge"}]
-  puts [format "compare_views: %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps (%s), flat without derate %.2f ps, load %.2f fF, flat slew %.2f ps at the port and %.2f ps at %s" \
+  switch -- $kind {
+    setup { set label "$port $edge setup to $clock" }
+    hold { set label "$port $edge hold to $clock" }
+    max { set label "$clock to $port $edge, latest" }
+    min { set label "$clock to $port $edge, earliest" }
+  }
+  puts [format "compare_views: %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps (%s), flat without derate %.2f ps, difference without derate %+.2f ps (%s by %.2f ps), load %.2f fF, flat slew %.2f ps at the port and %.2f ps at %s" \
     $corner $label $model_figure $flat_figure $difference $share \
-    [dict get $result plain] [dict get $result load] [dict get $result port_slew] [dict get $result clock_slew] $clock]
+    $plain_figure $plain_difference $verdict [expr {abs($optimism)}] \
+    [dict get $result load] [dict get $result port_slew] [dict get $result clock_slew] $clock]
+  if {![dict exists $worst $kind] || $optimism > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $optimism $label]
+  }
+}
+
+# Print the largest optimism without derate of each kind of arc
+foreach kind [lsort [dict keys $worst]] {
+  lassign [dict get $worst $kind] optimism label
+  puts [format "compare_views: %s worst %s arc without derate: %s, model %s by %.2f ps" \
+    $corner $kind $label [expr {$optimism > 0.0 ? "optimistic" : "pessimistic"}] [expr {abs($optimism)}]]
 }
 puts "compare_views: $corner done"

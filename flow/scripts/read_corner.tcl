@@ -23,6 +23,45 @@ foreach lib $corner_libs {
     error "read_corner: no library $lib"
   }
 }
+# Floor the standard cells' pin capacitances at their minimum
+# With floor_dir set, each standard-cell library is read from a copy in that
+# folder whose rise and fall capacitance ranges are narrowed to their lower
+# end. OpenSTA times the latest (max) paths with the upper end of each range
+# and the earliest (min) paths with the lower end, so the copy makes the
+# latest paths equal the earliest ones. The hand-off views use it to write
+# the earliest clock-to-output times (write_views.tcl, early mode).
+if {[info exists floor_dir] && $floor_dir ne ""} {
+  file mkdir $floor_dir
+  set floored_libs {}
+  foreach lib $corner_libs {
+    if {[string match "*/asap7sc7p5t_*" $lib]} {
+      set channel [open $lib rb]
+      set text [read $channel]
+      close $channel
+      if {[file extension $lib] eq ".gz"} {
+        set text [zlib gunzip $text]
+      }
+      set pattern {(rise|fall)_capacitance_range \(\s*([-0-9.eE+]+)\s*,\s*[-0-9.eE+]+\s*\)}
+      set count [regsub -all $pattern $text {\1_capacitance_range (\2, \2)} text]
+      if {$count == 0} {
+        error "read_corner: $lib has no capacitance range to floor"
+      }
+      set copy [file join $floor_dir [file rootname [file tail $lib]]]
+      if {[file extension $lib] ne ".gz"} {
+        set copy [file join $floor_dir [file tail $lib]]
+      }
+      set channel [open $copy wb]
+      puts -nonewline $channel $text
+      close $channel
+      puts "read_corner: [file tail $copy] with $count capacitance ranges floored"
+      lappend floored_libs $copy
+    } else {
+      lappend floored_libs $lib
+    }
+  }
+  set corner_libs $floored_libs
+}
+
 puts "read_corner: reading [llength $corner_libs] libraries of the $corner corner ($corner_tag)"
 foreach lib $corner_libs {
   read_liberty $lib
