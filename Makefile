@@ -78,7 +78,8 @@ ci:
 ci-checks:
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci && \
-	  scripts/review_cases --faults; \
+	  scripts/review_cases --faults && \
+	  tclsh tests/cases/early_merge.tcl; \
 	status=$$?; echo "ci: RTL and bench checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-flow:

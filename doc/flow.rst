@@ -67,7 +67,7 @@ The checks have targets of their own:
    * - ``make review-cases``
      - ``scripts/review_cases --faults``, the review benches P1 to P3 at RTL, each also on its faulty copy
    * - ``make ci``
-     - the RTL and bench checks and the review cases beside synthesis, placement, the early sign-off and the floorplan check
+     - the RTL and bench checks, the review cases and the early merge test (``tests/cases/early_merge.tcl``, see Hand-off views) beside synthesis, placement, the early sign-off and the floorplan check
    * - ``make signoff``
      - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the review cases, the idle power with its limits (``scripts/idle_power``) and the floorplan check on the final design, ``make floorplan-faults`` and ``make routed-faults``. Every check runs even when one before it fails.
    * - ``make record``
@@ -377,7 +377,7 @@ Clock report
 Hand-off views
 --------------
 
-``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS, runs ``flow/scripts/write_views.tcl`` in four OpenROAD sessions and writes the list of spare cells by island (``scripts/spare_list.tcl``, ``pulse_sequencer_spares.txt``). A spare gate or flop whose output drives a load, as after a metal-only ECO, is marked ``in use``. The list script fails, and writes no list, when a spare cell is not fixed, an island's kit is incomplete or a spare flop's clock pin reaches no clock port.
+``make handoff`` builds the views from ``6_final.odb`` after the final stage. It empties ``build/handoff``, copies the GDS, runs ``flow/scripts/write_views.tcl`` in five OpenROAD sessions and writes the list of spare cells by island (``scripts/spare_list.tcl``, ``pulse_sequencer_spares.txt``). A spare gate or flop whose output drives a load, as after a metal-only ECO, is marked ``in use``. The list script fails, and writes no list, when a spare cell is not fixed, an island's kit is incomplete or a spare flop's clock pin reaches no clock port.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +391,9 @@ Hand-off views
    * - fast
      - FF libraries, ``6_final.odb``
      - fast SPEF, fast Liberty
+   * - early
+     - FF libraries with each pin's capacitance range floored at its lower end (copies in ``build/handoff_floored``), ``6_final.odb``, fast SPEF
+     - the clock-to-output groups of the fast Liberty
    * - func
      - SS libraries, ``6_final.odb``, slow SPEF
      - functional SDC
@@ -399,6 +402,8 @@ Hand-off views
      - shift SDC
 
 Each corner has a session of its own, because with both corners loaded ``write_timing_model`` gives the fast model the slow corner's clock-to-output times. The timing sessions read ``func.sdc`` with ``set_driving_cell`` stubbed out, since the model would otherwise count the port driver into every arc from that port. Both corners are extracted with model index 0 of the platform's ``rcx_patterns.rules``, which holds a single RC model.
+
+``write_timing_model`` takes every clock-to-output table from the latest arrival at the output. OpenSTA times the latest paths with the upper end of each pin's capacitance range in the kit's Liberty and the earliest paths with the lower end, so at FF the earliest arrival came up to 12.6 ps below the fast model's table on release 1.2's database (``drive_1_q[10]``), and the chip's hold check, which reads the same table, would have missed that much (Integration, section Timing model against flat timing). The early session reads run-time copies of the FF standard-cell libraries whose rise and fall capacitance ranges are narrowed to their lower end, so that its latest arrival is the earliest one, writes a model and puts its clock-to-output groups into the fast Liberty in place of the fast session's, pin by pin and clock by clock. It fails when the two models do not list the same groups; ``tests/cases/early_merge.tcl``, which ``make ci`` runs with ``tclsh``, merges the committed fast Liberty with itself (every group replaced, the result unchanged) and with copies lacking one output's group on either side, which must be refused. The setup and hold checks, the clock tree paths and the pin capacitances of the fast Liberty stay those of the fast session; ``write_timing_model`` takes the largest margin over the block's paths for both checks. The slow Liberty keeps the latest times, for setup.
 
 Each session prints ``write_views:`` lines and keeps its log in ``build/pulse_sequencer/handoff_<session>.log``. A session stops with an error, and ``make`` with it, when a setting, library or database is missing, when the database has no routed wires, or when a view comes out empty.
 
@@ -421,7 +426,7 @@ Each session prints ``write_views:`` lines and keeps its log in ``build/pulse_se
      - ``extract``
      - ``placement`` times an unrouted database on the placement estimate and writes no SPEF
 
-You can run one session by hand. ``VIEW_CORNER`` (``slow`` or ``fast``) chooses the libraries, and ``VIEW_MODE`` (``func`` or ``shift``) makes the session write that mode's SDC in place of the corner's timing views:
+You can run one session by hand. ``VIEW_CORNER`` (``slow`` or ``fast``) chooses the libraries, ``VIEW_MODE`` (``func`` or ``shift``) makes the session write that mode's SDC in place of the corner's timing views, and ``VIEW_MODE=early`` with ``VIEW_CORNER=fast`` runs the early session after the fast one:
 
 .. code-block:: sh
 
@@ -429,7 +434,7 @@ You can run one session by hand. ``VIEW_CORNER`` (``slow`` or ``fast``) chooses 
    VIEW_OUT=build/handoff VIEW_CORNER=fast \
      openroad -exit -no_init -threads 4 flow/scripts/write_views.tcl
 
-The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which any standalone OpenROAD script can source after setting ``corner`` and ``flow_home``.
+The libraries of a corner are read by ``flow/scripts/read_corner.tcl``, which any standalone OpenROAD script can source after setting ``corner`` and ``flow_home``; with ``floor_dir`` set as well, it writes the floored copies of the standard-cell libraries there and reads those, and it fails when a library has no capacitance range to floor.
 
 Metal-only ECO
 --------------
@@ -472,7 +477,7 @@ The stages run in this order. Each prints ``metal_eco:`` lines with its run time
    * - ``make eco-compare``
      - ``metal_eco_def.py compare``: every untouched net's wiring, the cells, the pins and the supply wiring against the base DEF, the layers the changed nets use and, apart, the layers the flipped revision pairs change
    * - ``make eco-handoff``
-     - the four view sessions of ``make handoff`` and the spare list, on the ECO's database
+     - the five view sessions of ``make handoff`` and the spare list, on the ECO's database
    * - ``make eco-bench-netlist``
      - the bench case on the ECO's hand-off netlist
    * - ``make eco-views``, ``make eco-signoff``

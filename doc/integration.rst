@@ -6,7 +6,7 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view in ``views/`` and the figures of the Status section come from release 1.2 at 95905ab: run U, the flow in the working checkout on 11 threads, wrote the views and the recorded figures, and run V, one ``make signoff`` from a clean clone with an empty ``build/``, rebuilt views equal to them and the same recorded figures, and ``make release`` passed. The timing-model comparison comes from run Z on release 1.2's own database. The other tables of release 1.2 (ports, pins, loads) come from runs L and M of the earlier build at 46c8e42, whose routing differs from 95905ab's (2,086 hold buffers against 342, and the revision wires), and were not measured again; they are marked so. Figures marked run I or run J come from release 1.1 and were not measured again. When the design is run again, the tables are refreshed from the new run.
+Every view in ``views/`` and the figures of the Status section come from release 1.2's routed database, which runs U, V and Z built byte for byte alike (``6_final.odb``, sha256 ``e07a993a``). Run U, the flow in the working checkout on 11 threads, wrote the LEF, the slow timing model, both SDC files and the spare cell list, and run V, one ``make signoff`` from a clean clone of 95905ab with an empty ``build/``, rebuilt views equal to them. The fast timing model is the one that the hand-off of 6b002e9 writes, with the earliest clock-to-output times, from run Z's database; 95905ab's fast model had the latest times and is superseded. The timing-model comparisons come from run AB on that database, and the clock, pin, scan and supply tables from the release's LEF, timing models, placement log and run Z's sign-off run. Figures marked run I or run J come from release 1.1 and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -14,13 +14,15 @@ Every view in ``views/`` and the figures of the Status section come from release
    * - Item
      - Source
    * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
-     - run U in the working checkout (33e2a1d to 95905ab), repeated by run V from a clean clone of 95905ab with databases equal byte for byte
-   * - Views in ``views/`` (LEF, both timing models, both SDC files and the spare cell list)
+     - run U in the working checkout (33e2a1d to 95905ab), repeated by run V from a clean clone of 95905ab, and from marker repair on by run Z at d1a4f10, with databases equal byte for byte
+   * - Views in ``views/`` (LEF, slow timing model, both SDC files and the spare cell list)
      - copied from run U's ``build/handoff``
+   * - Fast timing model in ``views/``
+     - written by the hand-off sessions of 6b002e9 from run Z's database
    * - Whole sign-off run and own checks on that GDS and database
-     - run V's ``make signoff`` and ``make release``
-   * - Port, pin and load tables and the timing-model comparison below
-     - runs L and M at 46c8e42, not measured again
+     - run V's ``make signoff`` and ``make release``; run Z's ``make signoff``
+   * - Clock, pin, scan and supply tables, and the timing-model comparison below
+     - release 1.2's LEF and timing models, run U's placement log, run Z's sign-off run, run AB
 
 Views
 -----
@@ -47,7 +49,7 @@ Views
      - extracted parasitics
      - SS, FF
    * - ``pulse_sequencer_slow.lib``, ``pulse_sequencer_fast.lib``
-     - timing model in the functional mode
+     - timing model in the functional mode; clock-to-output tables at the latest arrival (slow) and at the earliest (fast)
      - SS, FF
    * - ``pulse_sequencer_func.sdc``
      - functional constraints
@@ -72,7 +74,7 @@ Pins
 
 Each pin's layer runs across its edge. Pins on the west and east edges alternate between M4 and M6, and pins on the south edge between M5 and M7. The north edge has no pin. Every pin is 0.192 um deep. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, and neighbouring pins are 0.480 um apart. The tables give positions of pin centres in block coordinates, along the edge from its south end (west and east edges) or its west end (south edge). The pins are those of release 1.0.
 
-.. list-table:: Pins by edge (run I, LEF)
+.. list-table:: Pins by edge (release 1.2, LEF)
    :header-rows: 1
 
    * - Edge
@@ -91,7 +93,7 @@ Each pin's layer runs across its edge. Pins on the west and east edges alternate
      - 0
      -
 
-.. list-table:: Pin positions (run I, LEF)
+.. list-table:: Pin positions (release 1.2, LEF)
    :header-rows: 1
 
    * - Ports
@@ -130,14 +132,14 @@ Routing over the block
 
 The block's LEF blocks every layer that the block uses and leaves the layers above free. The chip's M8 supply straps must cross the block at the feed rows given under Power.
 
-.. list-table:: Layers over the block (run I)
+.. list-table:: Layers over the block (release 1.2, LEF and run Z's sign-off run)
    :header-rows: 1
 
    * - Layers
      - Over the block
      - Source
    * - M1 to M7
-     - blocked from the south edge up to 135.095 um, the top of the block's highest wire, against a die height of 135.54 um (135.167 um in release 1.0)
+     - blocked from the south edge up to 135.167 um, the top of the block's highest wire, against a die height of 135.54 um (135.095 um in release 1.1, 135.167 um in release 1.0)
      - LEF obstruction, which covers the shapes of the routed database
    * - M8, M9
      - free, no wire of the block
@@ -152,7 +154,7 @@ Each clock enters at its port and is buffered inside the block. ``core_clk`` and
 
 Release 1.1 gates the write clock of each stream buffer. Inside the block, ``lnk_clk`` now runs through a root buffer and then through one of eight write-clock gates or into the ungated ``lnk_clk`` tree. The port registers of the stream port are on the ungated tree, as before, and you balance the chip's ``lnk_clk`` against the mean arrival as for the other clocks. Nothing changes at the pins. The ``lnk_clk`` port, its budgets and the stream protocol are those of release 1.0, and only the insertion delay and the pin capacitance of ``lnk_clk`` have moved.
 
-.. list-table:: Clock ports (run I, LEF and timing models)
+.. list-table:: Clock ports (release 1.2, LEF and timing models)
    :header-rows: 1
 
    * - Clock
@@ -166,7 +168,7 @@ Release 1.1 gates the write clock of each stream buffer. Inside the block, ``lnk
      - 67.788
      - 1111 ps
      - 10 ns
-     - 2.61, 3.11
+     - 2.63, 3.12
    * - ``lnk_clk``
      - west, M6
      - 67.280
@@ -178,9 +180,9 @@ Release 1.1 gates the write clock of each stream buffer. Inside the block, ``lnk
      - 163.596
      - 10 ns
      - 10 ns
-     - 5.31, 5.81
+     - 6.82, 7.31
 
-.. list-table:: Insertion delay of the rising edge, in ps (run I)
+.. list-table:: Insertion delay of the rising edge, in ps (release 1.2: timing models and run Z's sign-off run)
    :header-rows: 1
 
    * - Clock
@@ -191,30 +193,30 @@ Release 1.1 gates the write clock of each stream buffer. Inside the block, ``lnk
      - Mean register arrival SS
      - Mean register arrival FF
    * - ``core_clk``
-     - 218.3
-     - 283.5
-     - 145.2
-     - 202.8
-     - 252.2
-     - 169.5
+     - 221.1
+     - 273.4
+     - 147.0
+     - 195.1
+     - 253.6
+     - 170.2
    * - ``lnk_clk``
-     - 120.8
-     - 156.0
-     - 79.0
-     - 102.6
-     - 150.6
-     - 97.2
+     - 121.5
+     - 152.7
+     - 79.3
+     - 101.8
+     - 149.6
+     - 96.7
    * - ``ring_clk``
-     - 41.7
-     - 52.8
-     - 28.7
-     - 39.1
-     - 63.2
-     - 41.6
+     - 46.9
+     - 56.5
+     - 33.6
+     - 41.5
+     - 70.4
+     - 45.3
 
-The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that run I's sign-off run measured over each clock's registers, with the macros left out, in the functional mode. The registers at the ports sit close to that mean:
+The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fast.lib``. The mean arrival is the one that run Z's sign-off run measured over each clock's registers, with the macros left out, in the functional mode. On release 1.1 (run I) the mean arrivals were 252.2, 150.6 and 63.2 ps at SS and 169.5, 97.2 and 41.6 ps at FF. The registers at the ports sit close to that mean:
 
-.. list-table:: Skew of the port registers against the mean arrival (run I, sign-off run)
+.. list-table:: Skew of the port registers against the mean arrival (release 1.2, run Z's sign-off run)
    :header-rows: 1
 
    * - Clock
@@ -224,18 +226,18 @@ The model columns are from ``pulse_sequencer_slow.lib`` and ``pulse_sequencer_fa
      - Limit, functional
    * - ``core_clk``
      - 136
-     - 23.3 ps
-     - 29.1 ps
+     - 18.3 ps
+     - 22.6 ps
      - 55.55 ps
    * - ``lnk_clk``
      - 73
-     - 11.8 ps
-     - 9.0 ps
+     - 12.0 ps
+     - 9.3 ps
      - 80 ps
    * - ``ring_clk``
      - 68
-     - 4.6 ps
-     - 5.5 ps
+     - 3.5 ps
+     - 3.5 ps
      - 500 ps
 
 Chain 8 is stitched by location, so the register behind ``scan_in[8]`` is a write pointer on a write gate's tree. It is the ``lnk_clk`` port register farthest from the mean.
@@ -357,7 +359,7 @@ Scan
 
 Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates and the write-clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (run L, scan stitching in the placement log)
+.. list-table:: Scan chains (release 1.2, scan stitching in run U's placement log)
    :header-rows: 1
 
    * - Chains
@@ -376,7 +378,7 @@ Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and
      - ``ring_clk``
      - 75
 
-A scan flush of all ten chains, 12,660 flops, passed on run L's routed design. The 136 spare flops are plain flops on no chain.
+A scan flush of all ten chains, 12,660 flops, passed on release 1.2's routed design (run Z). The 136 spare flops are plain flops on no chain.
 
 Spare cells and revision field
 ------------------------------
@@ -388,14 +390,14 @@ The low byte of ``RING_ID`` is the revision field, 0x01 in release 1.2, so the r
 Hold margin kept for the chip
 -----------------------------
 
-The block keeps at least 6.0 ps of hold slack at FF in both modes on its own extracted design, on register and port paths alike, because flat chip timing usually reads hold inside a block a few picoseconds worse than the block alone. Inside the block the flow repairs hold with 10 ps more margin on every input port and at every macro data pin than on other paths (Specification, section Hold margin). The views and the SDC files keep the specification's port budgets, without that margin, so your STA sees the block's real hold slack at its ports.
+The block keeps at least 6.0 ps of hold slack at FF in both modes on its own extracted design, on register and port paths alike, because flat chip timing usually reads hold inside a block a few picoseconds worse than the block alone. Inside the block the flow repairs hold with 10 ps more margin on every input port and at every macro data pin than on other paths (Specification, section Hold margin). The views and the SDC files keep the specification's port budgets, without that margin, so your STA sees the block's real hold slack at its ports. The timing models' checks carry none of the block's on-chip variation, so when you time the block by its models, allow the figures of Timing model against flat timing on each input's hold check, up to 19.4 ps at FF on ``meas_result``. The fast model's clock-to-output times are the block's earliest, so its outputs' hold is not read optimistically from it.
 
 Power
 -----
 
 The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um apart for each net, running from south to north across the core. The chip's grid feeds the block from M8 straps that cross it from east to west every 43.2 um, the first 23.22 um above the core's lower edge (Specification, section Power grid). Each M7 strap is fed where an M8 strap crosses it.
 
-.. list-table:: Supply straps and feed points (run I, LEF and ``signoff/pulse_sequencer.toml``)
+.. list-table:: Supply straps and feed points (release 1.2, LEF and ``signoff/pulse_sequencer.toml``)
    :header-rows: 1
 
    * - Net
@@ -416,7 +418,7 @@ The supply pins are the M7 straps of the block's grid, 0.544 um wide and 10.8 um
 
 The specification gives the whole static IR drop limit of 2.5 % of the supply on each rail to this level. Sign-off measures the drop from the feed points, with ideal supplies there, at the power of the bench's workload at the typical corner with the specification's power added for each macro.
 
-.. list-table:: Static IR drop (run L, sign-off run)
+.. list-table:: Static IR drop (release 1.2, run Z's sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -432,7 +434,7 @@ The specification gives the whole static IR drop limit of 2.5 % of the supply on
      - 2.5 %
      - stream buffer ``g_buffer[1]``, at (24.7, 17.66) um
    * - Power at TT
-     - 30.60 mW
+     - 30.61 mW
      -
      -
 
@@ -441,14 +443,15 @@ The macros' share of the power is only what the specification states for them, s
 Timing model against flat timing
 --------------------------------
 
-The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, and each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF, or from 11.52 to 737.28 fF on six of the scan outputs (``scan_out[3]`` to ``scan_out[8]``). Your own STA adds your drivers, loads and derates to the model's arcs.
+The timing models ``views/pulse_sequencer_slow.lib`` and ``views/pulse_sequencer_fast.lib`` describe the block's boundary in the functional mode. ``write_timing_model`` characterises them without on-chip variation derates, port drivers or port loads, so every clock and data port sees an ideal (0 ps) transition. The setup and hold checks are scalar, each the largest margin over the block's paths from that input. Each clock-to-output arc is a table over the output load from 1.44 to 92.16 fF, or from 11.52 to 737.28 fF on the six scan outputs that a BUFx16f drives over 94 to 198 um of wire (``scan_out[1]``, ``[3]`` and ``[5]`` to ``[8]``). A Liberty model has one such table for the latest and the earliest analysis alike: the slow model's tables are the latest arrivals at the outputs, for setup, and the fast model's the earliest, for hold (Flow, section Hand-off views). Your own STA adds your drivers, loads and derates to the model's arcs.
 
-For each clock, one input setup arc and one clock-to-output arc were timed from the model and on the flat design, at both corners. The model figure is the arc's setup constraint, or its ``cell_rise`` or ``cell_fall`` table interpolated linearly at 10 fF, which is the output load in ``pulse_sequencer_func.sdc``. The flat figure comes from OpenSTA on the routed database with that corner's extracted SPEF and ``pulse_sequencer_func.sdc``. Both figures are taken at the block's pins:
+``scripts/compare_views.tcl`` times the model's arcs and the flat design, one corner a session. The model figure is a check's constraint, or a clock-to-output table interpolated linearly at 10 fF, which is the output load in ``pulse_sequencer_func.sdc`` (extrapolated from the first segment below 11.52 fF). The flat figure comes from OpenSTA on the routed database with that corner's extracted SPEF and ``pulse_sequencer_func.sdc``. Both are taken at the block's pins, without the clock uncertainty:
 
-- setup: the data delay from the input pin to the register, plus the register's setup time, minus the capture clock latency from the clock pin
-- clock-to-output: the arrival at the output pin minus the arrival at the clock pin
+- setup: the latest data delay from the input pin to the register, plus the register's setup time, minus the capture clock latency from the clock pin
+- hold: the capture clock latency from the clock pin, plus the register's hold time, minus the earliest data delay from the input pin
+- clock-to-output, latest and earliest: the arrival at the output pin minus the arrival at the clock pin, on the latest and on the earliest path
 
-The ``BUFx4_ASAP7_75t_R`` drivers of the SDC sit outside the pins, so only their transitions reach the block. ``scripts/compare_views.tcl`` times one corner a session and prints both edges of every arc:
+The ``BUFx4_ASAP7_75t_R`` drivers of the SDC sit outside the pins, so only their transitions reach the block. Each session prints both edges of every arc, with the flat figure with and without the derates, and the largest optimism of the model for each kind of arc:
 
 .. code-block:: sh
 
@@ -469,22 +472,26 @@ The ``BUFx4_ASAP7_75t_R`` drivers of the SDC sit outside the pins, so only their
      - ``views/pulse_sequencer_func.sdc``
    * - ``COMPARE_LIB``
      - ``views/pulse_sequencer_<corner>.lib``
+   * - ``COMPARE_DRIVERS``
+     - ``1``; ``0`` leaves the constraints' ``set_driving_cell`` out, so that the flat design is timed under the model's own conditions
+   * - ``COMPARE_PORTS``
+     - ``sample``, one input and one output of each clock; ``inputs``, the setup and hold checks of every input but the three resets, whose checks end at the synchronizers' reset pins; ``outputs``, both clock-to-output times of every output
 
-The script stops with an error when a file is missing, when the model lacks a pin or an arc, or when STA reports no path for an arc.
+The script stops with an error when a file is missing, when the model lacks a pin, an arc or a table, or when STA reports no path for an arc.
 
 Results
 ~~~~~~~
 
-The figures were taken on release 1.2's routed database (run Z, equal byte for byte to run V's) with the SPEF files that ``make handoff`` extracted from it, and with the committed models and ``pulse_sequencer_func.sdc``, which the rebuilt check found equal to those that ``write_views.tcl`` wrote from the same database. Each view was written in a session of its own, so the fast model carries the fast corner's clock-to-output times (254.3 ps on ``drive_0_i[0]`` against 393.9 ps in the slow model). The table gives the edge with the larger model figure at the slow corner. The difference is the flat figure minus the model figure, so a positive difference means the model is optimistic. It is split by two more runs of the same script: the derate part is the flat figure less the flat figure with the derates unset ("flat without derate"); the driver part is that figure less the same figure with ``COMPARE_SDC`` set to a copy of ``pulse_sequencer_func.sdc`` without its ``set_driving_cell`` lines, which times the flat design under the model's own conditions; the rest is the model's own error.
+The figures come from run AB: ``compare_views.tcl`` on release 1.2's routed database (run Z's, equal byte for byte to those of runs U and V) with the SPEF files that ``make handoff`` extracted from it, ``pulse_sequencer_func.sdc``, the committed slow model and the fast model that the hand-off of 6b002e9 writes from that database, with its earliest clock-to-output times. The optimism of the model is the amount by which it is easier than the flat design: the flat figure less the model's for setup and hold checks and latest clock-to-output times, and the model's figure less the flat one for earliest clock-to-output times, which the chip's hold check reads. It is split by the same script without derates and without drivers: the derate part is the flat figure less the flat figure with the derates unset; the driver part is that figure less the same figure with ``COMPARE_DRIVERS=0``; the rest is the model's own error. The table gives, for each arc, the edge with the larger model figure at the slow corner.
 
-.. list-table:: Timing model against flat timing (release 1.2, run Z)
+.. list-table:: Timing model against flat timing, sample arcs (release 1.2, run AB)
    :header-rows: 1
 
    * - Arc
      - Corner
      - Model (ps)
      - Flat (ps)
-     - Difference (ps)
+     - Optimism (ps)
      - Derate (ps)
      - Drivers (ps)
      - Model error (ps)
@@ -492,7 +499,7 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - slow
      - 37.12
      - 53.36
-     - +16.23
+     - +16.24
      - +15.12
      - +1.12
      - +0.00
@@ -504,22 +511,54 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - +8.57
      - +0.85
      - +0.00
-   * - ``lnk_clk`` to ``stream_tready`` rise
+   * - ``stream_tdata[0]`` fall, hold to ``lnk_clk``
+     - slow
+     - 12.41
+     - 26.47
+     - +14.06
+     - +14.94
+     - -0.88
+     - +0.00
+   * - ``stream_tdata[0]`` fall, hold to ``lnk_clk``
+     - fast
+     - 36.28
+     - 44.00
+     - +7.72
+     - +8.54
+     - -0.82
+     - +0.00
+   * - ``lnk_clk`` to ``stream_tready`` rise, latest
      - slow
      - 311.93
      - 333.64
-     - +21.70
+     - +21.71
      - +15.89
      - +4.07
      - +1.75
-   * - ``lnk_clk`` to ``stream_tready`` rise
+   * - ``lnk_clk`` to ``stream_tready`` rise, latest
      - fast
-     - 178.30
+     - 166.93
      - 189.73
-     - +11.43
+     - +22.80
      - +9.03
      - +1.25
-     - +1.15
+     - +12.52
+   * - ``lnk_clk`` to ``stream_tready`` rise, earliest
+     - slow
+     - 311.93
+     - 281.32
+     - +30.61
+     - +14.81
+     - -3.93
+     - +19.73
+   * - ``lnk_clk`` to ``stream_tready`` rise, earliest
+     - fast
+     - 166.93
+     - 160.85
+     - +6.08
+     - +8.47
+     - -1.24
+     - -1.15
    * - ``meas_valid[0]`` fall, setup to ``core_clk``
      - slow
      - -55.29
@@ -536,7 +575,23 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - +12.07
      - -0.55
      - +0.00
-   * - ``core_clk`` to ``drive_0_i[0]`` rise
+   * - ``meas_valid[0]`` fall, hold to ``core_clk``
+     - slow
+     - 96.00
+     - 114.97
+     - +18.97
+     - +20.34
+     - -1.37
+     - +0.00
+   * - ``meas_valid[0]`` fall, hold to ``core_clk``
+     - fast
+     - 98.47
+     - 111.32
+     - +12.85
+     - +12.29
+     - +0.56
+     - +0.00
+   * - ``core_clk`` to ``drive_0_i[0]`` rise, latest
      - slow
      - 393.89
      - 426.97
@@ -544,14 +599,30 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - +20.33
      - +4.43
      - +8.32
-   * - ``core_clk`` to ``drive_0_i[0]`` rise
+   * - ``core_clk`` to ``drive_0_i[0]`` rise, latest
      - fast
-     - 254.32
+     - 241.28
      - 273.28
-     - +18.96
+     - +32.00
      - +13.02
      - +1.41
-     - +4.53
+     - +17.57
+   * - ``core_clk`` to ``drive_0_i[0]`` rise, earliest
+     - slow
+     - 393.89
+     - 365.16
+     - +28.73
+     - +19.22
+     - -4.07
+     - +13.58
+   * - ``core_clk`` to ``drive_0_i[0]`` rise, earliest
+     - fast
+     - 241.28
+     - 234.79
+     - +6.49
+     - +12.36
+     - -1.34
+     - -4.53
    * - ``ring_in_data[0]`` rise, setup to ``ring_clk``
      - slow
      - 463.59
@@ -568,7 +639,23 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - +14.77
      - -3.20
      - +0.00
-   * - ``ring_clk`` to ``ring_out_data[0]`` rise
+   * - ``ring_in_data[0]`` fall, hold to ``ring_clk``
+     - slow
+     - -19.89
+     - -12.19
+     - +7.70
+     - +6.81
+     - +0.89
+     - +0.00
+   * - ``ring_in_data[0]`` fall, hold to ``ring_clk``
+     - fast
+     - -0.48
+     - 5.62
+     - +6.10
+     - +3.95
+     - +2.15
+     - +0.00
+   * - ``ring_clk`` to ``ring_out_data[0]`` rise, latest
      - slow
      - 214.78
      - 228.74
@@ -576,20 +663,244 @@ The figures were taken on release 1.2's routed database (run Z, equal byte for b
      - +10.89
      - +2.24
      - +0.83
-   * - ``ring_clk`` to ``ring_out_data[0]`` rise
+   * - ``ring_clk`` to ``ring_out_data[0]`` rise, latest
      - fast
-     - 117.51
+     - 112.38
      - 122.20
-     - +4.70
+     - +9.82
      - +5.82
      - -1.76
-     - +0.63
+     - +5.76
+   * - ``ring_clk`` to ``ring_out_data[0]`` rise, earliest
+     - slow
+     - 214.78
+     - 197.63
+     - +17.15
+     - +10.40
+     - -2.34
+     - +9.09
+   * - ``ring_clk`` to ``ring_out_data[0]`` rise, earliest
+     - fast
+     - 112.38
+     - 105.93
+     - +6.45
+     - +5.57
+     - +1.51
+     - -0.63
 
-Under the model's conditions the setup arcs agree to within 0.01 ps. The clock-to-output arcs stay above the model by 0.6 to 1.8 ps on ``stream_tready`` and ``ring_out_data[0]``, and by 8.3 ps at the slow corner and 4.5 ps at the fast corner on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On release 1.1 (run I) that part was 0.7 to 1.2 ps on all three arcs. On release 1.2 the wire from ``drive_0_i[0]``'s output buffer (``output13357``, BUFx2) to its pin takes 5.98 ps at the slow corner without derate and without the drivers, with 2.5 fF of wire beside the 10 fF load, against 1.06 ps on ``ring_out_data[0]`` (a path report of the flat design, run by hand with the comparison's inputs); the rest of the 8.3 ps is the buffer's own delay into that wire. The buffer stands 13.0 um south and 2.3 um west of its pin (cell origin at (268.54, 99.09) um, pin at (270.89, 112.08) um), where ``ring_out_data[0]``'s stands 1.4 um from its own; why the placer left it there was not read, and the other drive outputs' buffers were not measured. Allow 8.5 ps on ``drive_0_i[0]``'s clock-to-output time in the slow model and 5 ps in the fast model beyond your derates, and treat the other drive outputs, which were not compared, alike. The driver part is negative on ``ring_in_data[0]`` and, at the fast corner, on ``meas_valid[0]`` and ``ring_out_data[0]``: a sharper transition at the clock pin than the data pin's can speed the capture clock more than the data. The model carries no on-chip variation, so you should derate its arcs in your STA as the block's constraints do (0.95 early, 1.05 late). On release 1.1 (run I) the differences were +5.9 to +30.0 ps on the same arcs.
+Under the model's conditions the setup and hold checks agree with the flat design to within 0.01 ps. The fast model's earliest clock-to-output times lie 0.6 to 4.5 ps below the flat ones, which is pessimistic for hold. The fast model of 95905ab, written from the latest arrival, lay above the earliest flat times by 4.4 to 10.2 ps on these three arcs and by up to 12.6 ps over all outputs (``drive_1_q[10]``), without derates and drivers; it would have hidden that much hold from your STA. At the slow corner the earliest flat times lie 9.1 to 20.3 ps below the slow model's latest times on these arcs, and up to 22.6 ps over all outputs (``scan_out[2]``), so hold read at the slow corner from the slow model is optimistic by that much.
+
+The latest clock-to-output times of the models stay below the flat ones by 0.7 to 1.8 ps at the slow corner on ``stream_tready`` and ``ring_out_data[0]`` and by 8.3 ps on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On ``drive_0_i[0]`` that wire, from ``output13357`` (BUFx2) at (268.54, 99.09) um to the pin at (270.89, 112.08) um, takes 5.98 ps at the slow corner without derate and drivers, against 1.06 ps on ``ring_out_data[0]``, whose buffer stands 1.4 um from its pin (a path report of the flat design with the comparison's inputs). Over the 76 outputs, the centre of each output's driving cell lies 12.4 to 17.9 um from its pin on ``drive_0_i``, 2.5 to 19.8 um on ``drive_0_q``, 2.4 to 11.0 um on ``drive_1_q``, 2.4 to 4.2 um on ``drive_1_i``, 1.2 to 5.3 um on ``stream_tready``, ``ring_out_data`` and ``ring_out_frame``, and 94 to 198 um on the six scan outputs driven by a BUFx16f (Manhattan distances from an odb script on run Z's database, run AB). Why the placer left the drive outputs' buffers so far from the east edge was not read. At the fast corner the latest times lie 5.6 to 17.6 ps below the flat ones on these arcs, since the fast model now carries the earliest times; the slow corner is the one for setup. The driver part takes either sign, because the drivers slow the transition at the clock pin as well as at the data pin, and a slower clock pin delays the capture or the launch as much as the data or more.
+
+The same comparison over every input and output gives the largest optimism in each port group, with the derates and the SDC's drivers, as a flat run of the block under its own constraints times it. For the clock-to-output times the last two columns give what is left after the model's arc is derated as the block's constraints derate delays (1.05 for the latest, 0.95 for the earliest time); a negative figure means that the derated model is pessimistic. A check is a constraint, not a delay, so ``set_timing_derate`` leaves it unchanged, and those columns are empty for checks.
+
+.. list-table:: Largest optimism of the models in each port group, in ps (release 1.2, run AB)
+   :header-rows: 1
+
+   * - Ports
+     - Check or arc
+     - SS
+     - FF
+     - SS, model arc derated
+     - FF, model arc derated
+   * - ``stream_tdata``
+     - setup check
+     - +16.6 (``stream_tdata[30]``)
+     - +9.6 (``stream_tdata[30]``)
+     - -
+     - -
+   * - ``stream_tdata``
+     - hold check
+     - +14.3 (``stream_tdata[32]``)
+     - +7.9 (``stream_tdata[26]``)
+     - -
+     - -
+   * - ``stream_tdest``
+     - setup check
+     - +16.6 (``stream_tdest[4]``)
+     - +9.6 (``stream_tdest[4]``)
+     - -
+     - -
+   * - ``stream_tdest``
+     - hold check
+     - +14.4 (``stream_tdest[4]``)
+     - +7.8 (``stream_tdest[4]``)
+     - -
+     - -
+   * - ``stream_tvalid``
+     - setup check
+     - +27.0
+     - +15.6
+     - -
+     - -
+   * - ``stream_tvalid``
+     - hold check
+     - +13.8
+     - +7.5
+     - -
+     - -
+   * - ``meas_valid``
+     - setup check
+     - +23.1 (``meas_valid[30]``)
+     - +12.6 (``meas_valid[7]``)
+     - -
+     - -
+   * - ``meas_valid``
+     - hold check
+     - +21.5 (``meas_valid[26]``)
+     - +17.8 (``meas_valid[25]``)
+     - -
+     - -
+   * - ``meas_result``
+     - setup check
+     - +25.1 (``meas_result[23]``)
+     - +14.3 (``meas_result[26]``)
+     - -
+     - -
+   * - ``meas_result``
+     - hold check
+     - +22.6 (``meas_result[18]``)
+     - +19.4 (``meas_result[18]``)
+     - -
+     - -
+   * - ``ring_in_data``
+     - setup check
+     - +33.6 (``ring_in_data[7]``)
+     - +18.9 (``ring_in_data[1]``)
+     - -
+     - -
+   * - ``ring_in_data``
+     - hold check
+     - +8.0 (``ring_in_data[0]``)
+     - +6.6 (``ring_in_data[0]``)
+     - -
+     - -
+   * - ``ring_in_frame``
+     - setup check
+     - +36.9
+     - +21.4
+     - -
+     - -
+   * - ``ring_in_frame``
+     - hold check
+     - +3.6
+     - +0.5
+     - -
+     - -
+   * - ``scan_in``
+     - setup check
+     - +21.1 (``scan_in[1]``)
+     - +13.8 (``scan_in[1]``)
+     - -
+     - -
+   * - ``scan_in``
+     - hold check
+     - +20.6 (``scan_in[1]``)
+     - +12.9 (``scan_in[1]``)
+     - -
+     - -
+   * - ``stream_tready``
+     - clock-to-output, latest
+     - +21.7
+     - +22.8
+     - +6.1
+     - +14.5
+   * - ``stream_tready``
+     - clock-to-output, earliest
+     - +30.7
+     - +6.1
+     - +15.6
+     - -2.2
+   * - ``drive_0_i``
+     - clock-to-output, latest
+     - +34.6 (``drive_0_i[4]``)
+     - +32.5 (``drive_0_i[4]``)
+     - +14.8 (``drive_0_i[4]``)
+     - +20.4 (``drive_0_i[4]``)
+   * - ``drive_0_i``
+     - clock-to-output, earliest
+     - +32.2 (``drive_0_i[10]``)
+     - +8.2 (``drive_0_i[10]``)
+     - +12.8 (``drive_0_i[10]``)
+     - -3.8 (``drive_0_i[10]``)
+   * - ``drive_0_q``
+     - clock-to-output, latest
+     - +33.6 (``drive_0_q[11]``)
+     - +32.4 (``drive_0_q[11]``)
+     - +13.9 (``drive_0_q[11]``)
+     - +20.4 (``drive_0_q[11]``)
+   * - ``drive_0_q``
+     - clock-to-output, earliest
+     - +35.5 (``drive_0_q[2]``)
+     - +10.4 (``drive_0_q[0]``)
+     - +16.0 (``drive_0_q[2]``)
+     - -1.9 (``drive_0_q[2]``)
+   * - ``drive_1_i``
+     - clock-to-output, latest
+     - +26.1 (``drive_1_i[13]``)
+     - +28.4 (``drive_1_i[0]``)
+     - +6.5 (``drive_1_i[13]``)
+     - +16.4 (``drive_1_i[0]``)
+   * - ``drive_1_i``
+     - clock-to-output, earliest
+     - +35.6 (``drive_1_i[8]``)
+     - +10.2 (``drive_1_i[12]``)
+     - +16.0 (``drive_1_i[8]``)
+     - -1.9 (``drive_1_i[10]``)
+   * - ``drive_1_q``
+     - clock-to-output, latest
+     - +30.2 (``drive_1_q[12]``)
+     - +30.6 (``drive_1_q[12]``)
+     - +10.3 (``drive_1_q[12]``)
+     - +18.4 (``drive_1_q[12]``)
+   * - ``drive_1_q``
+     - clock-to-output, earliest
+     - +36.7 (``drive_1_q[10]``)
+     - +10.4 (``drive_1_q[10]``)
+     - +16.5 (``drive_1_q[10]``)
+     - -1.9 (``drive_1_q[0]``)
+   * - ``ring_out_data``
+     - clock-to-output, latest
+     - +14.4 (``ring_out_data[2]``)
+     - +10.1 (``ring_out_data[6]``)
+     - +3.9 (``ring_out_data[6]``)
+     - +4.6 (``ring_out_data[6]``)
+   * - ``ring_out_data``
+     - clock-to-output, earliest
+     - +17.2 (``ring_out_data[0]``)
+     - +6.8 (``ring_out_data[3]``)
+     - +6.7 (``ring_out_data[4]``)
+     - +1.0 (``ring_out_data[5]``)
+   * - ``ring_out_frame``
+     - clock-to-output, latest
+     - +20.2
+     - +13.7
+     - +5.5
+     - +6.3
+   * - ``ring_out_frame``
+     - clock-to-output, earliest
+     - +20.2
+     - +7.1
+     - +5.7
+     - -0.3
+   * - ``scan_out``
+     - clock-to-output, latest
+     - +68.7 (``scan_out[8]``)
+     - +64.2 (``scan_out[8]``)
+     - +51.6 (``scan_out[8]``)
+     - +53.6 (``scan_out[8]``)
+   * - ``scan_out``
+     - clock-to-output, earliest
+     - +40.1 (``scan_out[2]``)
+     - +11.9 (``scan_out[4]``)
+     - +17.6 (``scan_out[2]``)
+     - +0.9 (``scan_out[9]``)
+
+When you time the block by its models, allow these figures on top of your own derates. The checks carry none of the block's on-chip variation: the derate part of a hold check is 11.3 to 13.9 ps at FF on ``meas_valid`` and ``meas_result``, and your STA should add the table's figure to each input's hold and setup check, for example as extra hold and setup margin on the paths into those pins (19.4 ps of hold at FF on ``meas_result``, 17.8 on ``meas_valid``, 12.9 on ``scan_in``, 7.9 on the stream port and 6.6 on ``ring_in_data``). Derate the models' clock-to-output arcs as the block does (0.95 early, 1.05 late) and allow the last two columns beyond that: at SS up to 14.8 ps on the latest and 16.5 ps on the earliest times of the drive outputs, and 51.6 ps on the latest time of ``scan_out[8]``, whose BUFx16f stands 197 um from the pin with 88 ps of wire at SS. With the earliest times in the fast model, the derated fast arcs are pessimistic for hold on every output but ``ring_out_data`` (1.0 ps) and ``scan_out[9]`` (0.9 ps).
 
 The models of the first build from run E counted the 10 fF output load of the constraints twice, because ``func.sdc`` times the design while it is read and the output nets keep that load after ``write_timing_model`` sets it aside. Their clock-to-output figures at 10 fF were 27.5 to 29.5 ps higher at the slow corner and 13.0 to 14.8 ps higher at the fast corner on the three arcs above, and in the first comparison the model came out above the flat figure, derates included, by up to 9.6 ps (``lnk_clk`` to ``stream_tready`` at the slow corner). ``write_views.tcl`` now leaves ``set_load`` out while it reads ``func.sdc``, as it does ``set_driving_cell``. Of both rebuilt models only the clock-to-output tables of the 76 outputs changed. The setup and hold checks, the clock tree paths and the pin capacitances were unchanged.
 
-Hold arcs, the minimum delays, arcs of other ports, loads other than 10 fF and the clock tree paths of the model were not compared, and the shift mode has no model.
+Loads other than 10 fF, the clock tree paths of the models and the resets' checks were not compared, and the shift mode has no model.
 
 Status
 ------

@@ -290,6 +290,18 @@ Run Z: the later repair stage on release 1.2
 
 So the flow at d1a4f10 rebuilds release 1.2's routed database unchanged.
 
+Run AB: timing models against flat timing
+-----------------------------------------
+
+Run AB is ``scripts/compare_views.tcl`` of 6b002e9 and its later form with ``COMPARE_PORTS=inputs`` in the working checkout, 2 threads a session, on run Z's database (release 1.2's, sha256 ``e07a993a``) with the SPEF files of run Z's ``make handoff`` and ``views/pulse_sequencer_func.sdc``, on 2026-12-23 from 13:30 to 13:55. Each session took one to five minutes.
+
+- Sessions: the sample arcs at both corners with and without the SDC's drivers; every output at both corners with and without drivers; every input but the resets (153 inputs, setup and hold, both edges) at both corners with and without drivers. The slow sessions read the committed slow model; the fast sessions without drivers read both the fast model of 95905ab (latest clock-to-output times) and the one that the early session of 6b002e9 wrote from run Z's database, and the others that second model alone.
+- Cause found: the fast model of 95905ab gave every output's clock-to-output table from the latest arrival. OpenSTA times the latest paths at FF with the upper end of each pin's capacitance range (``lnk_clk``'s root buffer drives 22.45 fF on the latest path and 16.34 fF on the earliest), and the model's table followed the latest path (``stream_tready`` 178.30 ps at 10 fF against 179.45 ps latest and 168.08 ps earliest on the flat design); the source of OpenSTA's ``MakeTimingModel`` that was read takes the latest arrival for every clock-to-output table. Without derates and drivers the earliest flat arrival lay below the model by 3.8 to 12.6 ps on every output but the scan outputs (``drive_1_q[10]`` the largest), so the chip's hold check on the block's outputs would have read up to 12.6 ps too much.
+- Fix, in 6b002e9: the early session of ``make handoff`` (Flow, section Hand-off views). On the same database it gives ``stream_tready`` 166.93 ps at 10 fF against 178.30 ps, the flat earliest being 168.08 ps; over all 76 outputs the earliest flat time now lies 0.5 to 40.4 ps above the fast model's, so the model is pessimistic for hold on every output. A scratch session with the floored libraries timed ``stream_tready``'s latest path at exactly the earliest path's 168.08 ps of the usual session.
+- Checks: the model's setup and hold checks equal the flat figures without derates and drivers to within 0.01 ps on every input. With the derates and the SDC's drivers, the flat hold requirement lies above the model's by up to 19.4 ps at FF (``meas_result[18]``; 11.6 to 13.9 ps of it the derates), which ``doc/integration.rst`` now gives the chip as allowances by port group (Integration, section Timing model against flat timing).
+- Latest clock-to-output: the model's error without derates and drivers is 0.6 to 9.7 ps at SS on the stream, drive and ring outputs, from the wire between the output buffer and the pin, which the model does not load; the drive outputs' buffers stand 2.4 to 19.8 um from their pins. On ``scan_out[8]`` and ``scan_out[5]`` it is 45.0 and 33.9 ps: a BUFx16f 197 um from each pin, with 88 ps of wire at SS on ``scan_out[8]``.
+- The early session's merge was seen to refuse a faulty input: ``tclsh tests/cases/early_merge.tcl`` merged the committed fast model with itself unchanged and refused copies lacking ``stream_tready``'s group on either side.
+
 CI time
 -------
 

@@ -173,20 +173,23 @@ proc flat_output {port clock edge delay} {
   return [list [expr {$port_time - $clock_time}] 0.0 $clock_slew]
 }
 
-# List the model's clock-to-output arcs as port and clock
-proc model_outputs {library} {
+# List the model's arcs of one kind as port and clock
+# direction is output for clock-to-output arcs (rising_edge) or input for
+# setup checks (setup_rising), whose inputs also have hold checks.
+proc model_ports {library direction} {
+  set type [expr {$direction eq "output" ? "rising_edge" : "setup_rising"}]
   set outputs {}
   set position 0
   while {[regexp -start $position -indices {pin\("([^"]+)"\) \{} $library match name]} {
     set port [string range $library {*}$name]
     lassign [group_body $library [lindex $match 0]] body position
-    if {[string first "direction : output;" $body] < 0} {
+    if {[string first "direction : $direction;" $body] < 0} {
       continue
     }
     set timing_position 0
     while {[set start [string first "timing() \{" $body $timing_position]] >= 0} {
       lassign [group_body $body $start] timing timing_position
-      if {[string first "timing_type : rising_edge;" $timing] >= 0
+      if {[string first "timing_type : $type;" $timing] >= 0
           && [regexp {related_pin : "([^"]*)";} $timing -> clock]} {
         lappend outputs $port $clock
       }
@@ -206,12 +209,13 @@ set sdc [setting COMPARE_SDC views/pulse_sequencer_func.sdc]
 set model [setting COMPARE_LIB views/pulse_sequencer_$corner.lib]
 set drivers [setting COMPARE_DRIVERS 1]
 set ports [setting COMPARE_PORTS sample]
+set resets {core_rst_n lnk_rst_n ring_rst_n}
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 if {$drivers ni {0 1}} {
   error "compare_views: COMPARE_DRIVERS is 0 or 1, not '$drivers'"
 }
-if {$ports ni {sample outputs}} {
-  error "compare_views: COMPARE_PORTS is sample or outputs, not '$ports'"
+if {$ports ni {sample outputs inputs}} {
+  error "compare_views: COMPARE_PORTS is sample, outputs or inputs, not '$ports'"
 }
 foreach path [list $design_odb $spef $sdc $model] {
   if {![file exists $path]} {
@@ -232,7 +236,8 @@ close $channel
 # The sample takes one input and one output of each clock. Each input is
 # compared on its setup and hold checks, each output on its clock-to-output
 # time against the latest (max) and the earliest (min) flat path, since the
-# model has one table for both.
+# model has one table for both. COMPARE_PORTS=outputs takes every output
+# with a clock-to-output arc, and inputs every input with a setup check.
 if {$ports eq "sample"} {
   set arcs {
     lnk_clk  setup  stream_tdata[0]
@@ -248,13 +253,28 @@ if {$ports eq "sample"} {
     ring_clk max    ring_out_data[0]
     ring_clk min    ring_out_data[0]
   }
-} else {
+} elseif {$ports eq "outputs"} {
   set arcs {}
-  foreach {port clock} [model_outputs $library] {
+  foreach {port clock} [model_ports $library output] {
     lappend arcs $clock max $port $clock min $port
   }
   if {[llength $arcs] == 0} {
     error "compare_views: the model has no clock-to-output arc"
+  }
+} else {
+  # The resets are asynchronous: their checks end at the reset pins of the
+  # synchronizers, which the constraints bound with set_max_delay, and are
+  # not compared here.
+  set arcs {}
+  foreach {port clock} [model_ports $library input] {
+    if {$port in $resets} {
+      puts "compare_views: $port to $clock is a reset, not compared"
+      continue
+    }
+    lappend arcs $clock setup $port $clock hold $port
+  }
+  if {[llength $arcs] == 0} {
+    error "compare_views: the model has no setup check"
   }
 }
 
