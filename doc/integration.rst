@@ -690,7 +690,7 @@ The figures come from run AB: ``compare_views.tcl`` on release 1.2's routed data
 
 Under the model's conditions the setup and hold checks agree with the flat design to within 0.01 ps. The fast model's earliest clock-to-output times lie 0.6 to 4.5 ps below the flat ones, which is pessimistic for hold. The fast model of 95905ab, written from the latest arrival, lay above the earliest flat times by 4.4 to 10.2 ps on these three arcs and by up to 12.6 ps over all outputs (``drive_1_q[10]``), without derates and drivers; it would have hidden that much hold from your STA. At the slow corner the earliest flat times lie 9.1 to 20.3 ps below the slow model's latest times on these arcs, and up to 22.6 ps over all outputs (``scan_out[2]``), so hold read at the slow corner from the slow model is optimistic by that much.
 
-The latest clock-to-output times of the models stay below the flat ones by 0.7 to 1.8 ps at the slow corner on ``stream_tready`` and ``ring_out_data[0]`` and by 8.3 ps on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On ``drive_0_i[0]`` that wire, from ``output13357`` (BUFx2) at (268.54, 99.09) um to the pin at (270.89, 112.08) um, takes 5.98 ps at the slow corner without derate and drivers, against 1.06 ps on ``ring_out_data[0]``, whose buffer stands 1.4 um from its pin (a path report of the flat design with the comparison's inputs). Over the 76 outputs, the centre of each output's driving cell lies 12.4 to 17.9 um from its pin on ``drive_0_i``, 2.5 to 19.8 um on ``drive_0_q``, 2.4 to 11.0 um on ``drive_1_q``, 2.4 to 4.2 um on ``drive_1_i``, 1.2 to 5.3 um on ``stream_tready``, ``ring_out_data`` and ``ring_out_frame``, and 94 to 198 um on the six scan outputs driven by a BUFx16f (Manhattan distances from an odb script on run Z's database, run AB). Why the placer left the drive outputs' buffers so far from the east edge was not read. At the fast corner the latest times lie 5.6 to 17.6 ps below the flat ones on these arcs, since the fast model now carries the earliest times; the slow corner is the one for setup. The driver part takes either sign, because the drivers slow the transition at the clock pin as well as at the data pin, and a slower clock pin delays the capture or the launch as much as the data or more.
+The latest clock-to-output times of the models stay below the flat ones by 0.7 to 1.8 ps at the slow corner on ``stream_tready`` and ``ring_out_data[0]`` and by 8.3 ps on ``drive_0_i[0]``: the model adds the external load to the output buffer alone, while on the flat design the load also slows the wire from the buffer to the pin. On ``drive_0_i[0]`` that wire, from ``output13357`` (BUFx2) at (268.54, 99.09) um to the pin at (270.89, 112.08) um, takes 5.98 ps at the slow corner without derate and drivers, against 1.06 ps on ``ring_out_data[0]``, whose buffer stands 1.4 um from its pin (a path report of the flat design with the comparison's inputs). Over the 76 outputs, the centre of each output's driving cell lies 12.4 to 17.9 um from its pin on ``drive_0_i``, 2.5 to 19.8 um on ``drive_0_q``, 2.4 to 11.0 um on ``drive_1_q``, 2.4 to 4.2 um on ``drive_1_i``, 1.2 to 5.3 um on ``stream_tready``, ``ring_out_data`` and ``ring_out_frame``, and 94 to 198 um on the six scan outputs driven by a BUFx16f (Manhattan distances from an odb script on run Z's database, run AB). On ``drive_0_i`` each buffer stands beside its inverter and its port register, and those registers lie 16.3 to 20.2 um from their pins (4.4 to 21.8 um on ``drive_0_q``), while on ``ring_out_data`` the registers lie 22 to 30 um from their pins and the buffers at the pins (the same odb script, following each output back to its register). The placer's wirelength is the same wherever a buffer stands between its register and its pin, which would leave it free to sit at either end; that reading was not tested. Fixing the output buffers at their pins is left to a later build. At the fast corner the latest times lie 5.6 to 17.6 ps below the flat ones on these arcs, since the fast model now carries the earliest times; the slow corner is the one for setup. The driver part takes either sign, because the drivers slow the transition at the clock pin as well as at the data pin, and a slower clock pin delays the capture or the launch as much as the data or more.
 
 The same comparison over every input and output gives the largest optimism in each port group, with the derates and the SDC's drivers, as a flat run of the block under its own constraints times it. For the clock-to-output times the last two columns give what is left after the model's arc is derated as the block's constraints derate delays (1.05 for the latest, 0.95 for the earliest time); a negative figure means that the derated model is pessimistic. A check is a constraint, not a delay, so ``set_timing_derate`` leaves it unchanged, and those columns are empty for checks.
 

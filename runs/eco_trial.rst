@@ -211,6 +211,11 @@ Each check took 30 to 35 s. Fill, report and GDS took 291 s, the four view sessi
 - First sign-off (at d1a4f10 with the corrected ``[frozen]`` reason and ``[[inserted]]`` reason, ``--record``): SIGNOFF FAIL, 28 checks passed; ``routing`` (0 violations, 0 opens, 0 shorts) and ``drc`` (0 judged markers on 79 windows) failed only on their pending rows, under which nothing failed. ``runs/signoff.csv`` took the trial's 17 figures: setup 0.02373 ns, hold 0.007314 ns, 720,500 um of wire, 30.609 mW.
 - Second sign-off (``make eco-signoff NUM_CORES=11``, 12:19 to 12:38, with both pending rows removed): SIGNOFF PASS, 31 checks passed, ``antenna``, ``levels`` and ``faults`` not applicable: among them ``frozen`` (21 items), equivalence with the patched RTL, LVS, gate simulation, the bench, DRC (79 windows, 0 judged markers), ``routing`` (0 violations, opens and shorts), ``rebuilt`` (the six views that run Y's ``make eco-views`` copied to ``eco/trial/views``) and ``record`` (19 figures equal to ``runs/signoff.csv``). Setup +23.73 ps (func, SS) and hold +7.31 ps (FF), against the base's +23.73 and +7.24 ps; 720,500 um of wire against 720,362; 30.609 mW as the base.
 
+Run AC: the trial's views with the early session
+------------------------------------------------
+
+At 064ca1f the ECO's hand-off runs the early session of 6b002e9 as ``make handoff`` does (Flow, section Hand-off views). ``make eco-handoff NUM_CORES=4`` on run Y's routed database, 13:59 to 14:06 (433 s for the five sessions and the spare list), rewrote the views: of the six, only ``pulse_sequencer_fast.lib`` differs from run Y's, in the header and the clock-to-output tables of its 76 outputs, and ``make eco-views`` copied it to ``eco/trial/views``. ``make eco-signoff NUM_CORES=4``, 14:06 to 14:51, beside run AA: SIGNOFF PASS, 31 checks passed, ``antenna``, ``levels`` and ``faults`` not applicable, ``rebuilt`` with the six views equal and ``record`` with 19 figures equal to ``runs/signoff.csv`` (setup 0.02373 ns, hold 0.007314 ns, 720,500 um, as in run Y). The routed database was not touched.
+
 Router markers in the release's own wiring
 ------------------------------------------
 
