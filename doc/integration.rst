@@ -6,7 +6,7 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view in ``views/`` and the figures of the Status section come from release 1.2's routed database, which runs U, V and Z built byte for byte alike (``6_final.odb``, sha256 ``e07a993a``). Run U, the flow in the working checkout on 11 threads, wrote the LEF, the slow timing model, both SDC files and the spare cell list, and run V, one ``make signoff`` from a clean clone of 95905ab with an empty ``build/``, rebuilt views equal to them. The fast timing model is the one that the hand-off of 6b002e9 writes, with the earliest clock-to-output times, from run Z's database; 95905ab's fast model had the latest times and is superseded. The timing-model comparisons come from run AB on that database, and the clock, pin, scan and supply tables from the release's LEF, timing models, placement log and run Z's sign-off run. Figures marked run I or run J come from release 1.1 and were not measured again.
+Every view in ``views/`` and the figures of the Status section come from release 1.2's routed database, which runs U, V and Z built byte for byte alike (``6_final.odb``, sha256 ``e07a993a``). Run U, the flow in the working checkout on 11 threads, wrote the LEF, the slow timing model, both SDC files and the spare cell list, and run V, one ``make signoff`` from a clean clone of 95905ab with an empty ``build/``, rebuilt views equal to them. The fast timing model is the one that the hand-off of 6b002e9 writes, with the earliest clock-to-output times, from run Z's database, and run AA, one ``make signoff`` from a clean clone of 6b002e9, rebuilt all six views equal to those in ``views/``; 95905ab's fast model had the latest times and is superseded. The timing-model comparisons come from run AB on that database, and the clock, pin, scan and supply tables from the release's LEF, timing models, placement log and run Z's sign-off run. Figures marked run I or run J come from release 1.1 and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Every view in ``views/`` and the figures of the Status section come from release
    * - Views in ``views/`` (LEF, slow timing model, both SDC files and the spare cell list)
      - copied from run U's ``build/handoff``
    * - Fast timing model in ``views/``
-     - written by the hand-off sessions of 6b002e9 from run Z's database
+     - written by the hand-off sessions of 6b002e9 from run Z's database, and rebuilt equal by run AA
    * - Whole sign-off run and own checks on that GDS and database
      - run V's ``make signoff`` and ``make release``; run Z's ``make signoff``
    * - Clock, pin, scan and supply tables, and the timing-model comparison below
@@ -905,15 +905,15 @@ Loads other than 10 fF, the clock tree paths of the models and the resets' check
 Status
 ------
 
-Release 1.2 (commit 95905ab) is signed off: run V, one ``make signoff`` from a clean clone with an empty ``build/`` on 11 threads, gave SIGNOFF PASS with every own script passing, and ``make release`` passed. The repair after global routing buffered 59 nets with 146 buffers and added 2,086 hold buffers, the marker repair routed one net again (net25215), and the ECO stage found nothing to repair.
+Release 1.2 (commit 6b002e9) is signed off: run AA, one ``make signoff`` from a clean clone with an empty ``build/`` on 11 threads, gave SIGNOFF PASS with every own script passing, and ``make release`` passed, as run V had at 95905ab, which has the same routed design and views but for the fast timing model. The repair after global routing buffered 59 nets with 146 buffers and added 2,086 hold buffers, the marker repair routed one net again (net25215), and the ECO stage found nothing to repair.
 
-.. list-table:: Sign-off of release 1.2 (runs U and V)
+.. list-table:: Sign-off of release 1.2 (runs U, V and AA)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - SIGNOFF PASS, 30 checks passed (run V); run U passed every check but ``routing``, which failed only on its stale pending row
+     - SIGNOFF PASS, 30 checks passed (runs AA and V, the same figures); run U passed every check but ``routing``, which failed only on its stale pending row
    * - setup
      - +23.7 ps (functional, SS), +853.7 ps (shift, SS)
    * - hold
@@ -929,7 +929,7 @@ Release 1.2 (commit 95905ab) is signed off: run V, one ``make signoff`` from a c
    * - LVS
      - 0 shorts, 0 opens, 239 port labels in place
    * - views in ``views/``
-     - the six committed views equal the rebuilt ones (run V)
+     - the six committed views equal the rebuilt ones (run AA, the early fast model included; run V with the earlier fast model)
    * - record
      - ``runs/signoff.csv`` renewed from run U; run V's 19 recorded figures match it
    * - own checks

@@ -313,6 +313,24 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 0 judged router markers (566 and 593 single-run markers on tile edges)
      - 16,670.4 (equal to run U)
+   * - ``release_1_2`` (run AA)
+     - 6b002e9, clean clone from an empty ``build/``, 11 threads
+     - ``make signoff``: SIGNOFF PASS, 30 checks, every own script passes, the six views (the early fast model included) equal the committed ones; ``6_final.def`` and ``6_final.v`` equal run U's; ``make release``: SIGNOFF PASS
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.2 (FF, sign-off)
+     - none
+     - DRC and LVS pass; 0 judged router markers
+     - 16,670.4 (equal to run U)
+   * - ``release_1_2`` (run AB)
+     - 6b002e9 and 064ca1f scripts on run Z's database, 2 threads a session
+     - timing models against flat timing on every input and output: the fast model of 95905ab read the earliest clock-to-output up to 12.6 ps late; the early fast model is pessimistic on every output; input checks leave out up to 19.4 ps of the block's derates at FF
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not run
    * - ``eco_trial`` (run N)
      - 9c50c10 scripts on run M's routed database, 4 threads
      - metal-only ECO through splice and frozen comparison; views and sign-off not run
@@ -376,3 +394,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and routing pass; 0 judged markers on changed nets
      - cells equal to the base; 135,613 untouched nets equal
+   * - ``eco_trial`` (run AC)
+     - 064ca1f views on run Y's database, 4 threads
+     - ``make eco-handoff`` with the early session (only the fast model changed), ``make eco-views``, ``make eco-signoff``: SIGNOFF PASS, 31 checks
+     - +23.7 (sign-off, func)
+     - 0
+     - +7.3 (FF, sign-off)
+     - none
+     - DRC and routing pass
+     - cells equal to the base; routed database not touched

@@ -290,6 +290,18 @@ Run Z: the later repair stage on release 1.2
 
 So the flow at d1a4f10 rebuilds release 1.2's routed database unchanged.
 
+Run AA: release run of the early fast view
+------------------------------------------
+
+Run AA is ``make signoff`` and then ``make release`` in a clean clone at 6b002e9 with an empty ``build/`` on 11 threads, beside runs AB and AC. ``make signoff`` ran from 13:39 to 16:15 (2 h 36 min) and ended with status 0; ``make release`` ran from 16:15 to 16:32 and passed. The later commits up to the release commit change no stage input and not the recipes of ``make signoff``: only the documents, ``runs/``, ``scripts/compare_views.tcl``, the ECO trial's views, a test case and the CI target.
+
+- Up to ``4_cts.odb`` every database is run U's and run V's byte for byte. ``5_2_route.odb`` differs from theirs in 32 bytes (two pairs of records stored in swapped order), and its DEF, written by hand from both databases, is equal byte for byte to run V's. A router check by hand over a box around (143.1, 66.7) um found the two markers of net25215 against VDD on M4 on both databases.
+- Repair stage: the checker found 569 markers with the tiles in place and 595 with them moved, and judged the two of net25215, as in runs U, V and Z; the ECO's rounds routed it again, and the final check found 566 and 593 markers, none judged.
+- ``6_final.odb`` (sha256 ``31aa242c``) differs in its bytes from run U's (``e07a993a``), while ``6_final.def`` and ``6_final.v`` are equal byte for byte to run U's, so the routed design is the same; the GDS's bytes differ and were not compared further.
+- ``signoff run``: SIGNOFF PASS, 30 checks passed (``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable), ``rebuilt`` with the six committed views equal to the rebuilt ones, the early fast view included, and ``record`` with 19 figures equal to ``runs/signoff.csv`` (setup 0.023728 ns, hold 0.007243 ns, 720,362 um, 30.609 mW).
+- Own checks, all passing: trunk report at SS and FF (insertion 297.7 and 209.7 ps, skew 38.5 and 41.4 ps, 87.1 % gated, core enables +100.8 and +512.0 ps, write enables +339.3 ps at SS), clock report, scan flush of 10 chains, four-state reset, SLVT share 16.55 %, review cases, idle power (6.244 mW gates closed, 68.172 mW workload, 11.478 mW standby), the floorplan check on the final design, ``make floorplan-faults`` (3 copies refused) and ``make routed-faults`` (2 copies refused).
+- ``make release``: SIGNOFF PASS, 30 checks, nothing open.
+
 Run AB: timing models against flat timing
 -----------------------------------------
 
