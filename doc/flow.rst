@@ -225,7 +225,7 @@ Detailed routing can end with no marker of its own and still leave wiring that t
 2. With a net to route, the ECO stage's routing rounds (``make eco-route`` with ``ECO_NAME=repair``, work in ``build/pulse_sequencer/repair/eco``) remove those nets' wires, route them again in a scratch session in which every other net is held as special wiring, splice the new wiring back and check it with the router's rules (see Metal-only ECO below). The repaired nets may use every signal layer up to ``MAX_ROUTING_LAYER``. With no judged marker, the routed database goes on unchanged.
 3. ``route_markers.tcl`` checks the result the same way with ``MARKER_EXPECT_NONE=1`` and fails the stage when a judged marker is left. On run U's unrepaired database it failed on the two markers of net25215.
 
-The ECO stage reads ``5_3_repair.odb``. Up to 98b94ff and release 1.2 (95905ab), a marker was left out whenever it lay within 0.05 um of the tile edges, in one checker run. That rule hid a real corner-spacing marker 0.02 um from an edge in the ECO trial of run W, which sign-off judged (``runs/eco_trial.rst``, section Run W); both checker runs find that marker, and the check of 5acd029 fails on run W's database. On release 1.2's databases the two rules judge the same markers, so the repair stage routes the same net. A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
+The ECO stage reads ``5_3_repair.odb``. Up to 98b94ff and the first release-1.2 commit (95905ab), a marker was left out whenever it lay within 0.05 um of the tile edges, in one checker run. That rule hid a real corner-spacing marker 0.02 um from an edge in the ECO trial of run W, which sign-off judged (``runs/eco_trial.rst``, section Run W); both checker runs find that marker, and the check of 5acd029 fails on run W's database. On release 1.2's databases the two rules judge the same markers, so the repair stage routes the same net. A first form of the stage routed again every net in any marker (282 nets of 569 markers); the scratch rounds then met new markers on the tile edges in every check and released ever more nets (656 in the third round), so it was stopped.
 
 Spare cells and revision pairs
 ------------------------------

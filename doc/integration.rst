@@ -14,7 +14,7 @@ Every view in ``views/`` and the figures of the Status section come from release
    * - Item
      - Source
    * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
-     - run U in the working checkout (33e2a1d to 95905ab), repeated by run V from a clean clone of 95905ab, and from marker repair on by run Z at d1a4f10, with databases equal byte for byte
+     - run U in the working checkout (33e2a1d to 95905ab), repeated by run V from a clean clone of 95905ab and from marker repair on by run Z at d1a4f10, with databases equal byte for byte, and by run AA from a clean clone of 6b002e9, whose final DEF and netlist equal run U's byte for byte
    * - Views in ``views/`` (LEF, slow timing model, both SDC files and the spare cell list)
      - copied from run U's ``build/handoff``
    * - Fast timing model in ``views/``
