@@ -71,18 +71,13 @@ routed-faults: final
 # Run what CI runs on every landing
 # The checks of the RTL and the bench run beside synthesis and placement.
 # Each half prints its run time, so that a slow CI run shows where it spent it.
-# The RTL half runs on CI_CHECK_CORES cores beside the flow's NUM_CORES, so
-# that together they do not oversubscribe a 15-core machine: with signoff on
-# every core, synthesis and placement ran 1.4 times slower and CI took 1,227 s.
-CI_CHECK_CORES ?= 4
-
 ci:
-	@echo "ci: $$(nproc) cores on the machine, NUM_CORES=$(NUM_CORES), CI_CHECK_CORES=$(CI_CHECK_CORES)"
+	@echo "ci: $$(nproc) cores on the machine, NUM_CORES=$(NUM_CORES)"
 	$(MAKE) -j2 ci-checks ci-flow
 
 ci-checks:
 	@start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CHECK_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci && \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci && \
 	  scripts/review_cases --faults && \
 	  tclsh tests/cases/early_merge.tcl; \
 	status=$$?; echo "ci: RTL and bench checks took $$(( $$(date +%s) - start )) s"; exit $$status
