@@ -318,3 +318,5 @@ CI time
 -------
 
 ``.ci/run`` in a clean clone at 46c8e42 with an empty HOME ended with status 0 after 983 s (16 min 23 s), against the 20-minute aim, while run M's first attempt and an ECO run shared the machine.
+
+``.ci/run`` on clean clones with an empty HOME: at fc00d20, 17:22 to 17:43, status 0 after 1,227 s (the RTL and bench half 360 s, the flow half 1,227 s, the early merge test passing); at 7095920, whose RTL half ran ``signoff`` on 4 cores, 17:46 to 18:06, status 0 after 1,235 s (RTL half 653 s). Global placement took 6 min 58 s and 6 min 40 s in them against 4 min 48 s in run AA, using 885 s of CPU in the second against run AA's 635 s at the same 246 % share; the machine ran slower, and 7095920 was reverted.

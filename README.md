@@ -66,7 +66,7 @@ Open and known limits:
 - Marker rule: the first release-1.2 commit (95905ab) left out a router marker within 0.05 um of the checker's tile edges, a rule read from run U's markers, which hid a real marker in the ECO trial of run W. From 5acd029, and so in 6b002e9, the repair stage and the ECO's check run the checker twice, the second time with the tiles moved by 1.14 um, and judge each marker that both runs find; on release 1.2's databases both rules judge the same markers (run Z rebuilt the release's database unchanged), and the trial of run Y passed sign-off with the new rule. A marker found by one run alone on its own tile edges is still left out unread (`doc/flow.rst`, section Marker repair; `runs/eco_trial.rst`, section Two checker runs).
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4; in runs W and Y `_007545_` lost its 16.7 um of M5, so V4 and M5 changed (`runs/eco_trial.rst`).
 - The router's checker lists 566 markers on release 1.2's routed database with its tiles in place and 593 with them moved, none of them found by both runs, each within 0.1 um of its own run's tile edges (0.039 and 0.050 um at most), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines come from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck, beyond sign-off's 79 windows (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
-- CI: the stop after release 1.2 reported CI passing in 1950 s, over the 20-minute aim, where `.ci/run` took 983 s here on the release commit; the stop at a243966, whose CI scripts are the same, reported 953 s, and `.ci/run` on a clean clone at 2397fc1 with an empty HOME took 1,118 s here (18 min 38 s), with two OpenROAD sessions of 2 threads sharing the machine for part of it (the RTL and bench half took 383 s, beside the flow half). The cause of the slow run is not known; `make ci` prints the machine's cores and the run time of each half. Synthesis and placement set the run time (1,033 s, the whole run here), so a machine a fifth slower than this one would miss the aim.
+- CI: over the 20-minute aim here, within it at the stops. The stops at a243966 and after it reported CI passing in 953 and 970 s. On this machine `.ci/run` on a clean clone with an empty HOME took 1,118 s at 2397fc1, and 1,227 s at fc00d20 (status 0; the RTL and bench half 360 s, the flow half 1,227 s). A second run with the RTL half's `signoff` held to 4 cores (7095920, since reverted) took 1,235 s: its global placement used 885 s of CPU against 635 s for the same work in run AA, at the same 246 % share of the cores, so the machine itself ran slower that hour. Synthesis and placement set the run time, and a machine a fifth slower than the stops' would miss the aim. The stop after release 1.2 once reported 1950 s, whose cause is not known. `make ci` prints the machine's cores and the run time of each half.
 - Hold at FF is +7.2 ps, 1.2 ps above the target, on a register path of the scan chain (`u_config.library_write_data[20]` to `u_config.qubit_enable[8]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the flow's extraction with the earlier 15 ps global-route margin, so a new route can take a picosecond either way; the 17 ps margin costs 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
