@@ -59,7 +59,7 @@ The power figures come from `scripts/idle_power`, the others from `signoff` and 
 
 ## Status
 
-Closed: release 1.2 at 6b002e9 with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run AA, as run V at 95905ab) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passed in 16 min 23 s from a clean clone at 46c8e42 with an empty HOME, against its 20-minute aim, and in 17 min 13 s on a clean clone holding the same files as bb43286 (the flow half 1,033 s, the RTL and bench half 363 s), while a sign-off run shared the machine; no script that CI runs changed after bb43286, and CI was not run again at 95905ab; the metal-only ECO trial on 95905ab's database (run Y): 7 routing rounds, 23 nets rerouted, 135,613 untouched nets equal to the base, the two revision flips changing V1 alone, the bench case passing on the ECO's netlist and SIGNOFF PASS, 31 checks, on `signoff/eco_trial.toml` (`runs/eco_trial.rst`), as run P had on 46c8e42's database; the flow of d1a4f10 rebuilding release 1.2's routed database byte for byte from marker repair on, with SIGNOFF PASS and every own script passing (run Z); the timing models compared with flat timing on every input and output (run AB), the fast model's clock-to-output tables set to the earliest times and the ECO trial signed off again with that view (run AC, SIGNOFF PASS, 31 checks); CI at a243966 passed at the stop in 953 s and at the last stop in 970 s.
+Closed: release 1.2 at 6b002e9 with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run AA, as run V at 95905ab) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passing, at the stops in 953 and 970 s and here in 1,227 s at fc00d20 (see the open items); the metal-only ECO trial on 95905ab's database (run Y): 7 routing rounds, 23 nets rerouted, 135,613 untouched nets equal to the base, the two revision flips changing V1 alone, the bench case passing on the ECO's netlist and SIGNOFF PASS, 31 checks, on `signoff/eco_trial.toml` (`runs/eco_trial.rst`), as run P had on 46c8e42's database; the flow of d1a4f10 rebuilding release 1.2's routed database byte for byte from marker repair on, with SIGNOFF PASS and every own script passing (run Z); the timing models compared with flat timing on every input and output (run AB), the fast model's clock-to-output tables set to the earliest times and the ECO trial signed off again with that view (run AC, SIGNOFF PASS, 31 checks).
 
 Open and known limits:
 
