@@ -28,7 +28,7 @@ review-cases:
 	scripts/review_cases --faults
 
 # Check the placed database against the constraints and the floorplan
-early: place
+early: placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 check-floorplan: place
@@ -69,7 +69,8 @@ routed-faults: final
 	$(call run_faults,routed-faults,$(ROUTED_FAULTS),$(FINAL_ODB))
 
 # Run what CI runs on every landing
-# The checks of the RTL and the bench run beside synthesis and placement.
+# The checks of the RTL and the bench run beside synthesis and placement, and
+# the checks of the netlist and the placed design beside the flow's next step.
 # Each half prints its run time, so that a slow CI run shows where it spent it.
 ci:
 	@echo "ci: $$(nproc) cores on the machine, NUM_CORES=$(NUM_CORES)"
@@ -84,7 +85,7 @@ ci-checks:
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place early check-floorplan; \
+	$(MAKE) --no-print-directory -j4 --output-sync=target place early; \
 	status=$$?; echo "ci: synthesis, placement and the placed checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Run the whole sign-off and the project's own checks on the final design

@@ -19,7 +19,9 @@ SYNTH_ODB      := $(FLOW_RESULTS)/1_synth.odb
 PLACED_ODB     := $(FLOW_WORK)/placed.odb
 CTS_ODB        := $(FLOW_WORK)/cts.odb
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially even under make -j. Its do- targets list the steps of a
+# stage as goals, which a parallel make would start together.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK_PATH) \
   FLOORPLAN_SIZE_FILE=$(FLOW_WORK_PATH)/floorplan_size.mk \
@@ -53,10 +55,11 @@ STAGE_INPUTS_repair = $(FLOW_ROOT)/flow/metal_eco.mk \
 STAGE_INPUTS_eco   = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/port_buffers.tcl
 STAGE_INPUTS_final = $(FLOW_ROOT)/flow/route.mk
 
-.PHONY: synth floorplan place cts grt route repair eco final flow-force
+.PHONY: synth floorplan placed place cts grt route repair eco final flow-force
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
+placed: $(FLOW_STAMPS)/placed.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
@@ -73,7 +76,7 @@ $(FLOW_STAMPS)/%.sha: flow-force
 	@sha256sum $(STAGE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
 
-# Synthesize and check the constraints
+# Synthesize, then check the constraints against the netlist
 # ORFS's own targets rebuild from file dates, so a source edited during a run
 # would restart synthesis inside a later stage. Each stage here calls the
 # do- targets, which run without looking at dates.
@@ -81,6 +84,9 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/results/1_synth.v
+	touch $@
+
+$(FLOW_STAMPS)/synth_check.done: $(FLOW_STAMPS)/synth.done
 	CHECK_ODB=$(SYNTH_ODB) $(CHECK_CONSTRAINTS)
 	touch $@
 
@@ -92,16 +98,31 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorpla
 	$(ORFS) do-floorplan
 	touch $@
 
-# Place through detailed placement and check the result
-$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sha
+# Place through detailed placement
+$(FLOW_STAMPS)/placed.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $(PLACED_ODB)
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/placed.sdc
+	touch $@
+
+# Report and check the placed design
+# Each check reads the database alone, so make -j runs them side by side.
+$(FLOW_STAMPS)/place_report.done: $(FLOW_STAMPS)/placed.done
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed \
 	  PLACED_REPORT=$(FLOW_WORK_PATH)/placed_timing.txt PLACED_IMAGE=$(FLOW_WORK_PATH)/placed.png
+	touch $@
+
+$(FLOW_STAMPS)/place_constraints.done: $(FLOW_STAMPS)/placed.done
 	CHECK_ODB=$(abspath $(PLACED_ODB)) $(CHECK_CONSTRAINTS)
+	touch $@
+
+$(FLOW_STAMPS)/place_floorplan.done: $(FLOW_STAMPS)/placed.done
 	$(OPENROAD_CHECK_FLOORPLAN)
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/synth_check.done $(FLOW_STAMPS)/placed.done \
+  $(FLOW_STAMPS)/place_report.done $(FLOW_STAMPS)/place_constraints.done $(FLOW_STAMPS)/place_floorplan.done
 	touch $@
 
 # Build the clock trunk and trees, repair, and report the trunk
