@@ -70,7 +70,7 @@ routed-faults: final
 
 # Run what CI runs on every landing
 # The checks of the RTL and the bench run beside synthesis and placement, and
-# the checks of the netlist and the placed design beside the flow's next step.
+# the checks of the netlist and of the placed design side by side.
 # Each half prints its run time, so that a slow CI run shows where it spent it.
 ci:
 	@echo "ci: $$(nproc) cores on the machine, NUM_CORES=$(NUM_CORES)"

@@ -15,14 +15,17 @@ Each stage depends on the one before it and runs again only when the content of 
      - Work
      - Main output
    * - ``make synth``
-     - Yosys synthesis with ``read_slang``, then a check that every mode's SDC reads cleanly on the netlist (``check_constraints.tcl``)
+     - Yosys synthesis with ``read_slang``. A check that every mode's SDC reads cleanly on the netlist (``check_constraints.tcl``) follows, and ``make place`` waits for it
      - ``1_synth.odb``, ``results/1_synth.v``
    * - ``make floorplan``
      - sizes the floorplan from the netlist (``floorplan_size.tcl``), then the ORFS floorplan with the scan swap, pin placement, macro placement and power grid hooks
      - ``2_floorplan.odb``
+   * - ``make placed``
+     - global placement with scan stitching, detailed placement
+     - ``placed.odb``
    * - ``make place``
-     - global placement with scan stitching, detailed placement, the placed timing report and picture, the constraint check and the floorplan check
-     - ``placed.odb``, ``placed_timing.txt``, ``placed.png``
+     - after ``make placed``, the placed timing report and picture, the constraint check and the floorplan check
+     - ``placed_timing.txt``, ``placed.png``
    * - ``make cts``
      - clock trunk, local trees, branch balancing, port buffers and timing repair, then the trunk report at each corner
      - ``cts.odb``, ``trunk_slow.txt``, ``trunk_fast.txt``
@@ -45,7 +48,7 @@ Each stage depends on the one before it and runs again only when the content of 
      - the hand-off views (see Hand-off views below)
      - ``build/handoff``
 
-The cts and grt stages fail when the trunk report misses a target. Everything runs on ``NUM_CORES`` threads, 11 by default. A routed result repeats exactly only at the thread count it was made with, so every run record names its count.
+The cts and grt stages fail when the trunk report misses a target. The checks of the netlist and of the placed design read their database alone, so ``make -j4 place`` runs them beside the floorplan and beside one another, while ORFS's own steps always run one at a time. Everything runs on ``NUM_CORES`` threads, 11 by default. A routed result repeats exactly only at the thread count it was made with, so every run record names its count.
 
 The checks have targets of their own:
 
@@ -67,7 +70,7 @@ The checks have targets of their own:
    * - ``make review-cases``
      - ``scripts/review_cases --faults``, the review benches P1 to P3 at RTL, each also on its faulty copy
    * - ``make ci``
-     - the RTL and bench checks, the review cases and the early merge test (``tests/cases/early_merge.tcl``, see Hand-off views) beside synthesis, placement, the early sign-off and the floorplan check
+     - the RTL and bench checks, the review cases and the early merge test (``tests/cases/early_merge.tcl``, see Hand-off views) beside synthesis and placement, then the placed checks and the early sign-off side by side
    * - ``make signoff``
      - after ``make handoff``, the trunk and clock reports on the hand-off SPEF, the whole ``signoff run``, the scan flush, the four-state reset simulation, the SLVT share, the review cases, the idle power with its limits (``scripts/idle_power``) and the floorplan check on the final design, ``make floorplan-faults`` and ``make routed-faults``. Every check runs even when one before it fails.
    * - ``make record``

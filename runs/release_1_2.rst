@@ -320,3 +320,41 @@ CI time
 ``.ci/run`` in a clean clone at 46c8e42 with an empty HOME ended with status 0 after 983 s (16 min 23 s), against the 20-minute aim, while run M's first attempt and an ECO run shared the machine.
 
 ``.ci/run`` on clean clones with an empty HOME: at fc00d20, 17:22 to 17:43, status 0 after 1,227 s (the RTL and bench half 360 s, the flow half 1,227 s, the early merge test passing); at 7095920, whose RTL half ran ``signoff`` on 4 cores, 17:46 to 18:06, status 0 after 1,235 s (RTL half 653 s). Global placement took 6 min 58 s and 6 min 40 s in them against 4 min 48 s in run AA, using 885 s of CPU in the second against run AA's 635 s at the same 246 % share; the machine ran slower, and 7095920 was reverted.
+
+The stop after 718a470 reported CI passing in 1,221 s, just over the aim. A clean-clone ``.ci/run`` at 718a470 with each output line timed (run AF, 18:44 to 19:05, status 0 after 1,272 s) showed where the flow half spent its time after detailed placement: the placed timing report and the constraint check took 99 s, the floorplan check 143 s, and then ``signoff run --early`` and a second floorplan check (the ``check-floorplan`` target, which repeats the one in ``make place``) 133 s side by side, all after placement had ended at 895 s. The constraint check on the netlist added 42 s before the floorplan.
+
+98f1e82 gives each of these checks a stamp of its own, so that ``make -j4 place early`` runs the netlist's check beside the floorplan and the four placed checks side by side, and CI no longer repeats the floorplan check. ORFS runs with ``-j1``, since its ``do-`` targets name a stage's steps as goals that a parallel make would start together. The placed database is the same (global placement's ``.odb`` hash begins d76ee49c in both runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Yosys
+     - Global placement
+     - Placement ends
+     - Placed checks
+     - Total
+   * - AA (``make signoff``, for scale)
+     - 6b002e9
+     - 104 s
+     - 288 s
+     -
+     -
+     -
+   * - AF
+     - 718a470
+     - 162 s
+     - 391 s
+     - 895 s
+     - 377 s, one after another
+     - 1,272 s
+   * - AG
+     - 98f1e82
+     - 174 s
+     - 483 s
+     - 1,058 s
+     - 152 s, side by side
+     - 1,210 s
+
+Run AG (19:03 to 19:23, status 0) saved 225 s after placement, but the machine ran slower than in run AF: the same global placement used 1,053 s of CPU against 881 s in run AF and 635 s in run AA. Scaled by that ratio to run AA's speed, run AG's 1,210 s would be about 730 s, an estimate that no run has made.
