@@ -356,5 +356,12 @@ The stop after 718a470 reported CI passing in 1,221 s, just over the aim. A clea
      - 1,058 s
      - 152 s, side by side
      - 1,210 s
+   * - AH
+     - 5129ffd
+     - 152 s
+     - 398 s
+     - 886 s
+     - 118 s, side by side
+     - 1,004 s
 
-Run AG (19:03 to 19:23, status 0) saved 225 s after placement, but the machine ran slower than in run AF: the same global placement used 1,053 s of CPU against 881 s in run AF and 635 s in run AA. Scaled by that ratio to run AA's speed, run AG's 1,210 s would be about 730 s, an estimate that no run has made.
+Run AG (19:03 to 19:23, status 0) saved 225 s after placement, but the machine ran slower than in run AF: the same global placement used 1,053 s of CPU against 881 s in run AF and 635 s in run AA. Run AH (19:28 to 19:45, status 0) at 5129ffd, whose flow is 98f1e82's, ran at run AF's speed (881 s of CPU in global placement in both) and took 1,004 s against run AF's 1,272 s. The RTL and bench half took 393 s.

@@ -59,14 +59,14 @@ The power figures come from `scripts/idle_power`, the others from `signoff` and 
 
 ## Status
 
-Closed: release 1.2 at 6b002e9 with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run AA, as run V at 95905ab) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passing, at the stops in 953, 970 and 1,221 s and here in 1,210 s at 98f1e82 (see the open items); the metal-only ECO trial on 95905ab's database (run Y): 7 routing rounds, 23 nets rerouted, 135,613 untouched nets equal to the base, the two revision flips changing V1 alone, the bench case passing on the ECO's netlist and SIGNOFF PASS, 31 checks, on `signoff/eco_trial.toml` (`runs/eco_trial.rst`), as run P had on 46c8e42's database; the flow of d1a4f10 rebuilding release 1.2's routed database byte for byte from marker repair on, with SIGNOFF PASS and every own script passing (run Z); the timing models compared with flat timing on every input and output (run AB), the fast model's clock-to-output tables set to the earliest times and the ECO trial signed off again with that view (run AC, SIGNOFF PASS, 31 checks).
+Closed: release 1.2 at 6b002e9 with SIGNOFF PASS (30 checks) from a clean clone with an empty `build/` (run AA, as run V at 95905ab) and `make release` passing, every own script passing and the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; hold at FF +7.2 ps in both modes against the 6.0 ps target, setup +23.7 ps against release 1.1's +18.2 ps; 68 spare islands and 8 revision pairs in the routed design as planned, each bit's wire reaching both ties so that a flip moves one via of V1, with the floorplan check's `revision wires` verdict passing and refusing two faulty routed copies (`make routed-faults`); the spare list in the hand-off; idle power with every gate closed at 6.244 mW against 8.0 mW and the workload at 68.172 mW against 80.82 mW; the review findings Q1 to Q5 with their covers, the floorplan check refusing its three faulty placed copies, the scan flush refusing a stray plain flop and the four-state check refusing a wrong revision field; the marker repair stage, which removed the one router marker that sign-off's `routing` check had judged on run S (net25215 against VDD on M4), and whose final check failed on the unrepaired database; CI (`.ci/run`) passing, at the stops in 953, 970 and 1,221 s and here in 1,004 s at 5129ffd (run AH; see the open items); the metal-only ECO trial on 95905ab's database (run Y): 7 routing rounds, 23 nets rerouted, 135,613 untouched nets equal to the base, the two revision flips changing V1 alone, the bench case passing on the ECO's netlist and SIGNOFF PASS, 31 checks, on `signoff/eco_trial.toml` (`runs/eco_trial.rst`), as run P had on 46c8e42's database; the flow of d1a4f10 rebuilding release 1.2's routed database byte for byte from marker repair on, with SIGNOFF PASS and every own script passing (run Z); the timing models compared with flat timing on every input and output (run AB), the fast model's clock-to-output tables set to the earliest times and the ECO trial signed off again with that view (run AC, SIGNOFF PASS, 31 checks).
 
 Open and known limits:
 
 - Marker rule: the first release-1.2 commit (95905ab) left out a router marker within 0.05 um of the checker's tile edges, a rule read from run U's markers, which hid a real marker in the ECO trial of run W. From 5acd029, and so in 6b002e9, the repair stage and the ECO's check run the checker twice, the second time with the tiles moved by 1.14 um, and judge each marker that both runs find; on release 1.2's databases both rules judge the same markers (run Z rebuilt the release's database unchanged), and the trial of run Y passed sign-off with the new rule. A marker found by one run alone on its own tile edges is still left out unread (`doc/flow.rst`, section Marker repair; `runs/eco_trial.rst`, section Two checker runs).
 - ECO trial: a held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too. In run P one released net had wiring on M5 and M6, and the trial changed V4 to M6 besides M1 to M4; in runs W and Y `_007545_` lost its 16.7 um of M5, so V4 and M5 changed (`runs/eco_trial.rst`).
 - The router's checker lists 566 markers on release 1.2's routed database with its tiles in place and 593 with them moved, none of them found by both runs, each within 0.1 um of its own run's tile edges (0.039 and 0.050 um at most), which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines come from the markers of run U and are a setting of `flow/scripts/router_tiles.tcl`, not read from the router. The kit's deck on clips around 33 of the 457 such markers of the earlier build found no rule that sign-off judges; the others were not compared with the deck, beyond sign-off's 79 windows (`runs/eco_trial.rst`, section Router markers in the release's own wiring).
-- CI: near the 20-minute aim, and over it when the machine runs slow. The stops reported 953, 970 and 1,221 s, the last at 718a470. Here a clean clone at 718a470 took 1,272 s (run AF), of which 377 s went to the placed design's checks one after another, the floorplan check twice. From 98f1e82 those checks run side by side (152 s), and a clean clone took 1,210 s (run AG) while the machine ran slower still: its global placement used 1,053 s of CPU against 881 s in run AF and 635 s in run AA for the same work (`runs/release_1_2.rst`, section CI time). Synthesis and placement set the rest of the run time. One stop after release 1.2 reported 1,950 s, whose cause is not known. `make ci` prints the machine's cores and the run time of each half.
+- CI: within the 20-minute aim at the machine's usual speed, and over it when the machine runs slow. The stops reported 953, 970 and 1,221 s, the last at 718a470. Here a clean clone at 718a470 took 1,272 s (run AF), of which 377 s went to the placed design's checks one after another, the floorplan check twice. From 98f1e82 those checks run side by side, and clean clones took 1,004 s at run AF's speed (run AH, 5129ffd) and 1,210 s when the machine ran slower (run AG, 98f1e82: global placement used 1,053 s of CPU against 881 s in runs AF and AH and 635 s in run AA for the same work; `runs/release_1_2.rst`, section CI time). Synthesis and placement set the rest of the run time. One stop after release 1.2 reported 1,950 s, whose cause is not known. `make ci` prints the machine's cores and the run time of each half.
 - Hold at FF is +7.2 ps, 1.2 ps above the target, on a register path of the scan chain (`u_config.library_write_data[20]` to `u_config.qubit_enable[8]/SI`). Runs Q and R, whose routes moved, read +5.9 ps on the flow's extraction with the earlier 15 ps global-route margin, so a new route can take a picosecond either way; the 17 ps margin costs 2,086 hold buffers against 342 (`runs/release_1_2.rst`, sections Hold margin and Revision wires).
 - The failing case of review finding Q1 (revision cells lost before placement) was not reproduced in this flow version; the hook and the floorplan check stay.
 - The trunk branches route on M4 and M5, not M6 and M7 as planned, because the router's clock layer range applies to every clock net. The configuration registers are placed in the middle of the block, not the south center, so their branch is 139 um long.
