@@ -205,7 +205,9 @@ A frame is eight bytes on consecutive ring_clk cycles with ``frame`` high. Betwe
    * - 3
      - response
 
-A request with ``hop`` 0 is for this slice. It is taken off the ring and answered by a response frame with ``hop`` 0, the same address, the written or read data, and the status. A request with ``hop`` above 0 is forwarded with ``hop`` one less. A response is forwarded unchanged. A forwarded byte leaves one ring_clk cycle after it arrives. The response to this slice's own request starts no earlier than the cycle after the request's last byte arrived, and only when no frame is being forwarded. The master must wait for each response before it sends the next request.
+A request with ``hop`` 0 is for this slice. It is taken off the ring and answered by a response frame with ``hop`` 0, the same address, the written or read data, and the status. A request with ``hop`` above 0 is forwarded with ``hop`` one less. A response is forwarded unchanged. A forwarded byte is on ``ring_out_data`` in the ring_clk cycle after the one in which it is on ``ring_in_data``. The response to this slice's own request starts no earlier than the cycle after the request's last byte arrived, and only when no frame is being forwarded. No frame may reach ``ring_in`` while the slice sends its own response. The master must wait for each response before it sends the next request.
+
+After ``ring_rst_n`` the node ignores a frame that is under way when it leaves reset, to its end. It takes and forwards nothing until ``ring_in_frame`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -217,14 +219,16 @@ A request with ``hop`` 0 is for this slice. It is taken off the ring and answere
    * - 1
      - core in reset, the access was not performed
    * - 2
-     - unmapped address, a read returns zero
+     - unmapped address
    * - 3
      - refused, a library access while the sequencer runs or an engine is busy
+
+A read answered with status 1, 2 or 3 returns zero, and the response to a write carries the written data.
 
 Ring-node registers
 ~~~~~~~~~~~~~~~~~~~
 
-These registers live in the ring node and answer while the core is in reset.
+These registers live in the ring node and answer while the core is in reset. A write to a read-only register is ignored and answered with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +251,7 @@ The revision field counts metal-only fixes of the slice. Release 1.2 reads 1. Ea
 Core registers
 ~~~~~~~~~~~~~~
 
-Addresses are word addresses. Unlisted bits read as zero and ignore writes. Reset values apply after ``core_rst_n``.
+Addresses are word addresses. Unlisted bits read as zero and ignore writes. A write to a read-only register (``STATUS``, ``REFUSED_WRITES``, ``RESULT_WAIT``, ``RELEASED``, ``DROPPED`` and ``RESULTS``) is ignored and answered with status 0. Reset values apply after ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +270,7 @@ Addresses are word addresses. Unlisted bits read as zero and ignore writes. Rese
      - ``LEAD``
      - read, write
      - 12
-     - lead subtracted from ``start`` at head load
+     - lead subtracted from ``start`` at head load, 32 bits
    * - ``0x0002``
      - ``QUBIT_ENABLE``
      - read, write
@@ -301,12 +305,12 @@ Addresses are word addresses. Unlisted bits read as zero and ignore writes. Rese
      - ``RELEASED``
      - read
      - 0
-     - released events, 32 bits, wraps
+     - released events, 32 bits, wraps; an event counts from the second cycle after its release (stage 3)
    * - ``0x0009``
      - ``DROPPED``
      - read
      - 0
-     - dropped branches, 32 bits, wraps
+     - dropped branches, 32 bits, wraps; a branch counts from the third cycle after it is dropped
    * - ``0x000A``
      - ``TIME``
      - read, write
@@ -341,7 +345,7 @@ Addresses are word addresses. Unlisted bits read as zero and ignore writes. Rese
      - ``LIBRARY``
      - read, write
      -
-     - write: as above; read: word ``a`` of engine ``e``
+     - write: as above; read: word ``a`` of engine ``e``, for ``e`` below ``ENGINES``. Higher engine numbers are unmapped.
 
 A library access is accepted only while ``STATUS`` bit 1 is 1. The library has no reset, so a library read before its first write returns an undefined value.
 
@@ -366,7 +370,7 @@ Outcomes of meeting requests
    * - Two heads due while one engine is free
      - The earlier release time wins, then the lower qubit index. The other waits for an engine.
    * - A result and a branch in one cycle
-     - A result at the port in cycle ``m`` is seen by eligibility from cycle ``m + 3``. A branch whose stage-1 cycle is ``m + 2`` or earlier does not see it.
+     - A result at the port in cycle ``m`` is seen by eligibility from cycle ``m + 3``. A branch whose stage-1 cycle is ``m + 2`` or earlier does not see it. A newer result never drops a branch that was eligible in the cycle before.
    * - Two branches on one result
      - Both use it. Each compares its own awaited count with the result count.
    * - A frame change and a frequency write to one qubit
@@ -375,8 +379,10 @@ Outcomes of meeting requests
      - The offset becomes the written value plus the change.
    * - A flush and a release of the same qubit in one cycle
      - The release wins and the pulse plays. The flush then clears the next head.
+   * - A flush of a qubit whose head was eligible in either of the two cycles before its release
+     - The head is in the arbiter pipeline, so the release wins and the pulse plays.
    * - A ``TIME`` write while events wait
-     - Every head is compared with the new time from the cycle after the write. Release times are not moved.
+     - Every head is compared with the new time from the cycle after the write. Release times are not moved, except that a release time taken from E stays at the end of the pulse in progress.
    * - Two accesses from the ring
      - Cannot meet. The master waits for each response.
    * - A ring access during ``core_rst_n``

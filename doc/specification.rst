@@ -139,12 +139,14 @@ Each qubit has one head, its next event. When a head is empty and the qubit's bu
 
 The head captures its slot table entry when it is loaded. Its release time ``R`` is computed as follows, where ``E`` is the end of the qubit's previous pulse (that pulse's stage-1 cycle plus its duration):
 
-- a plain instruction: ``R = start - LEAD``, raised to ``E`` when the previous pulse is in progress and ends after it,
+- a plain instruction: ``R = start - LEAD``, raised to ``E`` when the previous pulse is in progress and ends at or after it,
 - a follow instruction: ``R = E`` while the previous pulse is in progress, else the cycle of its head load.
 
-A qubit has a pulse in progress for ``D`` cycles from its release cycle. The duration is counted in cycles, so a ``TIME`` write or a long idle spell never leaves a stale end. Reset and flush end it. So a qubit plays one pulse at a time, a follow train never overlaps itself, and a train that runs on time has no gap. A train is gapless only if each pulse lasts at least ``D_min`` cycles and no other qubit of the same buffer is loading at the same time.
+A ``TIME`` write moves ``E`` with the count, and a release time taken from ``E`` (a follow, or a plain head raised to ``E``) stays at the end of the pulse in progress. Once that pulse has ended, such a head takes the new count as its release time and is due at once.
 
-Each qubit keeps a 16-bit awaited count. Loading any instruction adds its ``results`` field to the awaited count, and the head keeps the sum. A branch head waits until the qubit's result count has reached that sum (``signed(count - awaited) >= 0`` in 16 bits). Reset sets both counts to zero, and a flush or a buffer reset sets the awaited count to the result count.
+A qubit has a pulse in progress for ``D`` cycles from its release cycle. The duration is counted in cycles, so a ``TIME`` write or a long idle spell never leaves a stale end. A core reset and a flush end it. A link reset does not, because the pulse plays to its end. So a qubit plays one pulse at a time, a follow train never overlaps itself, and a train that runs on time has no gap. A train is gapless only if each pulse lasts at least ``D_min`` cycles and no other qubit of the same buffer is loading at the same time.
+
+Each qubit keeps a 16-bit awaited count. Loading any instruction adds its ``results`` field to the awaited count, and the head keeps the sum. A branch head waits until the qubit's result count has reached that sum, ``signed(count - awaited) >= 0`` in 16 bits. In every cycle in which ``count - awaited`` lies between 24,576 and 32,767 and nothing else sets the awaited count, the awaited count is raised by 8,192. The difference therefore never wraps, and a count that has passed the awaited count reads as reached however far it passed. Reset sets both counts to zero, and a flush or a buffer reset sets the awaited count to the result count.
 
 Due rule and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,7 +157,7 @@ A head is eligible in cycle ``T`` when all of these hold:
 - it is due, ``signed(T - R) >= 0``,
 - for a branch, the result count has reached the head's awaited count, and for branch codes 1 and 2 the latest result matches the condition.
 
-A branch head that is due with its count reached and its condition false is dropped in that cycle. A dropped branch plays no sample, applies no frame change and leaves ``E`` as it was.
+A branch head that is due with its count reached and its condition false, while its qubit is enabled, ``CONTROL.run`` is 1 and no buffer reset is in progress, is dropped in that cycle, unless it is released in that cycle or was eligible in the cycle before. A dropped branch plays no sample, applies no frame change and leaves ``E`` as it was.
 
 The arbiter has three stages. Stage 1 registers the eligible flags and the order of each pair of heads. Stage 2 keeps the two earliest eligible heads of each group of eight. Stage 3 picks the earliest of those, gives it the lowest-numbered free engine, and loads the release register. Heads are ordered by ``R`` (wrap-safe), with ties to the lower qubit index. The head is cleared when it is released.
 
@@ -257,9 +259,9 @@ Register ring
 
 Registers are reached over a byte-wide daisy-chained ring on ring_clk. The ring master sends one request frame and waits for its response before the next. Frames, codes and the register map are in the interface document.
 
-A request for this slice that addresses a core register crosses into core_clk with a four-phase request and acknowledge. The ring node holds address, data and direction stable from the request's rise until the acknowledge's rise has been seen. The core performs the access once for each rise of the request and holds its read data and status until the request falls. A register write performed in cycle ``c`` changes the register at the end of ``c``. Every use in cycle ``c`` sees the old value.
+A request for this slice that addresses a core register crosses into core_clk with a four-phase request and acknowledge. The ring node holds address, data and direction stable from the request's rise until the acknowledge's rise has been seen. The core performs the access once for each rise of the request and holds its read data and status until the request falls. A register write performed in cycle ``c`` changes the register at the end of ``c``. Every use in cycle ``c`` sees the old value. A read returns the register as it is held in the cycle in which the access is performed.
 
-Envelope library writes are broadcast to every engine's library. They are accepted only while ``CONTROL.run`` is 0, nothing is in the arbiter pipeline and every engine is idle. Otherwise the write is refused, counted in ``REFUSED_WRITES`` and answered with the status refused. This keeps a write away from an engine's first read.
+Envelope library writes are broadcast to every engine's library. They are accepted only while ``CONTROL.run`` is 0, nothing is in the arbiter pipeline and every engine is idle. Otherwise the write is refused, counted in ``REFUSED_WRITES`` and answered with the status refused. This keeps a write away from an engine's first read. An engine counts as idle, for ``STATUS`` bit 0 and for library acceptance, from the seventh cycle after its last library read. A library access is judged in the cycle before it is performed, so a library write is accepted when it is performed 8 or more cycles after the last library read of every engine.
 
 Special cases
 -------------
@@ -272,12 +274,12 @@ An event whose release time has passed when its head is loaded, or that waits fo
 Time counter
 ~~~~~~~~~~~~
 
-``T`` resets to 0 and counts every cycle. A ring write of ``TIME`` sets it, and the written value is held in the cycle after the write. All comparisons wrap, so pulses across the wrap from ``0xFFFFFFFF`` to 0 play on time.
+``T`` resets to 0 and counts every cycle. After ``core_rst_n`` rises, ``T`` is 0 in the cycle that the second core_clk edge starts. A ring write of ``TIME`` sets it, and the written value is held in the cycle after the write. All comparisons wrap, so pulses across the wrap from ``0xFFFFFFFF`` to 0 play on time.
 
 Flush
 ~~~~~
 
-A write of qubit number ``q`` to ``FLUSH`` clears the qubit's head, ends its pulse in progress, sets its awaited count to its result count and discards every word of its buffer that the core can see, one per cycle. A pulse already released plays to its end. ``FLUSH`` reads back the qubits whose flush is still running. Words written after the flush ends are kept.
+A write of qubit number ``q`` to ``FLUSH`` clears the qubit's head, ends its pulse in progress, sets its awaited count to its result count, including a result counted in that cycle, and discards every word of its buffer that the core can see in the cycle of the write, one per cycle. This holds whether the fetch region's clock gate was open or not. A pulse already released plays to its end. ``FLUSH`` reads back the qubits whose flush is still running. Words written after the flush ends are kept.
 
 Resets
 ~~~~~~
@@ -290,7 +292,7 @@ Each domain has one active-low reset. Each is asserted asynchronously into a res
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Clears the core domain: heads, arbiter, engines, frame unit, configuration, result counts and the time counter. Drive outputs are zero from the first core cycle after assertion until released events of the new session play. Results are ignored. The buffer reset empties every buffer. The ring node answers every core access with the status core in reset until the reset has ended, and a pending access ends with that status.
+     - Clears the core domain: heads, arbiter, engines, frame unit, configuration, result counts and the time counter. Drive outputs are zero from the first core cycle after assertion until released events of the new session play. Results are ignored. The buffer reset empties every buffer. The ring node sees the reset through a synchronizer, from the second ring_clk edge after assertion to the fourth edge after release, and in that time answers every core access with the status core in reset. A pending access ends with that status. After its reset the core takes no access for 40 cycles, so an access that the node hands over before it sees the reset is not performed either.
    * - ``lnk_rst_n``
      - Clears the stream input and the lnk side of every pointer crossing. ``stream_tready`` is low from the first lnk_clk cycle after assertion until release. The buffer reset empties every buffer, clears every head and clears the arbiter's pipeline. Engines finish the pulses already released. Configuration, frame unit and result counts keep their values.
    * - ``ring_rst_n``
@@ -300,7 +302,7 @@ The buffer reset is built so that neither side can see the other's old pointers:
 
 - In the lnk domain, ``stream_tready`` is cleared asynchronously at once. The other lnk flops take the buffer reset after a synchronizer of three more stages, so the lnk write pointers change only when the core side is already in its buffer reset.
 - In the core domain, the buffer reset is synchronized in both edges, so heads and arbiter candidates clear together in one cycle. It is held for 16 core cycles after its request ends. The fetch gate is open for the whole of it, so every gated fetch flop receives edges while it is cleared.
-- The core's buffer reset is asserted within 4 core cycles (3.4 ns) of the reset input, and the lnk write pointers clear no earlier than 3 lnk_clk cycles (4.8 ns) after it. The core stays in its buffer reset for at least 17.8 ns, and the lnk side has cleared by 8.0 ns.
+- The core's buffer reset is asserted within 3 core cycles (3.4 ns) of the reset input, and the lnk write pointers clear no earlier than 3 lnk_clk cycles (4.8 ns) after it. The core stays in its buffer reset for at least 17.8 ns, and the lnk side has cleared by 8.0 ns.
 
 A short ``core_rst_n`` pulse also sets a core-in-reset flag in the ring node asynchronously, through the ring synchronizer's own flops, so at least one ring_clk edge always sees it. A pending core access then ends with the status core in reset, and the request falls. The core accepts a request only after it has seen the request low since its own reset, so no access is repeated.
 

@@ -60,6 +60,7 @@ package pulse_sequencer_model_pkg;
     bit [9:0]  frame_change;
     bit [1:0]  branch;
     bit [15:0] awaited;
+    bit        from_end;
   } head_t;
 
   typedef struct packed {
@@ -162,11 +163,11 @@ package pulse_sequencer_model_pkg;
     bit        contended[QUBITS];
     int        uncertain_load[QUBITS];
     bit [1:0]  round_robin[8];
-    bit [31:0] pulse_end[QUBITS];
     bit        pulse_live[QUBITS];
     int        pulse_until[QUBITS];
     int        flush_left[QUBITS];
     int        buffer_reset_until;
+    int        buffer_reset_start;
 
     // arbiter history: index 0 is the previous cycle, index 1 the one before
     bit [31:0] eligible_mask[2];
@@ -245,7 +246,6 @@ package pulse_sequencer_model_pkg;
         selected_uncertain[q] = 0;
         contended[q] = 0;
         uncertain_load[q] = -1;
-        pulse_end[q] = 0;
         pulse_live[q] = 0;
         pulse_until[q] = 0;
         flush_left[q] = 0;
@@ -274,6 +274,7 @@ package pulse_sequencer_model_pkg;
       foreach (round_robin[b]) round_robin[b] = 0;
       // the buffer reset that follows a core reset lasts at least 16 cycles
       buffer_reset_until = first_cycle + 24;
+      buffer_reset_start = -1;
       eligible_mask[0] = 0;
       eligible_mask[1] = 0;
       released_qubit[0] = -1;
@@ -322,7 +323,7 @@ package pulse_sequencer_model_pkg;
                     head[q].frame_change, head[q].branch, head[q].awaited});
         h = mix(h, {selected_at[q], selected_word[q].id});
         h = mix(h, {selected_uncertain[q], contended[q], uncertain_load[q]});
-        h = mix(h, {pulse_live[q], pulse_end[q]});
+        h = mix(h, pulse_live[q]);
         h = mix(h, {pulse_until[q], flush_left[q]});
         h = mix(h, {buffer_count[q], read_count[q]});
         h = mix(h, entered[q]);
@@ -394,7 +395,7 @@ package pulse_sequencer_model_pkg;
       if (selected_at != other.selected_at) return 0;
       if (selected_uncertain != other.selected_uncertain || contended != other.contended) return 0;
       if (uncertain_load != other.uncertain_load || round_robin != other.round_robin) return 0;
-      if (pulse_end != other.pulse_end || pulse_live != other.pulse_live) return 0;
+      if (pulse_live != other.pulse_live) return 0;
       if (pulse_until != other.pulse_until) return 0;
       if (flush_left != other.flush_left) return 0;
       if (buffer_reset_until != other.buffer_reset_until) return 0;
@@ -493,6 +494,7 @@ package pulse_sequencer_model_pkg;
       eligible_mask[0] = 0;
       eligible_mask[1] = 0;
       buffer_reset_until = end_cycle;
+      buffer_reset_start = cycle;
       foreach (round_robin[b]) round_robin[b] = 0;
     endfunction
 
@@ -592,6 +594,17 @@ package pulse_sequencer_model_pkg;
       return !difference[15];
     endfunction
 
+    // A result count 24,576 or more ahead raises the awaited count by 8,192
+    function bit count_far(int q);
+      bit [15:0] difference = result_count[q] - awaited[q];
+      return difference[15:13] == 3'b011;
+    endfunction
+
+    // End of the qubit's pulse in progress, E, in the current count
+    function bit [31:0] pulse_end(int q);
+      return time_now + 32'(pulse_until[q] - cycle);
+    endfunction
+
     // Quarter-wave sine and cosine of a 24-bit phase
     function void sine_cosine(bit [23:0] phase, output longint s, output longint c);
       int i = phase[21:14];
@@ -629,6 +642,8 @@ package pulse_sequencer_model_pkg;
       int id_of_head[QUBITS];
       int released_now = -1;
       bit [31:0] clear_head = 0;
+      bit [31:0] loaded_now = 0;
+      bit [31:0] far = 0;
       bit [31:0] enable_next = enable;
       bit [23:0] offset_next[QUBITS] = offset;
 
@@ -658,7 +673,8 @@ package pulse_sequencer_model_pkg;
           if (!eligible_mask[1][q] || q == released_qubit[0] || q == released_qubit[1]) continue;
           if (best < 0 || earlier(eligible_time[1][q], eligible_time[1][best])) best = q;
         end
-        if (best >= 0 && head[best].valid && head[best].id == eligible_id[1][best]) begin
+        // A head flushed since it was eligible is still released
+        if (best >= 0) begin
           int engine = -1;
           for (int e = 0; e < engines; e++)
             if (engine < 0 && engine_free_from[e] <= n - 2) engine = e;
@@ -679,7 +695,6 @@ package pulse_sequencer_model_pkg;
             release_log.push_back(ev);
             engine_free_from[engine] = ev.start + int'(ev.duration);
             engine_idle_from[engine] = ev.start + int'(ev.duration) + 9;
-            pulse_end[best] = ev.start_time + 32'(ev.duration);
             pulse_live[best] = 1;
             pulse_until[best] = ev.start + int'(ev.duration);
             released_count++;
@@ -699,7 +714,8 @@ package pulse_sequencer_model_pkg;
           if (!count_reached(q, head[q].awaited)) continue;
           check_first_use(q);
           if ((head[q].branch == 1 && !latest[q]) || (head[q].branch == 2 && latest[q])) begin
-            if (q != released_now) begin
+            // A head eligible in the cycle before is in the arbiter pipeline
+            if (q != released_now && !eligible_mask[0][q]) begin
               drop_t d;
               d.id = head[q].id;
               d.qubit = q;
@@ -720,9 +736,19 @@ package pulse_sequencer_model_pkg;
 
       // load heads selected earlier
       for (int q = 0; q < QUBITS; q++) begin
+        far[q] = count_far(q);
         if (selected_at[q] >= 0 && selected_at[q] == n - 4) begin
           load_head(q);
           selected_at[q] = -1;
+          loaded_now[q] = 1;
+        end
+      end
+
+      // raise the awaited counts far behind
+      for (int q = 0; q < QUBITS; q++) begin
+        if (far[q] && !loaded_now[q] && n != buffer_reset_start) begin
+          awaited[q] = awaited[q] + 16'h2000;
+          if (head[q].valid) head[q].awaited = awaited[q];
         end
       end
 
@@ -810,11 +836,20 @@ package pulse_sequencer_model_pkg;
       else time_now = time_now + 1;
       write_pending = 0;
       cycle = n + 1;
+
+      // keep each release time taken from E at the end of the pulse in progress
+      if (time_previous[0] + 1 != time_now) begin
+        for (int q = 0; q < QUBITS; q++) begin
+          if (head[q].valid && head[q].from_end)
+            head[q].release_time = (pulse_live[q] && cycle < pulse_until[q]) ? pulse_end(q) : time_now;
+        end
+      end
     endfunction
 
     function void flush(int q, bit released_same_cycle);
+      // Keep the fields, which a release of a head in the arbiter pipeline reads
       if (!released_same_cycle) begin
-        head[q] = '0;
+        head[q].valid = 0;
         uncertain_load[q] = -1;
       end
       if (selected_at[q] >= 0) note_ambiguity($sformatf("flush of qubit %0d meets a word in fetch", q));
@@ -881,11 +916,9 @@ package pulse_sequencer_model_pkg;
       bit follow = d[3];
       bit [31:0] release_time;
       bit in_progress = pulse_live[q] && cycle < pulse_until[q];
-      if (follow) release_time = in_progress ? pulse_end[q] : time_now;
-      else begin
-        release_time = start - lead;
-        if (in_progress && earlier(release_time, pulse_end[q])) release_time = pulse_end[q];
-      end
+      bit from_end = follow || (in_progress && !earlier(pulse_end(q), start - lead));
+      if (from_end) release_time = in_progress ? pulse_end(q) : time_now;
+      else release_time = start - lead;
       awaited[q] = awaited[q] + 16'(d[2:0]);
       head[q].valid = 1;
       head[q].id = w.id;
@@ -897,6 +930,7 @@ package pulse_sequencer_model_pkg;
       head[q].frame_change = d[15:6];
       head[q].branch = d[5:4];
       head[q].awaited = awaited[q];
+      head[q].from_end = from_end;
 
       // Check a load whose cycle is uncertain. The design may load the word up to
       // (vis - vis_min) + LOAD_MARGIN cycles earlier or LOAD_MARGIN cycles later.
@@ -906,7 +940,7 @@ package pulse_sequencer_model_pkg;
         bit end_inside = pulse_live[q] && earliest_load < pulse_until[q] && pulse_until[q] <= latest_load;
         if (follow && !(pulse_live[q] && latest_load < pulse_until[q]))
           note_ambiguity($sformatf("follow word %0d of qubit %0d loads at an uncertain cycle", w.id, q));
-        if (!follow && end_inside && earlier(start - lead, pulse_end[q]))
+        if (!follow && end_inside && earlier(start - lead, pulse_end(q)))
           note_ambiguity($sformatf("word %0d of qubit %0d loads near the end of the pulse it may follow", w.id, q));
         if (!follow) uncertain_load[q] = cycle;
       end

@@ -63,6 +63,7 @@ module config_registers #(
 
   logic        request_synced;
   logic        request_seen_low;
+  logic [5:0]  settle_count;
   logic [3:0]  step;
   logic [15:0] address;
   logic [31:0] write_data;
@@ -121,13 +122,25 @@ module config_registers #(
   assign perform = step[1];
   assign finish = step[3];
 
+  // Wait 40 cycles after reset before looking for the request low. The ring
+  // node sees a core reset through a synchronizer, up to three ring cycles
+  // late, and may raise a request in that time; the wait keeps the core from
+  // taking it, so that the node answers it with core in reset.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      settle_count <= 6'd40;
+    end else if (settle_count != 6'd0) begin
+      settle_count <= settle_count - 6'd1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       request_seen_low <= 1'b0;
       step <= 4'd0;
       core_acknowledge <= 1'b0;
     end else begin
-      if (!request_synced)
+      if (!request_synced && settle_count == 6'd0)
         request_seen_low <= 1'b1;
 
       step <= {step[2:0], start};

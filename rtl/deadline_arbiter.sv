@@ -28,7 +28,6 @@ module deadline_arbiter #(
   output logic [11:0]         release_amplitude,
   output logic [9:0]          release_frame_change,
   output logic                release_line,
-  output logic [31:0]         release_end,
   output logic [ENGINES-1:0]  engine_offer,
   output logic                pipeline_empty,
   output logic                arbiter_active
@@ -37,7 +36,6 @@ module deadline_arbiter #(
   // Stage 1 state
   logic [31:0] stage1_eligible;
   logic [5:0]  stage1_order [8];
-  logic [31:0] stage1_time;
 
   // Stage 2 state, two earliest of each group of eight
   logic        stage2_first_valid [4];
@@ -46,10 +44,8 @@ module deadline_arbiter #(
   logic        stage2_second_valid [4];
   logic [2:0]  stage2_second_index [4];
   logic [31:0] stage2_second_time [4];
-  logic [31:0] stage2_time;
 
   // Release register and engine state
-  logic [31:0] release_time;
   logic [31:0] released;
   logic [7:0]  engine_remaining [ENGINES];
 
@@ -79,8 +75,6 @@ module deadline_arbiter #(
   logic        candidate_valid [4];
   logic [2:0]  candidate_index [4];
   logic [3:0]  use_second;
-  logic        candidate_present [4];
-  logic        winner_present;
   logic        cross_order [4][4][2][2];
   logic [3:0]  group_win;
   logic [38:0] head_fields [32];
@@ -131,7 +125,9 @@ module deadline_arbiter #(
       condition = (branch == 2'd3) || (branch == 2'd1 && latest_result[i]) || (branch == 2'd2 && !latest_result[i]);
       ready = (branch == 2'd0) || (head_count_reached[i] && condition);
       eligible[i] = head_valid[i] && qubit_enable[i] && run && !buffer_reset && due && ready;
-      drop[i] = head_valid[i] && qubit_enable[i] && run && !buffer_reset && due && head_count_reached[i] && !condition && branch != 2'd0;
+      // Leave a head that was eligible in the cycle before, which the pipeline holds
+      drop[i] = head_valid[i] && qubit_enable[i] && run && !buffer_reset && due && head_count_reached[i] && !condition && branch != 2'd0
+                && !stage1_eligible[i];
     end
   end
 
@@ -168,7 +164,6 @@ module deadline_arbiter #(
     for (int k = 0; k < 8; k++) begin
       stage1_order[k] <= order[k];
     end
-    stage1_time <= time_now;
   end
 
   // Leave out the head in the release register
@@ -296,7 +291,6 @@ module deadline_arbiter #(
       stage2_second_index[g] <= group_second_index[g];
       stage2_second_time[g] <= group_second_time[g];
     end
-    stage2_time <= stage1_time;
   end
 
   // Gather the fields of both candidates of each group ahead of the pick
@@ -314,12 +308,10 @@ module deadline_arbiter #(
         candidate_valid[g] = stage2_second_valid[g];
         candidate_index[g] = stage2_second_index[g];
         candidate_fields[g] = head_fields[{2'(g), stage2_second_index[g]}];
-        candidate_present[g] = head_valid[{2'(g), stage2_second_index[g]}];
       end else begin
         candidate_valid[g] = stage2_first_valid[g];
         candidate_index[g] = stage2_first_index[g];
         candidate_fields[g] = head_fields[{2'(g), stage2_first_index[g]}];
-        candidate_present[g] = head_valid[{2'(g), stage2_first_index[g]}];
       end
     end
   end
@@ -375,8 +367,9 @@ module deadline_arbiter #(
     end
   end
 
-  // Release nothing when the earliest head has been flushed or dropped since stage 1
-  assign release_now = any_candidate && winner_present && (|engine_free);
+  // Release the winner even when its head was flushed since stage 1, because a
+  // flush of a head in the pipeline comes after its release. No drop takes one.
+  assign release_now = any_candidate && (|engine_free);
 
   // Offer the lowest free engine to the gate enables
   // The offer leaves out the winner's compare, which is the longest path of
@@ -387,12 +380,10 @@ module deadline_arbiter #(
   always_comb begin
     winner_qubit = 5'd0;
     winner_fields = '0;
-    winner_present = 1'b0;
     for (int g = 0; g < 4; g++) begin
       if (group_win[g]) begin
         winner_qubit = winner_qubit | {2'(g), candidate_index[g]};
         winner_fields = winner_fields | candidate_fields[g];
-        winner_present = winner_present | candidate_present[g];
       end
     end
   end
@@ -416,7 +407,6 @@ module deadline_arbiter #(
     release_amplitude <= winner_amplitude;
     release_frame_change <= winner_frame_change;
     release_line <= winner_line;
-    release_time <= stage2_time;
   end
 
   // Keep the released qubit one-hot as well, which shortens the stage 2 mask
@@ -440,9 +430,6 @@ module deadline_arbiter #(
       end
     end
   end
-
-  // Give the end of the released pulse
-  assign release_end = release_time + {24'd0, release_length} + 32'd1;
 
   // Count the remaining reads of each engine
   always_ff @(posedge clock) begin

@@ -7,6 +7,8 @@ module fetch (
   input  logic              buffer_reset_request,
   input  logic              buffer_reset,
   input  logic [31:0]       time_now,
+  input  logic              time_write,
+  input  logic [31:0]       time_write_value,
   input  logic [31:0]       lead,
   input  logic [16*16-1:0]  slot_table,
   input  logic [32*6-1:0]   write_pointer_gray,
@@ -20,7 +22,6 @@ module fetch (
   input  logic              release_valid,
   input  logic [4:0]        release_qubit,
   input  logic [7:0]        release_length,
-  input  logic [31:0]       release_end,
   input  logic [31:0]       drop_valid,
   input  logic [32*16-1:0]  result_count,
   input  logic              arbiter_active,
@@ -38,8 +39,8 @@ module fetch (
 
   // Qubit state
   logic [31:0] head_loaded;
+  logic [31:0] head_from_end;
   logic [15:0] awaited [32];
-  logic [31:0] pulse_end [32];
   logic [7:0]  pulse_remaining [32];
   logic [31:0] pending;
   logic [5:0]  read_pointer [32];
@@ -54,11 +55,9 @@ module fetch (
   logic        word_valid [8];
   logic [1:0]  word_qubit [8];
   logic [63:0] word [8];
-  logic [31:0] word_end [8];
   logic        load_valid [8];
   logic [1:0]  load_qubit [8];
   logic [31:0] load_start [8];
-  logic [31:0] load_distance [8];
   logic        load_follow [8];
   logic [2:0]  load_results [8];
   logic [3:0]  load_slot [8];
@@ -69,12 +68,15 @@ module fetch (
   logic [5:0]  flush_stop;
   logic        gate_open;
   logic        late_flush_valid;
-  logic [4:0]  late_flush_qubit;
+  logic        flush_seen;
+  logic [4:0]  flush_seen_qubit;
+  logic [5:0]  flush_seen_pointer;
   logic        last_flush_valid;
   logic        buffer_reset_previous;
   logic [4:0]  last_flush_qubit;
   logic        flush_apply;
   logic [4:0]  flush_target;
+  logic [5:0]  flush_pointer;
 
   // Per-cycle decode
   logic [31:0] release_hit;
@@ -84,35 +86,43 @@ module fetch (
   logic [31:0] granted;
   logic [31:0] discard;
   logic [31:0] flushing;
+  logic [31:0] count_far;
   logic        grant_found [8];
   logic [1:0]  grant [8];
-  logic [31:0] word_distance [8];
   logic [31:0] load_time [8];
+  logic        load_from_end [8];
   logic [15:0] load_entry [8];
+  logic [23:0] moved_upper_next;
+  logic [31:0] moved_end [32];
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     return value ^ (value >> 1);
   endfunction
 
   // Catch a flush on the free-running clock. One that arrives while the fetch
-  // clock is stopped is applied in the next cycle, when the gate has opened.
+  // clock is stopped is applied in the next cycle, when the gate has opened,
+  // with the write pointer of its own cycle.
   always_ff @(posedge core_clk) begin
     gate_open <= fetch_gate_enable;
-    late_flush_qubit <= flush_qubit;
+    flush_seen_qubit <= flush_qubit;
+    flush_seen_pointer <= write_pointer_gray[6*flush_qubit +: 6];
     if (reset) begin
       late_flush_valid <= 1'b0;
+      flush_seen <= 1'b0;
     end else begin
       late_flush_valid <= flush_valid && !gate_open;
+      flush_seen <= flush_valid;
     end
   end
 
   assign flush_apply = (flush_valid && gate_open) || late_flush_valid;
-  assign flush_target = late_flush_valid ? late_flush_qubit : flush_qubit;
+  assign flush_target = late_flush_valid ? flush_seen_qubit : flush_qubit;
+  assign flush_pointer = late_flush_valid ? flush_seen_pointer : write_pointer_gray[6*flush_qubit +: 6];
 
   // Decode per qubit
   always_comb begin
     for (int q = 0; q < 32; q++) begin
-      logic        reached;
+      logic [15:0] ahead;
       release_hit[q] = release_valid && release_qubit == 5'(q);
       flush_hit[q] = flush_apply && flush_target == 5'(q);
       head_valid[q] = head_loaded[q] && !release_hit[q] && !drop_valid[q];
@@ -120,10 +130,11 @@ module fetch (
       flushing[q] = flush_running && flush_running_qubit == 5'(q);
       ready[q] = !head_valid[q] && !pending[q] && has_word[q] && !flushing[q] && !flush_hit[q] && !buffer_reset;
       discard[q] = flushing[q];
-      reached = (result_count[16*q +: 16] - awaited[q]) < 16'h8000;
-      head_count_reached[q] = reached;
-      result_wait[q] = head_valid[q] && head_branch[2*q +: 2] != 2'd0 && !reached;
-      flush_busy[q] = flushing[q] || (late_flush_valid && late_flush_qubit == 5'(q));
+      ahead = result_count[16*q +: 16] - awaited[q];
+      head_count_reached[q] = !ahead[15];
+      count_far[q] = ahead[15:13] == 3'b011;
+      result_wait[q] = head_valid[q] && head_branch[2*q +: 2] != 2'd0 && ahead[15];
+      flush_busy[q] = flushing[q] || (late_flush_valid && flush_seen_qubit == 5'(q));
     end
   end
 
@@ -190,21 +201,12 @@ module fetch (
     end
   end
 
-  // Register the read data and the qubit's pulse end. The pulse end is taken
-  // here so that its mux stays off the subtraction in the next stage.
+  // Register the read data
   always_ff @(posedge fetch_clock) begin
     for (int b = 0; b < 8; b++) begin
       if (data_valid[b]) begin
         word[b] <= buffer_read_data[64*b +: 64];
-        word_end[b] <= pulse_end[{3'(b), data_qubit[b]}];
       end
-    end
-  end
-
-  // Measure the previous pulse end from the start
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      word_distance[b] = word_end[b] - word[b][63:32];
     end
   end
 
@@ -213,7 +215,6 @@ module fetch (
     for (int b = 0; b < 8; b++) begin
       if (word_valid[b]) begin
         load_start[b] <= word[b][63:32];
-        load_distance[b] <= word_distance[b];
         load_slot[b] <= word[b][31:28];
         load_follow[b] <= word[b][3];
         load_results[b] <= word[b][2:0];
@@ -221,26 +222,38 @@ module fetch (
     end
   end
 
-  // Compute the release time and look up the slot at head load
+  // Compute the release time and look up the slot at head load. The end of
+  // the pulse in progress, E, is taken from the count of its remaining cycles,
+  // so that it moves with a TIME write.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [31:0] plain_time;
-      logic        end_after;
+      logic [31:0] end_time;
+      logic [31:0] end_distance;
       logic        in_progress;
       logic [4:0]  qubit;
       qubit = {3'(b), load_qubit[b]};
       plain_time = load_start[b] - lead;
-      // Check that the previous pulse ends at or after the plain release time
-      end_after = (load_distance[b] + lead) < 32'h8000_0000;
+      end_time = time_now + {24'd0, pulse_remaining[qubit]};
+      end_distance = end_time - plain_time;
       in_progress = pulse_remaining[qubit] != 8'd0;
-      if (load_follow[b]) begin
-        load_time[b] = in_progress ? pulse_end[qubit] : time_now;
-      end else if (in_progress && end_after) begin
-        load_time[b] = pulse_end[qubit];
-      end else begin
-        load_time[b] = plain_time;
-      end
+      load_from_end[b] = load_follow[b] || (in_progress && !end_distance[31]);
+      load_time[b] = load_from_end[b] ? end_time : plain_time;
       load_entry[b] = slot_table[16*load_slot[b] +: 16];
+    end
+  end
+
+  // Move each release time taken from E with a TIME write. E in the new count
+  // is the written value plus the cycles that remain after the write cycle.
+  assign moved_upper_next = time_write_value[31:8] + 24'd1;
+
+  always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      logic [7:0] remaining_next;
+      logic [8:0] low;
+      remaining_next = pulse_remaining[q] - {7'd0, pulse_remaining[q] != 8'd0};
+      low = {1'b0, time_write_value[7:0]} + {1'b0, remaining_next};
+      moved_end[q] = {low[8] ? moved_upper_next : time_write_value[31:8], low[7:0]};
     end
   end
 
@@ -249,17 +262,24 @@ module fetch (
     for (int q = 0; q < 32; q++) begin
       logic [2:0] lane;
       logic [1:0] position;
+      logic       loading;
       lane = 3'(q / 4);
       position = 2'(q % 4);
+      loading = load_valid[lane] && load_qubit[lane] == position;
       if (reset || buffer_reset || flush_hit[q] || release_hit[q] || drop_valid[q]) begin
         head_loaded[q] <= 1'b0;
-      end else if (load_valid[lane] && load_qubit[lane] == position) begin
+      end else if (loading) begin
         head_loaded[q] <= 1'b1;
       end
-      if (load_valid[lane] && load_qubit[lane] == position) begin
-        head_release_time[32*q +: 32] <= load_time[lane];
+      if (loading) begin
+        head_from_end[q] <= load_from_end[lane];
         head_address[8*q +: 8] <= load_entry[lane][7:0];
         head_length[8*q +: 8] <= load_entry[lane][15:8];
+      end
+      if (time_write && (loading ? load_from_end[lane] : head_from_end[q])) begin
+        head_release_time[32*q +: 32] <= moved_end[q];
+      end else if (loading) begin
+        head_release_time[32*q +: 32] <= load_time[lane];
       end
       // Take the other fields a cycle early, while the head is still empty
       if (word_valid[lane] && word_qubit[lane] == position) begin
@@ -279,12 +299,16 @@ module fetch (
       position = 2'(q % 4);
       if (reset) begin
         awaited[q] <= 16'd0;
-      end else if ((buffer_reset && !buffer_reset_previous) || (last_flush_valid && last_flush_qubit == 5'(q))) begin
+      end else if ((buffer_reset && !buffer_reset_previous) || (flush_seen && flush_seen_qubit == 5'(q))) begin
         // Take the count at the start of a buffer reset, and a cycle after a flush
-        // so that a result counted at the end of the flush cycle is included
+        // so that a result counted at the end of the flush cycle is included.
+        // The fetch clock runs in that cycle whether or not the gate was open.
         awaited[q] <= result_count[16*q +: 16];
       end else if (load_valid[lane] && load_qubit[lane] == position) begin
         awaited[q] <= awaited[q] + {13'd0, load_results[lane]};
+      end else if (count_far[q]) begin
+        // Raise an awaited count far behind, so that the difference never wraps
+        awaited[q] <= awaited[q] + 16'h2000;
       end
     end
   end
@@ -322,13 +346,13 @@ module fetch (
     if (reset || buffer_reset) begin
       flush_running <= 1'b0;
     end else if (flush_apply) begin
-      flush_running <= to_gray(read_pointer[flush_target] + 6'(discard[flush_target])) != write_pointer_gray[6*flush_target +: 6];
+      flush_running <= to_gray(read_pointer[flush_target] + 6'(discard[flush_target])) != flush_pointer;
     end else if (flush_running) begin
       flush_running <= to_gray(read_pointer[flush_running_qubit] + 6'd1) != flush_stop;
     end
     if (flush_apply) begin
       flush_running_qubit <= flush_target;
-      flush_stop <= write_pointer_gray[6*flush_target +: 6];
+      flush_stop <= flush_pointer;
     end
   end
 
@@ -343,18 +367,15 @@ module fetch (
     last_flush_qubit <= flush_target;
   end
 
-  // Keep the end of each qubit's last pulse
+  // Count the cycles of each qubit's pulse in progress
   always_ff @(posedge fetch_clock) begin
     for (int q = 0; q < 32; q++) begin
       // A flush in the release cycle comes after the release and ends its pulse
       logic flushed_at_release;
       flushed_at_release = last_flush_valid && last_flush_qubit == 5'(q);
-      if (release_hit[q]) begin
-        pulse_end[q] <= release_end;
-      end
 
-      // Count the pulse in cycles, so that a TIME write or a long idle spell never leaves a stale end.
-      // The count is loaded in T1+3 with D-4, so it is zero from cycle T1+D on.
+      // The count is loaded in T1+3 with D-4, so it is zero from cycle T1+D on
+      // and E is T plus the count from T1+4 on
       if (reset || flush_hit[q]) begin
         pulse_remaining[q] <= 8'd0;
       end else if (release_hit[q] && !flushed_at_release) begin
@@ -367,9 +388,9 @@ module fetch (
 
   // Keep the fetch clock running while any of this has work
   always_comb begin
-    fetch_gate_enable = reset || buffer_reset_request || buffer_reset || flush_valid || late_flush_valid || arbiter_active;
+    fetch_gate_enable = reset || buffer_reset_request || buffer_reset || flush_valid || flush_seen || arbiter_active;
     for (int q = 0; q < 32; q++) begin
-      if (head_loaded[q] || has_word[q] || pending[q]) begin
+      if (head_loaded[q] || has_word[q] || pending[q] || count_far[q]) begin
         fetch_gate_enable = 1'b1;
       end
     end

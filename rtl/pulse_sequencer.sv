@@ -95,7 +95,6 @@ module pulse_sequencer #(
   logic [11:0]        release_amplitude;
   logic [9:0]         release_frame_change;
   logic               release_line;
-  logic [31:0]        release_end;
   logic [ENGINES-1:0] engine_offer;
   logic [31:0]        drop_valid;
   logic               pipeline_empty;
@@ -263,6 +262,8 @@ module pulse_sequencer #(
     .buffer_reset_request (core_buffer_reset_request),
     .buffer_reset         (core_buffer_reset),
     .time_now             (time_now),
+    .time_write           (time_write),
+    .time_write_value     (time_write_value),
     .lead                 (lead),
     .slot_table           (slot_table),
     .write_pointer_gray   (core_write_pointer_gray),
@@ -276,7 +277,6 @@ module pulse_sequencer #(
     .release_valid        (release_valid),
     .release_qubit        (release_qubit),
     .release_length       (release_length),
-    .release_end          (release_end),
     .drop_valid           (drop_valid),
     .result_count         (result_count),
     .arbiter_active       (arbiter_active),
@@ -320,7 +320,6 @@ module pulse_sequencer #(
     .release_amplitude    (release_amplitude),
     .release_frame_change (release_frame_change),
     .release_line         (release_line),
-    .release_end          (release_end),
     .engine_offer         (engine_offer),
     .pipeline_empty       (pipeline_empty),
     .arbiter_active       (arbiter_active)

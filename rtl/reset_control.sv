@@ -25,6 +25,7 @@ module reset_control (
   logic       lnk_buffer_async;
   logic       lnk_buffer_sync;
   logic       third_stage;
+  logic       ring_core_reset_seen;
 
   // Domain resets
   reset_sync u_core_reset (
@@ -41,12 +42,24 @@ module reset_control (
     .reset     (ring_reset)
   );
 
-  // Core-in-reset flag seen by the ring node
+  // Core-in-reset flag for the ring node
+  // The flag is caught asynchronously, so that a core reset shorter than a
+  // ring cycle is still seen, and then synchronized, because the node uses it
+  // as data in several flops.
   reset_sync u_ring_core_in_reset (
     .clock     (ring_clk),
     .reset_n   (core_rst_n),
     .scan_mode (scan_mode),
-    .reset     (ring_core_in_reset)
+    .reset     (ring_core_reset_seen)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_ring_core_in_reset_stages (
+    .clock    (ring_clk),
+    .reset    (1'b0),
+    .data_in  (ring_core_reset_seen),
+    .data_out (ring_core_in_reset)
   );
 
   // Buffer reset, low while either side is in reset

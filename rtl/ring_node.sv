@@ -43,6 +43,7 @@ module ring_node (
   logic [1:0]  status;
   logic        last_core_reset;
   logic        acknowledge_synced;
+  logic        frame_ignored;
 
   logic [1:0]  in_op;
   logic [5:0]  in_hop;
@@ -56,6 +57,7 @@ module ring_node (
   logic        answer_local;
   logic        answer_core_reset;
   logic        answer_core;
+  logic        to_send;
   logic [7:0]  response_byte;
   logic [7:0]  revision;
   logic [31:0] ring_id;
@@ -86,15 +88,25 @@ module ring_node (
   // Classify the incoming byte
   assign in_op = ring_in_data[7:6];
   assign in_hop = ring_in_data[5:0];
-  assign frame_start = ring_in_frame && byte_index == 3'd0;
+  assign frame_start = ring_in_frame && byte_index == 3'd0 && !frame_ignored;
   assign in_request = in_op == OP_WRITE || in_op == OP_READ;
   assign take_now = frame_start && in_request && in_hop == 6'd0;
-  assign forward_now = ring_in_frame && !take_now && !taking;
+  assign forward_now = ring_in_frame && !take_now && !taking && !frame_ignored;
   assign capture = state == IDLE && ring_in_frame && (take_now || taking);
+
+  // Ignore a frame under way when the node leaves reset, until the frame
+  // input falls, because its first byte cannot be told from the others
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      frame_ignored <= 1'b1;
+    end else if (!ring_in_frame) begin
+      frame_ignored <= 1'b0;
+    end
+  end
 
   // Count the bytes of each frame and mark the frame taken off the ring
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || frame_ignored) begin
       byte_index <= 3'd0;
       taking <= 1'b0;
     end else begin
@@ -132,6 +144,7 @@ module ring_node (
   assign answer_local = state == DECIDE && ring_register;
   assign answer_core_reset = core_in_reset && (state == WAIT_ACKNOWLEDGE || (state == DECIDE && !ring_register));
   assign answer_core = state == WAIT_ACKNOWLEDGE && !core_in_reset && acknowledge_synced;
+  assign to_send = answer_local || answer_core_reset || answer_core;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -160,10 +173,11 @@ module ring_node (
         end
       endcase
 
-      if (state == DECIDE && !answer_local && !answer_core_reset && !acknowledge_synced)
-        ring_request <= 1'b1;
-      else if (answer_core_reset || answer_core)
+      // Lower the request on every way to SEND
+      if (to_send)
         ring_request <= 1'b0;
+      else if (state == DECIDE && !acknowledge_synced)
+        ring_request <= 1'b1;
 
       if (answer_core_reset)
         last_core_reset <= 1'b1;
