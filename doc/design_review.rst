@@ -185,3 +185,45 @@ The change that adds spare-cell islands, the revision field and the metal-only E
      - the trial's sign-off run on the ECO's database with the patched bench (``runs/eco_trial.rst``)
 
 A probe floorplan of the release 1.2 netlist without ``revision_cells.tcl`` kept all sixteen cells in this flow version. Dead-logic removal reported 0 unused instances, and the tie repairs inserted as many cells as with the hook (``runs/release_1_2.rst``, section Revision cells without the hook). The failing case of Q1 was therefore not reproduced. The hook stays, because nothing in the flow keeps the cells otherwise, and the fault copies show the check refusing a design that lost them.
+
+Release 1.2 port tests
+----------------------
+
+Tests at the ports of release 1.2 and a reading of its clock-domain crossings found the faults below. Release 1.3 repairs them, and the Specification and Interface state the rules that they had left open. Each case in ``arbiter_repair_bench`` and ``control_repair_bench`` (``tests/cases``) failed on the RTL of release 1.2 and passes on release 1.3 (Verification, section Repair cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A branch head that is in the arbiter pipeline is dropped when a newer result flips its condition, and nothing is released in its cycle.
+     - A drop leaves out a head that was eligible in the cycle before.
+     - ``branch_result``, ``branch_engine_wait``
+   * - R2
+     - A flush of the earliest head in the pipeline stops every release for two cycles.
+     - Stage 3 releases its winner even when the head was flushed since stage 1.
+     - ``flush_pipeline``
+   * - R3
+     - A ``TIME`` write moves neither the end of the pulse in progress nor the release times taken from it, so a follow overlaps the pulse or waits a whole wrap.
+     - ``E`` is taken at head load as ``T`` plus the pulse's remaining cycles, and a ``TIME`` write moves each release time taken from ``E``.
+     - ``time_forward``, ``time_backward``, ``time_loaded``
+   * - R4
+     - A flush that arrives while the fetch region's gate is closed reloads the awaited count one cycle late, with a later result in it.
+     - The reload is timed from the free-running clock, and a late flush uses the write pointer of its own cycle.
+     - ``flush_idle``, ``flush_idle_word``
+   * - R5
+     - A result count 32,768 or more past the awaited count reads as not reached.
+     - An awaited count 24,576 or more behind is raised by 8,192.
+     - ``count_far``, ``count_near``
+   * - R6
+     - After a ring reset inside a frame, the node takes later bytes of that frame as a request.
+     - After reset the node takes and forwards nothing until the frame input is low.
+     - ``ring_reset_frame``
+   * - R7
+     - The core-in-reset flag reaches several ring node flops without a synchronizer, so one edge can see it in some and not in others and leave the request high.
+     - Two ring_clk stages follow the asynchronous capture, every way to SEND lowers the request, and the core waits 40 cycles after its reset before it takes a request.
+     - ``crossings``, whose reset entry now names the synchronizers it covers and fails on release 1.2's netlist; the locked bench's ``reset_ring`` run

@@ -205,12 +205,12 @@ The runs below were made at commit 1343ec5 on the RTL with ``ENGINES`` at 2, thr
      - 13,062
      - 2.2
 
-The eleven runs took 16.8 s together at commit 1343ec5. At commit ed1c4fe the other eleven runs repeated their results and core cycles, and the twelve took 21.0 s together. The coverage check (``signoff run --only coverage`` at commit 1343ec5) found that the runs reach all 875 RTL lines and 318 of 319 branches. The branch not reached is one arm of the ring node's acknowledge wait (``rtl/ring_node.sv`` line 135).
+The eleven runs took 16.8 s together at commit 1343ec5. At commit ed1c4fe the other eleven runs repeated their results and core cycles, and the twelve took 21.0 s together. The coverage check (``signoff run --only coverage`` at commit 1343ec5) found that the runs reach all 875 RTL lines and 318 of 319 branches. The branch not reached is one arm of the ring node's acknowledge wait (``rtl/ring_node.sv`` line 135). On the RTL of release 1.3 (run AL) every run passes, and the coverage check finds 99.6% of lines and 99.1% of branches reached by the top-level bench alone, and 100% of lines and 99.7% of branches with the repair benches.
 
 Mutants
 ~~~~~~~
 
-The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) was run at commit 1343ec5 and passes. With no mutant on, every run passes on the RTL as Yosys reads it. The draw is the same as at commit 7982a37, where mutant 13 survived; the latency run's fetch gate check now catches it.
+The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) was run on the RTL of release 1.3 (commit 11f1d5e, run AL in ``runs/release_1_3.rst``) and passes. With no mutant on, every run passes on the RTL as Yosys reads it. The repair benches count as extra benches. With the top-level bench alone the check's own figures are 29 of 30 and 16 of 20, which also meet the bars, and those are what bind at a release. The first runs of the check on this RTL left mutants 105 (a flush while the fetch gate is closed never applied) and 109 (the flag of a head taken from ``E`` never loaded for qubit 18) alive, and ``flush_idle_word`` and ``time_all`` were written to catch them.
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +218,14 @@ The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) 
    * - Draw
      - Caught
      - Bar
-     - Proved equivalent
    * - all modules
      - 29 of 30
      - 26 of 30
-     - 1
    * - control logic
      - 18 of 20
      - 14 of 20
-     - 1
 
-The three surviving mutants change nothing that a port-level test can see. Each was also applied by hand to a copy of the RTL and run outside the check, with every run passing. Mutants 98 and 101 were seen to act in the runs noted below.
+The three surviving mutants change nothing that a port-level test can see. At release 1.2 each was applied by hand to a copy of the RTL and run outside the check, with every run passing, and mutants 98 and 101 (now 102) were seen to act in the runs noted below. On release 1.3 mutant 22 was run by hand with ``count_near``, which passed.
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +233,13 @@ The three surviving mutants change nothing that a port-level test can see. Each 
    * - Mutant
      - Change
      - Why no port-level test shows it
-   * - 20, all modules
+   * - 22, all modules
      - bit 14 of ``result_count - awaited`` inverted in the count-reached compare
-     - The compare with ``16'h8000`` reads bit 15 alone, so the mutant is equivalent.
+     - The compare reads bit 15 alone, so the mutant is equivalent. The raise of a far awaited count reads bits 15 to 13 of its own difference, which the mutant leaves alone.
    * - 98, control logic
      - ``word_valid[1]`` stuck at 1 where qubit 7's amplitude, frame change and branch code are taken
      - The extra loads happen only when a flush of qubit 7, a core reset or a buffer reset has cut a read of qubit 7. The same event clears qubit 7's head, and the word stage of its next head loads the three fields again before the head becomes valid. A run that cut reads of qubit 7 with flushes gave the same drive lines, ``stream_tready`` and ring bytes as the RTL in every cycle.
-   * - 101, control logic
+   * - 102, control logic
      - bank 1's reset no longer masks a frame change of qubit 10's offset
      - A frame change reaches the bank only from the release register, which the first reset edge clears. The synchronized reset lasts at least two edges and keeps bank 1's gate open, so the second edge clears the offset. A run that aimed a core reset at qubit 10's frame change read ``OFFSET[10]`` as 0 after it, and the next pulse of qubit 10 matched the model.
 
@@ -316,6 +313,88 @@ The results below come from ``scripts/review_cases --record --faults --cross`` w
 On ``sequencer_gated`` every acknowledge rise and every register update comes one core cycle late. At the ports the four ``TIME`` reads ahead of the ``TIME`` write answer one higher, and each pulse released by a ``run`` write reaches the drive lines one cycle later. No response frame moves by a ``ring_clk`` cycle. The acknowledge rises 6.697 to 7.763 ns after the ring edge that raised the request on the RTL and 7.808 to 8.874 ns on the copy, and the ring node samples it at the next ring edge, 10 ns after that edge. With these clocks a request taken one core cycle late therefore leaves the response where it was.
 
 On ``reset_registered`` no old word plays. The pointers clear one ``lnk_clk`` cycle late but still long before the core side leaves its buffer reset, which lasts at least 17.8 ns (Specification, section Resets). Only the internal check of the published write pointers fails, and with the internal checks off the bench passes on this copy. A copy without the reset term in the write-gate enable, run by hand in the same way, failed with the internal checks off as well ("an old word played after the reset").
+
+Repair cases
+------------
+
+Release 1.3 repairs the faults R1 to R7 of the Design review (section Release 1.2 port tests). Two benches in ``tests/cases`` cover them, built on the same harness as the clock gating cases, and each run selects one case with ``+case=NAME``. ``scripts/review_cases`` runs every case at RTL, and with ``--before COMMIT`` also on the RTL of that commit, where each case must fail. The sign-off configuration lists both benches as extra benches, so their runs also count for coverage and mutants. Fault R7 is covered by the crossing check, whose reset entry fails on the netlist of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Fault
+   * - ``branch_result``
+     - A branch eligible in ``m + 3`` on result 1 is not dropped by result 0 in ``m + 1``. It plays six samples from ``m + 15``, ``RELEASED`` rises by 1 and ``DROPPED`` by 0.
+     - R1
+   * - ``branch_engine_wait``
+     - A branch that waits for an engine sees result 0 in the cycle before its release and still plays from ``F + 12``, where ``F`` is the first release cycle with an engine free.
+     - R1
+   * - ``flush_pipeline``
+     - Flushes of qubit 1 in ``R + 1`` and in ``R``, where both heads of qubits 1 and 17 are due in ``R``. Qubit 1 plays from ``R + 12`` and qubit 17 from ``R + 13``. The ring-to-core latency is measured first with a ``TIME`` read, and the flush must land in its planned cycle.
+     - R2
+   * - ``time_forward``, ``time_backward``
+     - A follow, and a plain word raised to ``E``, loaded after a ``TIME`` write of 100,000 forward or 65,536 back while a 256-cycle pulse plays. The second pulse's first sample follows the first pulse's last sample directly, with no overlap.
+     - R3
+   * - ``time_loaded``
+     - The same four combinations with the heads loaded before the ``TIME`` write.
+     - R3
+   * - ``time_plain``
+     - A plain word loaded 900 cycles ahead with no pulse in progress, across a ``TIME`` write of 100 forward. Its release time does not move, so its first sample comes where the new count reaches its start.
+     - R3, guard
+   * - ``time_all``
+     - With ``run`` at 0, half the qubits hold a follow and the other half a plain word 3,000 cycles ahead, then ``T`` is written about 2,000 back and ``run`` set. Exactly the 16 follows play within 300 cycles, and the plain words later. A second phase swaps the halves, so every qubit holds each kind once.
+     - R3
+   * - ``flush_idle``
+     - A result placed 10 to 14 core edges after the ring edge that ends a ``FLUSH`` request, then a branch that awaits one result. The sweep runs with the fetch gate held open by a disabled qubit's head and then with the region idle, and every offset must give the same outcome.
+     - R4
+   * - ``flush_idle_word``
+     - The same comparison for a stream word of the flushed qubit, at 9 offsets of one core cycle against the flush, with the clocks in the same phase in every trial. A word that the core sees in the flush cycle is discarded, and one seen a cycle later plays at its start.
+     - R4
+   * - ``count_far``
+     - Branches after 40,000 results (awaiting none) and after 65,530 results (awaiting 7) play at their starts, with ``RESULT_WAIT`` 0.
+     - R5
+   * - ``count_near``
+     - A branch awaiting 7 after 8,195 results, a count too near to be raised, plays at its start.
+     - R5, guard
+   * - ``ring_reset_frame``
+     - ``ring_rst_n`` falls between back-to-back op 0 frames and the node leaves reset inside one of them. No request is taken and no response leaves the node, ``QUBIT_ENABLE`` keeps its value, and later frames are forwarded and answered.
+     - R6
+
+``scripts/review_cases --faults --before b196c60`` at commit 11f1d5e with the benches of this release (run AJ, ``runs/release_1_3.rst``) passed every case on the RTL, and on the RTL of b196c60, which is release 1.2's, every case failed but the two guards, as the table shows. A guard case bounds a repair and passes on both. ``count_near`` failed on a copy of the RTL that raises the awaited count at 8,192 ahead, and ``time_plain`` on a copy that never loads the flag of a head taken from ``E``, at seeds 1 to 3. ``time_all`` failed on a copy that never loads that flag for qubit 18 alone, as the sign-off's mutant 109 does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2 RTL (b196c60)
+   * - ``branch_result``
+     - fail, no sample from ``m + 15``
+   * - ``branch_engine_wait``
+     - fail, no sample from ``F + 12``
+   * - ``flush_pipeline``
+     - fail, after the flush in ``R + 1`` no sample of qubit 1 and qubit 17 from ``R + 14``
+   * - ``time_forward``
+     - fail, both pulses summed on line 0 in cycle 210 of the first
+   * - ``time_backward``
+     - fail, no second pulse
+   * - ``time_loaded``
+     - fail, both pulses summed on line 0 in cycle 43 of the first
+   * - ``time_plain``
+     - pass (guard)
+   * - ``time_all``
+     - fail, no follow plays within 300 cycles
+   * - ``flush_idle``
+     - fail, with the gate closed the flush takes a result from the cycle before and the branch waits
+   * - ``flush_idle_word``
+     - fail, with the gate closed the flush discards a word seen a cycle after it
+   * - ``count_far``
+     - fail, the branch after 40,000 results waits with ``RESULT_WAIT`` bit 5 set
+   * - ``count_near``
+     - pass (guard)
+   * - ``ring_reset_frame``
+     - fail, a response frame leaves the node with no request sent
 
 Four-state reset
 ----------------
@@ -400,8 +479,8 @@ Not checked
 -----------
 
 - The exact crossing latency of stream words, of the pointer crossings and of ring requests. The bench only checks that outcomes do not depend on them.
-- A flush and a release of one qubit in the same cycle, and a frame change and an offset write in the same cycle. A ring write cannot be aimed at a given core cycle.
-- Register writes to read-only registers, whose status the interface leaves open.
+- A flush and a release of one qubit in the same cycle, and a frame change and an offset write in the same cycle. The top-level bench cannot aim a ring write at a given core cycle. ``flush_pipeline`` aims flushes at the two cycles before a release after measuring the ring-to-core latency, but not at the release cycle itself.
+- Register writes to read-only registers, which the interface answers with status 0.
 - Timing margins of the synchronizers and of the buffer-reset stretch, which a zero-delay simulation cannot show.
 - Scan. The scan inputs are held at 0 and ``scan_out`` is not read.
 - A reset pulse shorter than one cycle of its own clock.

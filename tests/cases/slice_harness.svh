@@ -121,9 +121,12 @@
   end
 
   // Verdict and progress
-  // Each bench that includes this file names itself in BENCH.
+  // Each bench that includes this file names itself in BENCH. The last line,
+  // BENCH PASS or BENCH FAIL, is the verdict that the sign-off command reads
+  // from an extra bench.
   function automatic void fail(string reason);
     $display("%s: FAIL: core cycle %0d: %s", BENCH, core_cycle, reason);
+    $display("BENCH FAIL %s", BENCH);
     $fflush();
     $finish;
   endfunction
@@ -135,6 +138,7 @@
 
   function automatic void pass(string text);
     $display("%s: PASS: %s", BENCH, text);
+    $display("BENCH PASS");
     $fflush();
     $finish;
   endfunction
