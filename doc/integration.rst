@@ -6,7 +6,7 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view in ``views/`` and the figures of the Status section come from release 1.2's routed database, which runs U, V and Z built byte for byte alike (``6_final.odb``, sha256 ``e07a993a``). Run U, the flow in the working checkout on 11 threads, wrote the LEF, the slow timing model, both SDC files and the spare cell list, and run V, one ``make signoff`` from a clean clone of 95905ab with an empty ``build/``, rebuilt views equal to them. The fast timing model is the one that the hand-off of 6b002e9 writes, with the earliest clock-to-output times, from run Z's database, and run AA, one ``make signoff`` from a clean clone of 6b002e9, rebuilt all six views equal to those in ``views/``; 95905ab's fast model had the latest times and is superseded. The timing-model comparisons come from run AB on that database, and the clock, pin, scan and supply tables from the release's LEF, timing models, placement log and run Z's sign-off run. Figures marked run I or run J come from release 1.1 and were not measured again.
+Every view in ``views/`` and the figures of the Status section come from release 1.3's routed database, which run AI built from a clean clone of 11f1d5e with an empty ``build/`` on 11 threads (``runs/release_1_3.rst``). ``make signoff`` in that clone at b00f3c5 rebuilt views equal to the committed ones. The pin, clock, supply and timing-model tables below were measured on release 1.2's database and say so in their titles; the scan table is release 1.3's. The pins, the die, the grid and the constraints did not change in release 1.3, and the LEF changed only in the top edge of its obstructions, but the clock arrivals and the timing-model comparison were not measured again on release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -14,15 +14,15 @@ Every view in ``views/`` and the figures of the Status section come from release
    * - Item
      - Source
    * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
-     - run U in the working checkout (33e2a1d to 95905ab), repeated by run V from a clean clone of 95905ab and from marker repair on by run Z at d1a4f10, with databases equal byte for byte, and by run AA from a clean clone of 6b002e9, whose final DEF and netlist equal run U's byte for byte
-   * - Views in ``views/`` (LEF, slow timing model, both SDC files and the spare cell list)
-     - copied from run U's ``build/handoff``
-   * - Fast timing model in ``views/``
-     - written by the hand-off sessions of 6b002e9 from run Z's database, and rebuilt equal by run AA
+     - run AI, ``make handoff`` in a clean clone of 11f1d5e
+   * - Views in ``views/``
+     - copied from run AI's ``build/handoff`` (commit b00f3c5), rebuilt equal by its ``make signoff``
    * - Whole sign-off run and own checks on that GDS and database
-     - run V's ``make signoff`` and ``make release``; run Z's ``make signoff``
-   * - Clock, pin, scan and supply tables, and the timing-model comparison below
-     - release 1.2's LEF and timing models, run U's placement log, run Z's sign-off run, run AB
+     - run AI's ``make record``, ``make signoff`` and ``make release``
+   * - Clock, pin and supply tables, and the timing-model comparison below
+     - release 1.2's LEF and timing models, run Z's sign-off run, run AB (``runs/release_1_2.rst``)
+   * - Scan table
+     - the floorplan check of run AI's placed design
 
 Views
 -----
@@ -340,7 +340,7 @@ Each clock domain has one active-low reset. It is asserted asynchronously into a
      - ``stream_tready`` is low from the first ``lnk_clk`` cycle after assertion until the link side has left its buffer reset. Every buffered word is lost.
      - zero from the first core cycle after assertion until released events of the new session play
      - ignored while the core is in reset, and the result counts are cleared
-     - every core access is answered with status 1 (core in reset) until the reset ends, and a pending access ends with that status. ``RING_ID`` and ``RING_STATUS`` answer as usual.
+     - every core access is answered with status 1 (core in reset) from the second ``ring_clk`` edge after assertion to the fourth after release, and a pending access ends with that status. The core takes no access in its first 40 cycles after reset. ``RING_ID`` and ``RING_STATUS`` answer as usual.
    * - ``lnk_rst_n``
      - ``stream_tready`` is low from the first ``lnk_clk`` cycle after assertion until the link side has left its buffer reset. Every buffered word is lost.
      - pulses already released play to their end, then nothing plays until new words arrive, because heads and the arbiter pipeline are cleared
@@ -350,7 +350,7 @@ Each clock domain has one active-low reset. It is asserted asynchronously into a
      - unaffected
      - unaffected
      - unaffected
-     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value
+     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value. A frame under way when the node leaves reset is ignored, and nothing is forwarded until ``ring_in_frame`` is low.
 
 After ``core_rst_n`` the core registers hold their reset values (Interface, section Core registers).
 
@@ -359,26 +359,26 @@ Scan
 
 Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates and the write-clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (release 1.2, scan stitching in run U's placement log)
+.. list-table:: Scan chains (release 1.3, floorplan check of run AI's placed design)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0, 2, 4, 6
+   * - 0 to 6
      - ``core_clk``
-     - 1449
-   * - 1, 3, 5, 7
+     - 1251
+   * - 7
      - ``core_clk``
-     - 1450
+     - 1252
    * - 8
      - ``lnk_clk``
      - 989
    * - 9
      - ``ring_clk``
-     - 75
+     - 78
 
-A scan flush of all ten chains, 12,660 flops, passed on release 1.2's routed design (run Z). The 136 spare flops are plain flops on no chain.
+A scan flush of all ten chains, 11,076 flops, passed on release 1.3's routed design (run AI), as one of 12,660 flops had on release 1.2's (run Z). The 136 spare flops are plain flops on no chain.
 
 Spare cells and revision field
 ------------------------------
@@ -905,34 +905,34 @@ Loads other than 10 fF, the clock tree paths of the models and the resets' check
 Status
 ------
 
-Release 1.2 (commit 6b002e9) is signed off: run AA, one ``make signoff`` from a clean clone with an empty ``build/`` on 11 threads, gave SIGNOFF PASS with every own script passing, and ``make release`` passed, as run V had at 95905ab, which has the same routed design and views but for the fast timing model. The repair after global routing buffered 59 nets with 146 buffers and added 2,086 hold buffers, the marker repair routed one net again (net25215), and the ECO stage found nothing to repair.
+Release 1.3 (commit b00f3c5) is signed off: run AI built it from a clean clone of 11f1d5e with an empty ``build/`` on 11 threads, and ``make signoff`` in that clone at b00f3c5, which changes no stage input, gave SIGNOFF PASS with 30 checks and every own script passing, and ``make release`` passed. The figures below are run AI's (``runs/release_1_3.rst``).
 
-.. list-table:: Sign-off of release 1.2 (runs U, V and AA)
+.. list-table:: Sign-off of release 1.3 (run AI)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - SIGNOFF PASS, 30 checks passed (runs AA and V, the same figures); run U passed every check but ``routing``, which failed only on its stale pending row
+     - SIGNOFF PASS, 30 checks passed (``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable); ``make release`` passed with nothing open
    * - setup
-     - +23.7 ps (functional, SS), +853.7 ps (shift, SS)
+     - +5.5 ps (functional, SS), +858.7 ps (shift, SS)
    * - hold
-     - +7.2 ps (FF, both modes), on a register path (``u_config.library_write_data[20]`` to ``u_config.qubit_enable[8]/SI``); the 15 worst hold paths of the report are register paths
+     - +6.2 ps (FF, both modes), on a register path (``g_engine[0].u_engine.cosine_magnitude[11]`` to ``u_frame_unit.phase[0]/SI``)
    * - slew
-     - 0 pins over the 320 ps limit at SS, TT and FF, worst 285.2 ps at SS
+     - 0 pins over the 320 ps limit at SS, TT and FF, worst 278.5 ps at SS
    * - clock slew at TT
-     - 26.4 ps, limit 60 ps
+     - 24.2 ps, limit 60 ps
    * - routing
-     - 0 violations, 0 opens, 0 shorts; the router's checker over the whole die lists 566 markers, all on its tile edges
+     - 0 violations, 0 opens, 0 shorts; the router's checker lists 521 markers with its tiles in place and 512 with them moved, none found by both runs, all on its tile edges
    * - DRC
      - no error in the judged rules, on 79 of the die's 392 windows
    * - LVS
-     - 0 shorts, 0 opens, 239 port labels in place
+     - the GDS's metal and vias traced to the cells' pins, every pin and port on its net
    * - views in ``views/``
-     - the six committed views equal the rebuilt ones (run AA, the early fast model included; run V with the earlier fast model)
+     - the six committed views equal the rebuilt ones
    * - record
-     - ``runs/signoff.csv`` renewed from run U; run V's 19 recorded figures match it
+     - ``runs/signoff.csv`` renewed from run AI's ``make record``
    * - own checks
-     - trunk report at SS and FF (spare flops counted), clock report, scan flush of the ten chains with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (16.55 %), floorplan check with its spare and revision verdicts, the floorplan check refusing its three faulty placed copies and two faulty routed copies, review cases and idle power within its limits all pass
+     - trunk report at SS and FF (insertion 305.2 and 216.8 ps, skew 49.7 and 47.4 ps, 84.9 % gated), clock report, scan flush of the ten chains (11,076 flops) with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (17.08 %), review and repair cases, idle power (6.423 mW with every gate closed, 65.530 mW in the workload), floorplan check with its spare and revision verdicts, and the floorplan check refusing its five faulty copies
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

@@ -403,3 +403,48 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - DRC and routing pass
      - cells equal to the base; routed database not touched
+   * - ``release_1_3`` (run AJ)
+     - 11f1d5e RTL with the benches of 5783f2b
+     - ``scripts/review_cases --faults --before b196c60``: every case passes on the RTL; on release 1.2's RTL every repair case fails but the two guards
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+   * - ``release_1_3`` (run AK)
+     - b196c60 and 11f1d5e, floorplan databases
+     - crossing check with the narrowed reset entry: fails on b196c60 (the core-in-reset flag unlisted, or with four stages, fed to 39 ring node flops), passes on 11f1d5e
+     -
+     -
+     -
+     - not routed
+     - not run
+     - 135,352 cells after synthesis against 130,784
+   * - ``release_1_3`` (run AL)
+     - 11f1d5e, benches of 5783f2b
+     - ``signoff --only lock,design,bench,coverage,mutants``: PASS, mutants 29 of 30 and 18 of 20 with the repair benches
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+   * - ``release_1_3`` (run AI)
+     - 11f1d5e clean clone, 11 threads; sign-off at b00f3c5
+     - the whole flow, ``make record`` (SIGNOFF PASS, 29 checks), ``make signoff``, ``make release``
+     - +5.5 (sign-off, func)
+     - 0
+     - +6.2 (FF, sign-off)
+     - none
+     - 0 router violations, 0 judged deck markers
+     - 16,645.5 (cells); 53.25 % of the core after synthesis
+   * - ``release_1_3`` (run AM)
+     - 5783f2b clean clone, empty HOME, ``nice -n 19`` beside run AI
+     - ``.ci/run``: status 0 after 1,613 s (RTL and bench half 967 s)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
