@@ -448,3 +448,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not routed
      - not run
      -
+   * - ``release_1_3`` (run AN)
+     - 461fdb2 clean clone, empty HOME, machine otherwise idle
+     - ``.ci/run``: status 0 after 879 s (RTL and bench half 492 s)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -

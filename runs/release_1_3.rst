@@ -1,5 +1,5 @@
-Release 1.3 runs (runs AI to AL)
-================================
+Release 1.3 runs (runs AI to AN)
+=================================
 
 Release 1.3 repairs seven faults that tests at the ports of release 1.2 and a reading of its crossings found (Design review, section Release 1.2 port tests), and the Specification and Interface now state the outcomes that they had left open. The repairs are in the RTL of 11f1d5e: the arbiter's drops and releases of heads in its pipeline, the pulse end ``E`` across ``TIME`` writes, flushes while the fetch gate is closed, awaited counts far behind the result count, ring framing after a ring reset, and the core-in-reset flag, which now passes a synchronizer before the ring node reads it. The design was laid out again from synthesis. This record covers the test runs at RTL (runs AJ and AL), the crossing check on both netlists (run AK) and the layout and sign-off run (run AI).
 
@@ -35,7 +35,7 @@ An entry for the flag without a stage count passed on both netlists, because the
    FAIL  crossings    8 of 9 items passed, 69 s
            fail reset/core_rst_n#2: core_rst_n to u_reset_control.u_ring_core_in_reset.first_stage: stage 2 of 4 (u_reset_control.u_ring_core_in_reset.second_stage) must feed one flip-flop of its own clock and nothing else, and feeds u_ring_node.last_core_reset, u_ring_node.ring_request, u_ring_node.ring_write_data[0] and 36 more
 
-Synthesis of 11f1d5e gave 135,352 cells against 130,784 at b196c60 (chip area 18,079.7 against 17,920.9 um2 in Yosys's report). The per-qubit move of release times on a ``TIME`` write and the load-stage arithmetic outweigh the 1,024 flops of the absolute pulse ends that went.
+Synthesis of 11f1d5e gave 135,352 cells against 130,784 at b196c60 (chip area 18,079.7 against 17,920.9 um2 in Yosys's report). The repairs add logic for each qubit that moves its release time with a ``TIME`` write and remove the 1,024 flops of the absolute pulse ends. The two were not counted apart.
 
 Test runs in the sign-off (run AL)
 ----------------------------------
@@ -128,3 +128,5 @@ CI run (run AM)
 ---------------
 
 ``.ci/run`` in a clean clone at 5783f2b with an empty HOME under ``nice -n 19``, 04:41 to 05:08, while run AI routed on 11 threads: status 0 after 1,613 s, the RTL and bench half 967 s. The figure says that CI passes with the repair benches. It does not give CI's time on an idle machine, which was not measured.
+
+``.ci/run`` in a clean clone at 461fdb2 with an empty HOME and nothing else running (run AN), 07:09 to 07:24: status 0 after 879 s, the RTL and bench half 492 s and the flow half 879 s.

@@ -10,11 +10,11 @@ The picture is the routed design of run AI, the build of release 1.3 (`runs/rele
 
 Release 1.3 is commit b00f3c5. It repairs seven faults that tests at the ports of release 1.2 and a reading of its crossings found (`doc/design_review.rst`, section Release 1.2 port tests). A branch head in the arbiter pipeline is no longer dropped by a newer result, and a flush of such a head no longer stops the releases, since the release wins. The end of the pulse in progress, and each release time taken from it, now move with a `TIME` write. A flush that arrives while the fetch region's gate is closed now takes the same result count and the same words as with the gate open. A result count far past the awaited count now reads as reached, because an awaited count 24,576 or more behind is raised by 8,192. After a ring reset inside a frame the ring node ignores that frame. The core-in-reset flag now passes a two-stage synchronizer before the ring node reads it, and the core waits 40 cycles after its reset before it takes a request, so that a request raised before the node sees the reset is answered with status 1 and not performed. The specification and the interface state the outcomes that they had left open. `RING_ID` still reads 0x50530001, and the locked testbench of release 1.0 passes unchanged. The repair cases in `tests/cases` fail on release 1.2's RTL and pass on this one (`doc/verification.rst`, section Repair cases), and the crossing check's reset entry now names the synchronizers it covers, so that it fails on release 1.2's netlist.
 
-The block was laid out again from synthesis with release 1.2's flow (run AI, `runs/release_1_3.rst`): `make handoff` from a clean clone of 11f1d5e with an empty `build/` on 11 threads in 1 h 50 min, then `make views` and `make record` (SIGNOFF PASS, 29 checks), and `make signoff` and `make release` in the same clone at b00f3c5, which changes no stage input. Synthesis gives 135,342 cells against 130,774, because each qubit's release time now moves with a `TIME` write. Setup is +5.5 ps at SS and hold +6.2 ps at FF, both smaller than release 1.2's +23.7 and +7.2 ps.
+The block was laid out again from synthesis with release 1.2's flow (run AI, `runs/release_1_3.rst`): `make handoff` from a clean clone of 11f1d5e with an empty `build/` on 11 threads in 1 h 50 min, then `make views` and `make record` (SIGNOFF PASS, 29 checks), and `make signoff` and `make release` in the same clone at b00f3c5, which changes no stage input. Synthesis gives 135,342 cells against 130,774: the repairs add logic for each qubit that moves its release time with a `TIME` write and remove the 1,024 flops that held absolute pulse ends. Setup is +5.5 ps at SS and hold +6.2 ps at FF, both smaller than release 1.2's +23.7 and +7.2 ps.
 
 The metal-only ECO trial (`make eco-trial`, `runs/eco_trial.rst`) was built on release 1.2's routed databases and is not part of release 1.3. Its scripts and patches stay in the tree, outside `make signoff` and CI, and run as recorded at 6b002e9 with release 1.2's build; they were not run on release 1.3's database.
 
-Release 1.2 is commit 6b002e9. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs, each bit's wire reaching both ties so that a metal fix flips the bit by moving one via of V1, and more hold repair in the flow (10 ps more on input ports and macro data pins, and a global-route margin of 17 ps), so that hold at FF stays above +6.0 ps on the extracted design. A repair stage after detailed routing routes again each net that two runs of the router's checker both mark. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. The fast timing model gives each output's earliest clock-to-output time, so that the chip's hold check does not read it late (see below). Run AA signed it off with one `make signoff` from a clean clone of 6b002e9 with an empty `build/` on 11 threads: SIGNOFF PASS, 30 checks, every own script passing, the six committed views equal to the rebuilt ones, and `make release` passing (`runs/release_1_2.rst`, section Run AA). Its routed design is run U's and run V's (`6_final.def` and `6_final.v` equal byte for byte; the `.odb` differs in the order of two pairs of records). The commits after 6b002e9 change no stage input: only documents, records, `scripts/compare_views.tcl`, the ECO trial's views, a test case, the CI target and, in 98f1e82, the place stage's recipe, whose checks now have stamps of their own so that `make -j4 place` runs them side by side (the same commands on the same database; global placement's database is unchanged in runs AF and AG).
+Release 1.2 is commit 6b002e9. It makes the block ready for metal-only fixes in the chip: 68 islands of spare cells (1,088 cells, 136 of them plain flops on the clock of their region), a revision field in the low byte of `RING_ID` read from eight tie-cell pairs, each bit's wire reaching both ties so that a metal fix flips the bit by moving one via of V1, and more hold repair in the flow (10 ps more on input ports and macro data pins, and a global-route margin of 17 ps), so that hold at FF stays above +6.0 ps on the extracted design. A repair stage after detailed routing routes again each net that two runs of the router's checker both mark. Nothing changes at the ports or in the registers, `RING_ID` still reads 0x50530001, and the testbench is the one that signed off release 1.0. The fast timing model gives each output's earliest clock-to-output time, so that the chip's hold check does not read it late (see below). Run AA signed it off with one `make signoff` from a clean clone of 6b002e9 with an empty `build/` on 11 threads: SIGNOFF PASS, 30 checks, every own script passing, the six committed views equal to the rebuilt ones, and `make release` passing (`runs/release_1_2.rst`, section Run AA). Its routed design is run U's and run V's (`6_final.def` and `6_final.v` equal byte for byte; the `.odb` differs in the order of two pairs of records). The commits from 6b002e9 to b196c60 change no stage input: only documents, records, `scripts/compare_views.tcl`, the ECO trial's views, a test case, the CI target and, in 98f1e82, the place stage's recipe, whose checks now have stamps of their own so that `make -j4 place` runs them side by side (the same commands on the same database; global placement's database is unchanged in runs AF and AG).
 
 The first commit named release 1.2, 95905ab (run V, SIGNOFF PASS from a clean clone), has the same routed design and views but for `pulse_sequencer_fast.lib`, whose clock-to-output tables held the latest arrival: the block's earliest arrival at FF lies up to 12.6 ps below them (`drive_1_q[10]`), so a chip reading hold from that view would miss as much. 6b002e9 supersedes it. An earlier build of release 1.2 at 46c8e42 (run M) also signed off; it routes each revision bit to one tie only, so a flip there changes M1 to M3 (run P).
 
@@ -24,7 +24,7 @@ Release 1.1 is commit 0583f90. It gates each stream buffer's write clock and the
 
 Release 1.0 is commit 0e893dd. Run G built and signed it off, and run H repeated that from a clean clone (`runs/release_run.rst`).
 
-The repository carries no tags, so releases are named by their commits. To build release 1.0, 1.1 or 1.2, check out 0e893dd, 0583f90 or 6b002e9 in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`. At later commits `make signoff` builds the flow of that commit, which is not a release.
+The repository carries no tags, so releases are named by their commits. To build release 1.0, 1.1, 1.2 or 1.3, check out 0e893dd, 0583f90, 6b002e9 or b00f3c5 in a clone of this repository, link `build/` to an empty folder outside the checkout and run `make signoff`. At later commits `make signoff` builds the flow of that commit, which is not a release.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Every figure in the Release 1.3 column comes from run AI, the build of 11f1d5e f
 | Engine use in the workload | at least 98% | 100% | 100% |
 | Line and branch coverage | at least 90% | 100% of lines, 99.7% of branches with the repair benches; 99.6% and 99.1% by the top-level bench alone | 100% of lines, 99.7% of branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the repair benches; 29 and 16 by the top-level bench alone | 29 of 30, 18 of 20 |
-| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 135,342 cells and 10 macros after synthesis (16 of them revision cells), 140,050 standard cells after routing with the 1,088 spare cells (taps, fill and decaps left out); 4,568 more than release 1.2 after synthesis, for the release times that move with a `TIME` write | 130,774 cells and 10 macros after synthesis (16 of them revision cells), 136,549 placed cells after routing with the 1,088 spare cells |
+| Cells | planned 130,504 in the flow (89,689 with Yosys and ABC at RVT), corrected from the first estimate of about 50,000; at most 150,000 in the size check | 135,342 cells and 10 macros after synthesis (16 of them revision cells), 140,050 standard cells after routing with the 1,088 spare cells (taps, fill and decaps left out); 4,568 more than release 1.2 after synthesis | 130,774 cells and 10 macros after synthesis (16 of them revision cells), 136,549 placed cells after routing with the 1,088 spare cells |
 | Utilization | 53% | 53.25% of the frozen core after synthesis with scan flops and macros, 53.00% placed | 53.13% of the frozen core after synthesis with scan flops and macros, 52.73% placed |
 | Spare cells | about 1,000 in about 60 islands, no row more than about 20 um from one | 1,088 cells in 68 islands, 136 spare flops (128 on `core_clk`, 6 on `lnk_clk`, 2 on `ring_clk`), every row within 15.9 um of an island (33.8 um in the stream buffers' pin channels) | 1,088 cells in 68 islands, 136 spare flops (120 on `core_clk`, 14 on `lnk_clk`, 2 on `ring_clk`), every row within 15.9 um of an island (33.8 um in the stream buffers' pin channels) |
 | Revision field | eight revision cells, value 1 | 8 abutting pairs, fixed, field 0x01 on the placed design and after reset in four-state simulation of the routed netlist | 8 abutting pairs, fixed, field 0x01 on the placed and routed designs and after reset in four-state simulation; each bit's wire reaches both ties on M2 and one through V1 |
@@ -66,13 +66,13 @@ The power figures come from `scripts/idle_power`, the others from `signoff` and 
 
 ## Status
 
-Closed: release 1.3 at b00f3c5 with SIGNOFF PASS (30 checks) from `make signoff` in the clean clone of run AI, whose stages were built from an empty `build/` at 11f1d5e, every own script passing, and `make release` passing; the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; the seven repairs, each with cases that fail on release 1.2's RTL and pass on this one (run AJ), and the crossing check failing on release 1.2's netlist with the narrowed reset entry (run AK); hold at FF +6.2 ps in both modes against the 6.0 ps target; idle power with every gate closed at 6.423 mW against 8.0 mW and the workload at 65.530 mW against 80.82 mW; 68 spare islands and 8 revision pairs in the routed design, each bit's wire reaching both ties, the floorplan check refusing its three faulty placed copies and two faulty routed copies; CI (`.ci/run`) passing, at the last stop in 807 s at b196c60 and here at 5783f2b (run AM, with the layout run sharing the machine). Release 1.2's closed items stand for 6b002e9 as its record gives them (`runs/release_1_2.rst`), among them the metal-only ECO trial on its databases (run Y, SIGNOFF PASS on `signoff/eco_trial.toml`) and the timing models compared with flat timing (run AB).
+Closed: release 1.3 at b00f3c5 with SIGNOFF PASS (30 checks) from `make signoff` in the clean clone of run AI, whose stages were built from an empty `build/` at 11f1d5e, every own script passing, and `make release` passing; the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; the seven repairs, each with cases that fail on release 1.2's RTL and pass on this one (run AJ), and the crossing check failing on release 1.2's netlist with the narrowed reset entry (run AK); hold at FF +6.2 ps in both modes against the 6.0 ps target; idle power with every gate closed at 6.423 mW against 8.0 mW and the workload at 65.530 mW against 80.82 mW; 68 spare islands and 8 revision pairs in the routed design, each bit's wire reaching both ties, the floorplan check refusing its three faulty placed copies and two faulty routed copies; CI (`.ci/run`) passing with the repair benches, in 879 s on a clean clone of 461fdb2 with the machine otherwise idle (run AN; the RTL and bench half 492 s) and at the last stop in 807 s at b196c60. Release 1.2's closed items stand for 6b002e9 as its record gives them (`runs/release_1_2.rst`), among them the metal-only ECO trial on its databases (run Y, SIGNOFF PASS on `signoff/eco_trial.toml`) and the timing models compared with flat timing (run AB).
 
 Open and known limits:
 
 - Setup is +5.5 ps at SS, against +23.7 ps in release 1.2, on `u_arbiter.stage1_eligible[1]` to `u_arbiter.stage2_first_time[0][1]`, a path that the repairs did not change. No run was made to tell how much of the loss comes from the 4,568 more cells and how much from the new logic (`runs/release_1_3.rst`, section Layout).
 - Hold at FF is +6.2 ps (6.158 ps), 0.16 ps above the target, on a register path of a scan chain. Release 1.2's runs Q and R showed that a new route can move it by about a picosecond either way, so a rebuild of this flow could fall below the target.
-- CI with the repair benches was measured only beside the layout run (run AM: status 0 after 1,613 s under `nice`, the RTL and bench half 967 s), not on an idle machine. The RTL half now runs two more bench builds and 13 more runs in the mutant check, beside the flow half, which sets the run time. Earlier clean clones took 1,004 s (run AH) and 1,210 s (run AG), and one stop after release 1.2 reported 1,950 s, whose cause is not known.
+- CI took 879 s on an idle machine with the repair benches (run AN), within the 20-minute aim, and 1,613 s under `nice` beside the layout run (run AM). The flow half sets the run time, and a slower machine has taken it over the aim before (1,210 s in run AG); one stop after release 1.2 reported 1,950 s, whose cause is not known.
 - The repair benches count for coverage and mutants as extra benches, which the sign-off command leaves out at a release. With the top-level bench alone the figures are 99.6% of lines, 99.1% of branches and 29 of 30 and 16 of 20 mutants, which still meet the bars.
 - The ring node sees a core reset through a synchronizer, from the second `ring_clk` edge after `core_rst_n` falls to the fourth after it rises, and the core takes no request in its first 40 cycles after reset. An access raised in that time waits for the core up to about 44 ns longer. The 40 cycles cover three ring cycles at the specified 10 ns `ring_clk` period, and a slower ring clock would need more.
 - Marker rule: the router's checker lists 521 markers on release 1.3's routed database with its tiles in place and 512 with them moved, none found by both runs, each on its own run's tile edges, which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines are a setting of `flow/scripts/router_tiles.tcl` read from run U's markers. The kit's deck ran on sign-off's 79 windows of the die's 392 and found no judged marker.
