@@ -1,7 +1,7 @@
 Release 1.3 runs (runs AI to AN)
 =================================
 
-Release 1.3 repairs seven faults that tests at the ports of release 1.2 and a reading of its crossings found (Design review, section Release 1.2 port tests), and the Specification and Interface now state the outcomes that they had left open. The repairs are in the RTL of 11f1d5e: the arbiter's drops and releases of heads in its pipeline, the pulse end ``E`` across ``TIME`` writes, flushes while the fetch gate is closed, awaited counts far behind the result count, ring framing after a ring reset, and the core-in-reset flag, which now passes a synchronizer before the ring node reads it. The design was laid out again from synthesis. This record covers the test runs at RTL (runs AJ and AL), the crossing check on both netlists (run AK) and the layout and sign-off run (run AI).
+Release 1.3 repairs seven faults that tests at the ports of release 1.2 and a reading of its crossings found (Design review, section Release 1.2 port tests), and the Specification and Interface now state the outcomes that they had left open. The repairs are in the RTL of 11f1d5e: the arbiter's drops and releases of heads in its pipeline, the pulse end ``E`` across ``TIME`` writes, flushes while the fetch gate is closed, awaited counts far behind the result count, ring framing after a ring reset, and the core-in-reset flag, which now passes a synchronizer before the ring node reads it. The design was laid out again from synthesis. This record covers the test runs at RTL (runs AJ and AL), the crossing check on both netlists (run AK), the layout and sign-off run (run AI) and two CI runs (runs AM and AN).
 
 Repair cases (run AJ)
 ---------------------
