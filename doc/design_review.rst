@@ -221,9 +221,31 @@ Tests at the ports of release 1.2 and a reading of its clock-domain crossings fo
      - ``count_far``, ``count_near``
    * - R6
      - After a ring reset inside a frame, the node takes later bytes of that frame as a request.
-     - After reset the node takes and forwards nothing until the frame input is low.
+     - A frame that is under way in the last cycle of the reset is ignored until the frame input is low.
      - ``ring_reset_frame``
    * - R7
      - The core-in-reset flag reaches several ring node flops without a synchronizer, so one edge can see it in some and not in others and leave the request high.
-     - Two ring_clk stages follow the asynchronous capture, every way to SEND lowers the request, and the core waits 40 cycles after its reset before it takes a request.
+     - Two ring_clk stages follow the asynchronous capture, every way to SEND lowers the request, and the core takes a request only after the node's note of the reset (Release 1.3 port tests, S1).
      - ``crossings``, whose reset entry now names the synchronizers it covers and fails on release 1.2's netlist; the locked bench's ``reset_ring`` run
+
+Release 1.3 port tests
+----------------------
+
+Tests at the ports of release 1.3 found that two of its reset repairs leave an access unanswered when it comes right after a reset, so the ring master waits for ever and the ring stops for every slice on it. Release 1.4 repairs both. Each case in ``reset_access_bench`` (``tests/cases``) failed on the RTL of release 1.3 and passes on release 1.4, except the guard cases, which pass on both (Verification, section Repair cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset alone ends a few nanoseconds before a ring_clk edge, and a request whose last byte arrives as the node's core-in-reset flag falls is raised before the core's 40-cycle wait has ended. The core never sees the request low, so it never takes the access.
+     - The wait is gone. The node passes a note of the reset, one ring_clk edge behind its flag, back to the core through a synchronizer, and the core takes a request only after it has seen the request low while the note is set. A request raised before the node saw the reset has fallen by then, and every later one is taken, whatever the ratio of the clocks.
+     - ``core_reset_access``, ``core_reset_write``, and the guard ``core_reset_stale``; ``crossings`` with the note in the ring handshake's entry
+   * - S2
+     - A request that starts in the first ring cycle after a ring reset is taken for a frame under way and ignored.
+     - During reset the node's ignore flag follows the frame input, so only a frame that is high in the last cycle of the reset is ignored.
+     - ``ring_reset_access``, and the guard ``ring_reset_frames``

@@ -340,7 +340,7 @@ Each clock domain has one active-low reset. It is asserted asynchronously into a
      - ``stream_tready`` is low from the first ``lnk_clk`` cycle after assertion until the link side has left its buffer reset. Every buffered word is lost.
      - zero from the first core cycle after assertion until released events of the new session play
      - ignored while the core is in reset, and the result counts are cleared
-     - every core access is answered with status 1 (core in reset) from the second ``ring_clk`` edge after assertion to the fourth after release, and a pending access ends with that status. The core takes no access in its first 40 cycles after reset. ``RING_ID`` and ``RING_STATUS`` answer as usual.
+     - every core access is answered with status 1 (core in reset) from the second ``ring_clk`` edge after assertion to the fourth after release, and a pending access ends with that status. An access handed to the core before the node saw the reset is not performed, and every access handed over after that window is performed. ``RING_ID`` and ``RING_STATUS`` answer as usual.
    * - ``lnk_rst_n``
      - ``stream_tready`` is low from the first ``lnk_clk`` cycle after assertion until the link side has left its buffer reset. Every buffered word is lost.
      - pulses already released play to their end, then nothing plays until new words arrive, because heads and the arbiter pipeline are cleared
@@ -350,7 +350,7 @@ Each clock domain has one active-low reset. It is asserted asynchronously into a
      - unaffected
      - unaffected
      - unaffected
-     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value. A frame under way when the node leaves reset is ignored, and nothing is forwarded until ``ring_in_frame`` is low.
+     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value. A frame with ``ring_in_frame`` high in the last cycle of the reset is ignored, and nothing is taken or forwarded until ``ring_in_frame`` is low. A frame that starts in the first cycle after the reset is taken or forwarded as usual.
 
 After ``core_rst_n`` the core registers hold their reset values (Interface, section Core registers).
 

@@ -292,7 +292,7 @@ Each domain has one active-low reset. Each is asserted asynchronously into a res
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Clears the core domain: heads, arbiter, engines, frame unit, configuration, result counts and the time counter. Drive outputs are zero from the first core cycle after assertion until released events of the new session play. Results are ignored. The buffer reset empties every buffer. The ring node sees the reset through a synchronizer, from the second ring_clk edge after assertion to the fourth edge after release, and in that time answers every core access with the status core in reset. A pending access ends with that status. After its reset the core takes no access for 40 cycles, so an access that the node hands over before it sees the reset is not performed either.
+     - Clears the core domain: heads, arbiter, engines, frame unit, configuration, result counts and the time counter. Drive outputs are zero from the first core cycle after assertion until released events of the new session play. Results are ignored. The buffer reset empties every buffer. The ring node sees the reset through a synchronizer, from the second ring_clk edge after assertion to the fourth edge after release, and in that time answers every core access with the status core in reset. A pending access ends with that status, and an access that the node handed to the core before it saw the reset is not performed.
    * - ``lnk_rst_n``
      - Clears the stream input and the lnk side of every pointer crossing. ``stream_tready`` is low from the first lnk_clk cycle after assertion until release. The buffer reset empties every buffer, clears every head and clears the arbiter's pipeline. Engines finish the pulses already released. Configuration, frame unit and result counts keep their values.
    * - ``ring_rst_n``
@@ -304,7 +304,7 @@ The buffer reset is built so that neither side can see the other's old pointers:
 - In the core domain, the buffer reset is synchronized in both edges, so heads and arbiter candidates clear together in one cycle. It is held for 16 core cycles after its request ends. The fetch gate is open for the whole of it, so every gated fetch flop receives edges while it is cleared.
 - The core's buffer reset is asserted within 3 core cycles (3.4 ns) of the reset input, and the lnk write pointers clear no earlier than 3 lnk_clk cycles (4.8 ns) after it. The core stays in its buffer reset for at least 17.8 ns, and the lnk side has cleared by 8.0 ns.
 
-A short ``core_rst_n`` pulse also sets a core-in-reset flag in the ring node asynchronously, through the ring synchronizer's own flops, so at least one ring_clk edge always sees it. A pending core access then ends with the status core in reset, and the request falls. The core accepts a request only after it has seen the request low since its own reset, so no access is repeated.
+A short ``core_rst_n`` pulse also sets a core-in-reset flag in the ring node asynchronously, through the ring synchronizer's own flops, so at least one ring_clk edge always sees it. A pending core access then ends with the status core in reset, and the request falls. One ring_clk edge after the flag, the node passes a note of the reset to the core through a synchronizer, and the core accepts a request only after it has seen the request low while that note is set. A request that the node raised before it saw the reset has fallen by then, so it is never performed and no access is repeated. Every request that the node raises after the flag has fallen is performed, whatever the ratio of the two clocks.
 
 Every reset input must be held low for at least one cycle of its own clock. A pulse shorter than that is still captured by the asynchronous stage, but it is outside what the testbench checks.
 

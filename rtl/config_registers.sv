@@ -9,6 +9,7 @@ module config_registers #(
   output logic                  config_gate_enable,
 
   input  logic                  ring_request,
+  input  logic                  node_reset_noted,
   input  logic [15:0]           ring_address,
   input  logic [31:0]           ring_write_data,
   input  logic                  ring_write,
@@ -62,8 +63,8 @@ module config_registers #(
   localparam logic [1:0] STATUS_REFUSED = 2'd3;
 
   logic        request_synced;
+  logic        reset_noted_synced;
   logic        request_seen_low;
-  logic [5:0]  settle_count;
   logic [3:0]  step;
   logic [15:0] address;
   logic [31:0] write_data;
@@ -116,31 +117,32 @@ module config_registers #(
     .data_out(request_synced)
   );
 
+  // Synchronize the ring node's note of the core reset
+  sync_cell #(
+    .WIDTH(1)
+  ) u_reset_noted_sync (
+    .clock(clock),
+    .reset(1'b0),
+    .data_in(node_reset_noted),
+    .data_out(reset_noted_synced)
+  );
+
   // Take an access once per rise of the request, after seeing it low since reset
   assign start = step == 4'd0 && request_synced && request_seen_low && !core_acknowledge;
   assign announce = step[0];
   assign perform = step[1];
   assign finish = step[3];
 
-  // Wait 40 cycles after reset before looking for the request low. The ring
-  // node sees a core reset through a synchronizer, up to three ring cycles
-  // late, and may raise a request in that time; the wait keeps the core from
-  // taking it, so that the node answers it with core in reset.
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      settle_count <= 6'd40;
-    end else if (settle_count != 6'd0) begin
-      settle_count <= settle_count - 6'd1;
-    end
-  end
-
+  // Look for the request low only once the node has noted this reset. A
+  // request that the node raised before it saw the reset has fallen by then,
+  // so it is never performed, and any later rise is a new access.
   always_ff @(posedge clock) begin
     if (reset) begin
       request_seen_low <= 1'b0;
       step <= 4'd0;
       core_acknowledge <= 1'b0;
     end else begin
-      if (!request_synced && settle_count == 6'd0)
+      if (!request_synced && reset_noted_synced)
         request_seen_low <= 1'b1;
 
       step <= {step[2:0], start};

@@ -49,6 +49,7 @@ module pulse_sequencer #(
   logic lnk_ready_hold;
   logic ring_reset;
   logic ring_core_in_reset;
+  logic ring_core_reset_noted;
 
   // Gated clocks
   logic               fetch_clock;
@@ -421,6 +422,7 @@ module pulse_sequencer #(
     .clock            (ring_clk),
     .reset            (ring_reset),
     .core_in_reset    (ring_core_in_reset),
+    .core_reset_noted (ring_core_reset_noted),
     .ring_in_data     (ring_in_data),
     .ring_in_frame    (ring_in_frame),
     .ring_out_data    (ring_out_data),
@@ -442,6 +444,7 @@ module pulse_sequencer #(
     .reset               (core_reset),
     .config_gate_enable  (config_gate_enable),
     .ring_request        (ring_request),
+    .node_reset_noted    (ring_core_reset_noted),
     .ring_address        (ring_address),
     .ring_write_data     (ring_write_data),
     .ring_write          (ring_write),

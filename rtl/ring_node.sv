@@ -4,6 +4,7 @@ module ring_node (
   input  logic        clock,
   input  logic        reset,
   input  logic        core_in_reset,
+  output logic        core_reset_noted,
 
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
@@ -95,10 +96,12 @@ module ring_node (
   assign capture = state == IDLE && ring_in_frame && (take_now || taking);
 
   // Ignore a frame under way when the node leaves reset, until the frame
-  // input falls, because its first byte cannot be told from the others
+  // input falls, because its first byte cannot be told from the others.
+  // The flag follows the frame input during reset, so a frame that begins in
+  // the first cycle after reset is taken.
   always_ff @(posedge clock) begin
     if (reset) begin
-      frame_ignored <= 1'b1;
+      frame_ignored <= ring_in_frame;
     end else if (!ring_in_frame) begin
       frame_ignored <= 1'b0;
     end
@@ -184,6 +187,15 @@ module ring_node (
       else if (answer_core)
         last_core_reset <= 1'b0;
     end
+  end
+
+  // Note the core reset for the core one edge after the flag
+  // At that edge any request raised before the flag has fallen, and no new
+  // one rises while the flag is set, so the core takes every later rise as a
+  // new access. A ring reset leaves this flop alone, so that the core always
+  // sees the note of its own reset.
+  always_ff @(posedge clock) begin
+    core_reset_noted <= core_in_reset;
   end
 
   // Keep the status of the answer

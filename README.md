@@ -74,7 +74,6 @@ Open and known limits:
 - Hold at FF is +6.2 ps (6.158 ps), 0.16 ps above the target, on a register path of a scan chain. Release 1.2's runs Q and R showed that a new route can move it by about a picosecond either way, so a rebuild of this flow could fall below the target.
 - CI took 879 s on an idle machine with the repair benches (run AN), within the 20-minute aim, and 1,613 s under `nice` beside the layout run (run AM). The flow half sets the run time, and a slower machine has taken it over the aim before (1,210 s in run AG); one stop after release 1.2 reported 1,950 s, whose cause is not known.
 - The repair benches count for coverage and mutants as extra benches, which the sign-off command leaves out at a release. With the top-level bench alone the figures are 99.6% of lines, 99.1% of branches and 29 of 30 and 16 of 20 mutants, which still meet the bars.
-- The ring node sees a core reset through a synchronizer, from the second `ring_clk` edge after `core_rst_n` falls to the fourth after it rises, and the core takes no request in its first 40 cycles after reset. An access raised in that time waits for the core up to about 44 ns longer. The 40 cycles cover three ring cycles at the specified 10 ns `ring_clk` period, and a slower ring clock would need more.
 - Marker rule: the router's checker lists 521 markers on release 1.3's routed database with its tiles in place and 512 with them moved, none found by both runs, each on its own run's tile edges, which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines are a setting of `flow/scripts/router_tiles.tcl` read from run U's markers. The kit's deck ran on sign-off's 79 windows of the die's 392 and found no judged marker.
 - The metal-only ECO trial ran on release 1.2's databases and was not run on release 1.3's. A held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too (`runs/eco_trial.rst`).
 - The integration notes' clock, scan, supply and timing-model tables were measured on release 1.2's database (`doc/integration.rst`, section Source of the views). The timing models carry none of the block's on-chip variation, and on release 1.2 a chip timing the block by its models had to allow up to 19.4 ps on input hold at FF and 25.1 ps on input setup at SS (run AB); that comparison was not repeated on release 1.3's models.
