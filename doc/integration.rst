@@ -350,7 +350,7 @@ Each clock domain has one active-low reset. It is asserted asynchronously into a
      - unaffected
      - unaffected
      - unaffected
-     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value. A frame with ``ring_in_frame`` high in the last cycle of the reset is ignored, and nothing is taken or forwarded until ``ring_in_frame`` is low. A frame that starts in the first cycle after the reset is taken or forwarded as usual.
+     - a pending access is abandoned and gets no response, the core finishes an access that it has started, and every core register keeps its value. A frame with ``ring_in_frame`` high in the last cycle of the reset is ignored, and nothing is taken or forwarded until ``ring_in_frame`` is low. With ``ring_in_frame`` low in that cycle, a frame that starts in the first cycle after the reset is taken or forwarded as usual.
 
 After ``core_rst_n`` the core registers hold their reset values (Interface, section Core registers).
 

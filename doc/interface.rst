@@ -207,7 +207,7 @@ A frame is eight bytes on consecutive ring_clk cycles with ``frame`` high. Betwe
 
 A request with ``hop`` 0 is for this slice. It is taken off the ring and answered by a response frame with ``hop`` 0, the same address, the written or read data, and the status. A request with ``hop`` above 0 is forwarded with ``hop`` one less. A response is forwarded unchanged. A forwarded byte is on ``ring_out_data`` in the ring_clk cycle after the one in which it is on ``ring_in_data``. The response to this slice's own request starts no earlier than the cycle after the request's last byte arrived, and only when no frame is being forwarded. No frame may reach ``ring_in`` while the slice sends its own response. The master must wait for each response before it sends the next request.
 
-After ``ring_rst_n`` the node ignores a frame that is under way when it leaves reset, to its end. Such a frame has ``ring_in_frame`` high in the last cycle of the reset, the cycle before the second ring_clk edge after ``ring_rst_n`` rises, and the node then takes and forwards nothing until ``ring_in_frame`` is low. A frame that starts in the cycle that the second edge starts, or later, is taken or forwarded as usual.
+After ``ring_rst_n`` the node ignores a frame that is under way when it leaves reset, to its end. A frame is under way when ``ring_in_frame`` is high in the last cycle of the reset, the cycle before the second ring_clk edge after ``ring_rst_n`` rises, and the node then takes and forwards nothing until ``ring_in_frame`` is low. With ``ring_in_frame`` low in that cycle, a frame that starts in the cycle that the second edge starts, or later, is taken or forwarded as usual.
 
 .. list-table::
    :header-rows: 1

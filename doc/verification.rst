@@ -396,6 +396,53 @@ Release 1.3 repairs the faults R1 to R7 of the Design review (section Release 1.
    * - ``ring_reset_frame``
      - fail, a response frame leaves the node with no request sent
 
+Release 1.4 repairs the faults S1 and S2 of the Design review (section Release 1.3 port tests). The bench ``reset_access_bench`` covers them with its own frame driver, which places each request byte in a chosen ring cycle, and a monitor that records every byte on ``ring_out`` with its cycle. A response must come within 100 ring cycles, a bound of the bench's own. Like the two benches above, it is an extra bench of the sign-off configuration, and ``make ci`` runs it through ``scripts/review_cases``. For the core reset cases, ``core_rst_n`` rises 0.83 ns after a rising core edge, in the middle of the low phase, and e1 is the first ring edge after the rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Fault
+   * - ``core_reset_access``
+     - ``core_rst_n`` alone low for 140 ns, rising 3.9, 2.9, 1.9 and 0.8 ns before e1, with a ``LEAD`` write whose last byte is taken at e4. Each write is answered with status 0 and ``LEAD`` reads the written value.
+     - S1
+   * - ``core_reset_write``
+     - Core resets of 2, 5, 9 and 13 core cycles, rising 3.9 and 0.8 ns before e1, with a ``TIME`` write taken at e4. Each is answered with status 0, and ``TIME`` read afterwards lies between the written value and that value plus the core cycles since e4.
+     - S1
+   * - ``core_reset_stale``
+     - A 5 ns core reset starting from 2.5 ns before to 8 ns after the edge that takes a ``LEAD`` write's last byte, so that the node raises its request before its flag rises. Each write is answered with status 1 and ``LEAD`` keeps its reset value 12.
+     - S1, guard
+   * - ``ring_reset_access``
+     - ``ring_rst_n`` alone low for 1, 2 and 3 ring cycles with the ring idle, rising in cycle ``r``, and a ``DRIVE_MAP`` write from ``r + 2`` to ``r + 9``. Each is answered with status 0 and ``DRIVE_MAP`` reads the written value.
+     - S2
+   * - ``ring_reset_midaccess``
+     - A ring reset of 1, 2 or 3 cycles inside a ``LEAD`` request, or after the node has raised it, and a ``DRIVE_MAP`` write from ``r + 2``. The cut access gets no response and the next one is answered with status 0.
+     - S2
+   * - ``ring_reset_frames``
+     - Three back-to-back frames with the node leaving reset at byte 0 to 7 of the middle one, a ``QUBIT_ENABLE`` write. That write is neither taken nor forwarded and ``QUBIT_ENABLE`` keeps its value, and a ``DRIVE_MAP`` write after one idle cycle is answered.
+     - S2, guard
+
+``scripts/review_cases --faults --before b00f3c5 --bench reset_access_bench`` at commit 10a3b72 (run AP, ``runs/release_1_4.rst``) passed every review and repair case on the RTL, and on the RTL of b00f3c5, which is release 1.3's, every case of the bench failed but the two guards. ``core_reset_stale`` failed on a copy of the RTL whose core looks for the request low without waiting for the node's note, with ``LEAD`` written by three of the five stale requests. ``ring_reset_frames`` failed on a copy whose node never ignores a frame after reset, which took the cut write or forwarded part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.3 RTL (b00f3c5)
+   * - ``core_reset_access``
+     - fail, no response to any of the four writes in 100 ring cycles
+   * - ``core_reset_write``
+     - fail, no response to any of the eight writes in 100 ring cycles
+   * - ``core_reset_stale``
+     - pass (guard)
+   * - ``ring_reset_access``
+     - fail, no response and no byte forwarded after each of the three resets
+   * - ``ring_reset_midaccess``
+     - fail, no response to the write after the reset
+   * - ``ring_reset_frames``
+     - pass (guard)
+
 Four-state reset
 ----------------
 
