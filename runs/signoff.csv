@@ -20,16 +20,16 @@ pulse_sequencer,bench_branch_latency_cycles,15
 pulse_sequencer,bench_cycles,17202
 pulse_sequencer,bench_engine_busy_pct,100
 pulse_sequencer,bench_release_latency_cycles,12
-pulse_sequencer,cell_area_um2,16645.5
+pulse_sequencer,cell_area_um2,16604.4
 pulse_sequencer,core_area_um2,35580.4
 pulse_sequencer,die_area_um2,36742.2
-pulse_sequencer,excepted_endpoints,1940
+pulse_sequencer,excepted_endpoints,1944
 pulse_sequencer,exceptions,18
-pulse_sequencer,hold_slack_ns,0.006158
+pulse_sequencer,hold_slack_ns,0.009546
 pulse_sequencer,max_delays_ns,1.111
 pulse_sequencer,period_ns,1.111
-pulse_sequencer,power_mw,30.1145
-pulse_sequencer,setup_slack_ns,0.005477
-pulse_sequencer,synth_cells,135342
-pulse_sequencer,timed_endpoints,45966
-pulse_sequencer,wire_length_um,748187
+pulse_sequencer,power_mw,30.2006
+pulse_sequencer,setup_slack_ns,0.008338
+pulse_sequencer,synth_cells,134818
+pulse_sequencer,timed_endpoints,45954
+pulse_sequencer,wire_length_um,738750
