@@ -6,7 +6,7 @@ pulse_sequencer is placed in the chip as a hard ASAP7 block of 271.08 x 135.54 u
 Source of the views
 -------------------
 
-Every view in ``views/`` and the figures of the Status section come from release 1.3's routed database, which run AI built from a clean clone of 11f1d5e with an empty ``build/`` on 11 threads (``runs/release_1_3.rst``). ``make signoff`` in that clone at b00f3c5 rebuilt views equal to the committed ones. The pin, clock, supply and timing-model tables below were measured on release 1.2's database and say so in their titles; the scan table is release 1.3's. The pins, the die, the grid and the constraints did not change in release 1.3, and the LEF changed only in the top edge of its obstructions, but the clock arrivals and the timing-model comparison were not measured again on release 1.3.
+Every view in ``views/`` and the figures of the Status section come from release 1.4's routed database, which run AO built from a clean clone of 10a3b72 with an empty ``build/`` on 11 threads (``runs/release_1_4.rst``). ``make signoff`` in that clone at a7e8ed3 rebuilt views equal to the committed ones. The pin, clock, supply and timing-model tables below were measured on release 1.2's database and say so in their titles; the scan table is release 1.4's. The pins, the die, the grid and the constraints did not change in releases 1.3 and 1.4, but the clock arrivals and the timing-model comparison were not measured again on either.
 
 .. list-table::
    :header-rows: 1
@@ -14,15 +14,15 @@ Every view in ``views/`` and the figures of the Status section come from release
    * - Item
      - Source
    * - Synthesis to detailed routing, ECO stage (nothing to repair), GDS and hand-off views
-     - run AI, ``make handoff`` in a clean clone of 11f1d5e
+     - run AO, ``make handoff`` in a clean clone of 10a3b72
    * - Views in ``views/``
-     - copied from run AI's ``build/handoff`` (commit b00f3c5), rebuilt equal by its ``make signoff``
+     - copied from run AO's ``build/handoff`` (commit a7e8ed3), rebuilt equal by its ``make signoff``
    * - Whole sign-off run and own checks on that GDS and database
-     - run AI's ``make record``, ``make signoff`` and ``make release``
+     - run AO's ``make record`` and ``make signoff``
    * - Clock, pin and supply tables, and the timing-model comparison below
      - release 1.2's LEF and timing models, run Z's sign-off run, run AB (``runs/release_1_2.rst``)
    * - Scan table
-     - the floorplan check of run AI's placed design
+     - the scan flush of run AO's routed design
 
 Views
 -----
@@ -359,26 +359,26 @@ Scan
 
 Ten scan chains are stitched by location. In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The regional clock gates and the write-clock gates then pass the clock, and ``scan_mode`` holds every synchronized reset released. In the functional mode both pins must be held at 0. The ASAP7 scan flops have only an inverted output, so a chain inverts at every stage. Flops with an asynchronous reset are not in any chain. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-.. list-table:: Scan chains (release 1.3, floorplan check of run AI's placed design)
+.. list-table:: Scan chains (release 1.4, scan flush of run AO's routed design)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0 to 6
+   * - 0, 2 and 5
+     - ``core_clk``
+     - 1250
+   * - 1, 3, 4, 6 and 7
      - ``core_clk``
      - 1251
-   * - 7
-     - ``core_clk``
-     - 1252
    * - 8
      - ``lnk_clk``
      - 989
    * - 9
      - ``ring_clk``
-     - 78
+     - 79
 
-A scan flush of all ten chains, 11,076 flops, passed on release 1.3's routed design (run AI), as one of 12,660 flops had on release 1.2's (run Z). The 136 spare flops are plain flops on no chain.
+A scan flush of all ten chains, 11,073 flops, passed on release 1.4's routed design (run AO), as one of 11,076 flops had on release 1.3's (run AI). The 136 spare flops are plain flops on no chain.
 
 Spare cells and revision field
 ------------------------------
@@ -905,25 +905,25 @@ Loads other than 10 fF, the clock tree paths of the models and the resets' check
 Status
 ------
 
-Release 1.3 (commit b00f3c5) is signed off: run AI built it from a clean clone of 11f1d5e with an empty ``build/`` on 11 threads, and ``make signoff`` in that clone at b00f3c5, which changes no stage input, gave SIGNOFF PASS with 30 checks and every own script passing, and ``make release`` passed. The figures below are run AI's (``runs/release_1_3.rst``).
+Release 1.4 (commit a7e8ed3) is signed off: run AO built it from a clean clone of 10a3b72 with an empty ``build/`` on 11 threads, and ``make signoff`` in that clone at a7e8ed3, which changes no stage input, gave SIGNOFF PASS with 30 checks and every own script passing. The figures below are run AO's (``runs/release_1_4.rst``).
 
-.. list-table:: Sign-off of release 1.3 (run AI)
+.. list-table:: Sign-off of release 1.4 (run AO)
    :header-rows: 1
 
    * - Check
      - Result
    * - verdict
-     - SIGNOFF PASS, 30 checks passed (``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable); ``make release`` passed with nothing open
+     - SIGNOFF PASS, 30 checks passed (``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable)
    * - setup
-     - +5.5 ps (functional, SS), +858.7 ps (shift, SS)
+     - +8.3 ps (functional, SS), +855.0 ps (shift, SS)
    * - hold
-     - +6.2 ps (FF, both modes), on a register path (``g_engine[0].u_engine.cosine_magnitude[11]`` to ``u_frame_unit.phase[0]/SI``)
+     - +9.5 ps (FF, both modes), on a register path (``g_engine[1].u_engine.product_q_high[13]`` to ``u_fetch.awaited[0][24]/SI``)
    * - slew
-     - 0 pins over the 320 ps limit at SS, TT and FF, worst 278.5 ps at SS
+     - 0 pins over the 320 ps limit at SS, TT and FF, worst 265.0 ps at FF
    * - clock slew at TT
-     - 24.2 ps, limit 60 ps
+     - 25.3 ps, limit 60 ps
    * - routing
-     - 0 violations, 0 opens, 0 shorts; the router's checker lists 521 markers with its tiles in place and 512 with them moved, none found by both runs, all on its tile edges
+     - passed, 0 violations
    * - DRC
      - no error in the judged rules, on 79 of the die's 392 windows
    * - LVS
@@ -931,8 +931,8 @@ Release 1.3 (commit b00f3c5) is signed off: run AI built it from a clean clone o
    * - views in ``views/``
      - the six committed views equal the rebuilt ones
    * - record
-     - ``runs/signoff.csv`` renewed from run AI's ``make record``
+     - 19 of 19 figures within the record's tolerance of ``runs/signoff.csv``, renewed from run AO's ``make record``
    * - own checks
-     - trunk report at SS and FF (insertion 305.2 and 216.8 ps, skew 49.7 and 47.4 ps, 84.9 % gated), clock report, scan flush of the ten chains (11,076 flops) with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (17.08 %), review and repair cases, idle power (6.423 mW with every gate closed, 65.530 mW in the workload), floorplan check with its spare and revision verdicts, and the floorplan check refusing its five faulty copies
+     - trunk report at SS and FF (insertion 311.5 and 216.9 ps, skew 54.5 and 44.4 ps, 84.9 % gated), clock report, scan flush of the ten chains (11,073 flops) with the 136 spare flops listed as not scanned, four-state reset with the enables of all 16 clock gates and the revision field 0x01, SLVT share (18.52 %), review and repair cases, idle power (6.471 mW with every gate closed, 65.815 mW in the workload), floorplan check with its spare and revision verdicts, and the floorplan check refusing its five faulty copies
 
 Three things were not checked. The kit has no antenna rules. Sign-off holds the trunk nets to the LEF's spacing, not to their non-default rule. ASAP7 has no LVS deck, so the layout was traced to the cells' pins and no device was extracted. Figures that involve the SRAM macros rest on their typical-only views, derated by 10 %.

@@ -210,7 +210,7 @@ The eleven runs took 16.8 s together at commit 1343ec5. At commit ed1c4fe the ot
 Mutants
 ~~~~~~~
 
-The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) was run on the RTL of release 1.3 (commit 11f1d5e, run AL in ``runs/release_1_3.rst``) and passes. With no mutant on, every run passes on the RTL as Yosys reads it. The repair benches count as extra benches. With the top-level bench alone the check's own figures are 29 of 30 and 16 of 20, which also meet the bars, and those are what bind at a release. The first runs of the check on this RTL left mutants 105 (a flush while the fetch gate is closed never applied) and 109 (the flag of a head taken from ``E`` never loaded for qubit 18) alive, and ``flush_idle_word`` and ``time_all`` were written to catch them.
+The mutants check (``signoff run signoff/pulse_sequencer.toml --only mutants``) was run on the RTL of release 1.3 (commit 11f1d5e, run AL in ``runs/release_1_3.rst``) and of release 1.4 (commit 465e09b, run AQ in ``runs/release_1_4.rst``) and passes, with the same three survivors. With no mutant on, every run passes on the RTL as Yosys reads it. The repair benches count as extra benches. With the top-level bench alone the check's own figures are 29 of 30 and 16 of 20, which also meet the bars, and those are what bind at a release. The first runs of the check on this RTL left mutants 105 (a flush while the fetch gate is closed never applied) and 109 (the flag of a head taken from ``E`` never loaded for qubit 18) alive, and ``flush_idle_word`` and ``time_all`` were written to catch them.
 
 .. list-table::
    :header-rows: 1

@@ -457,3 +457,30 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - not routed
      - not run
      -
+   * - ``release_1_4`` (run AP)
+     - 10a3b72 RTL with the bench of 465e09b
+     - ``scripts/review_cases --faults --before b00f3c5 --bench reset_access_bench``: every case passes on the RTL; on release 1.3's RTL every case of the bench fails but the two guards
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+   * - ``release_1_4`` (run AQ)
+     - 465e09b
+     - ``signoff --only lock,design,bench,coverage,mutants``: PASS, survivors 22, 98 and 102
+     -
+     -
+     -
+     - not routed
+     - not run
+     -
+   * - ``release_1_4`` (run AO)
+     - 10a3b72 clean clone, 11 threads; sign-off at a7e8ed3
+     - the whole flow, ``make record`` (SIGNOFF PASS, 29 checks), ``make signoff`` (SIGNOFF PASS, 30 checks)
+     - +8.3 (sign-off, func)
+     - 0
+     - +9.5 (FF, sign-off)
+     - none
+     - 0 router violations, 0 judged deck markers
+     - 16,604.4 (cells); 53.21 % of the core after synthesis
