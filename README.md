@@ -96,7 +96,7 @@ The tools are the installed ones: OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys w
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test: `signoff run --only lock,design,bench,coverage,mutants` (with the repair benches as extra benches), the review and repair cases with the faulty copies and the early merge test (`tests/cases/early_merge.tcl`), beside the flow through placement, then the placed design's report, constraint check, floorplan check and `signoff run --early` side by side |
-| `make review-cases` | the release 1.1 review benches at RTL, each also on its faulty copy, and the release 1.3 repair cases (`scripts/review_cases --before b196c60` also runs the repair cases on release 1.2's RTL, where each but the two guards must fail) |
+| `make review-cases` | the release 1.1 review benches at RTL, each also on its faulty copy, and the repair cases of releases 1.3 and 1.4 (`scripts/review_cases --before COMMIT --bench BENCH` also runs a repair bench on an older RTL, where each case but the guards must fail: `arbiter_repair_bench` and `control_repair_bench` on b196c60, `reset_access_bench` on b00f3c5) |
 | `make views` | copies the views and the spare list from `build/handoff` to `views/` |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, scan swap and stitch, placement and the placed checks, under `build/pulse_sequencer` (`make -j4 place` runs the checks side by side) |
