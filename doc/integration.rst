@@ -18,7 +18,7 @@ Every view in ``views/`` and the figures of the Status section come from release
    * - Views in ``views/``
      - copied from run AO's ``build/handoff`` (commit a7e8ed3), rebuilt equal by its ``make signoff``
    * - Whole sign-off run and own checks on that GDS and database
-     - run AO's ``make record`` and ``make signoff``
+     - run AO's ``make record``, ``make signoff`` and ``make release``
    * - Clock, pin and supply tables, and the timing-model comparison below
      - release 1.2's LEF and timing models, run Z's sign-off run, run AB (``runs/release_1_2.rst``)
    * - Scan table
@@ -905,7 +905,7 @@ Loads other than 10 fF, the clock tree paths of the models and the resets' check
 Status
 ------
 
-Release 1.4 (commit a7e8ed3) is signed off: run AO built it from a clean clone of 10a3b72 with an empty ``build/`` on 11 threads, and ``make signoff`` in that clone at a7e8ed3, which changes no stage input, gave SIGNOFF PASS with 30 checks and every own script passing. The figures below are run AO's (``runs/release_1_4.rst``).
+Release 1.4 (commit a7e8ed3) is signed off: run AO built it from a clean clone of 10a3b72 with an empty ``build/`` on 11 threads, and ``make signoff`` in that clone at a7e8ed3, which changes no stage input, gave SIGNOFF PASS with 30 checks and every own script passing, and ``make release`` passed. The figures below are run AO's (``runs/release_1_4.rst``).
 
 .. list-table:: Sign-off of release 1.4 (run AO)
    :header-rows: 1
@@ -913,7 +913,7 @@ Release 1.4 (commit a7e8ed3) is signed off: run AO built it from a clean clone o
    * - Check
      - Result
    * - verdict
-     - SIGNOFF PASS, 30 checks passed (``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable)
+     - SIGNOFF PASS, 30 checks passed (``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable); ``make release`` passed with nothing open
    * - setup
      - +8.3 ps (functional, SS), +855.0 ps (shift, SS)
    * - hold

@@ -477,7 +477,7 @@ Each row is one run that decided something. Slack figures are at the slow corner
      -
    * - ``release_1_4`` (run AO)
      - 10a3b72 clean clone, 11 threads; sign-off at a7e8ed3
-     - the whole flow, ``make record`` (SIGNOFF PASS, 29 checks), ``make signoff`` (SIGNOFF PASS, 30 checks)
+     - the whole flow, ``make record`` (SIGNOFF PASS, 29 checks), ``make signoff`` (SIGNOFF PASS, 30 checks), ``make release``
      - +8.3 (sign-off, func)
      - 0
      - +9.5 (FF, sign-off)

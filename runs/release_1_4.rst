@@ -74,4 +74,6 @@ Run AO is ``make handoff`` in a clean clone of 10a3b72 with an empty ``build/`` 
 
 The flow's own figures before sign-off were setup +8.3 ps at SS and hold +1.6 ps at FF (release 1.3: +5.5 and +3.4), and sign-off read hold 7.9 ps better than the flow, against 2.8 ps on release 1.3. The change of 524 cells after synthesis is more than the wait's counter accounts for, and was not traced to its parts.
 
+``make release`` then ran in the same clone from 14:27 to 14:47 and passed (``SIGNOFF PASS pulse_sequencer: 30 passed; not applicable: frozen, antenna, levels, faults``, status 0).
+
 Not run: the metal-only ECO trial on this database, the comparison of the timing models with flat timing, and a CI run on a clean clone of this commit before it landed.

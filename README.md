@@ -10,7 +10,7 @@ The picture is the routed design of run AO, the build of release 1.4 (`runs/rele
 
 Release 1.4 is commit a7e8ed3. It repairs two faults that tests at the ports of release 1.3 found (`doc/design_review.rst`, section Release 1.3 port tests), in which an access right after a reset was never answered and the ring stopped. The core no longer waits 40 cycles after its reset. The ring node passes a note of the core reset, one `ring_clk` edge behind its core-in-reset flag, back to the core through a synchronizer, and the core takes a request only after it has seen the request low while the note is set. A request raised before the node saw the reset is answered with status 1 and not performed, and every request raised after the flag has fallen is performed, at any ratio of the two clocks. After a ring reset the node ignores only a frame whose `ring_in_frame` is high in the last cycle of the reset, so a request from the first cycle after the reset is taken. `RING_ID` still reads 0x50530001, and the locked testbench of release 1.0 passes unchanged. The cases of `tests/cases/reset_access_bench.sv` fail on release 1.3's RTL and pass on this one, but for two guards (run AP, `doc/verification.rst`, section Repair cases).
 
-The block was laid out again from synthesis with the flow of release 1.3, unchanged (run AO, `runs/release_1_4.rst`): `make handoff` in a clean clone of 10a3b72 with an empty `build/` on 11 threads in 1 h 36 min, then `make views` and `make record` (SIGNOFF PASS, 29 checks), and `make signoff` in the same clone at a7e8ed3, which changes no stage input: SIGNOFF PASS, 30 checks, every own script passing. Synthesis gives 134,818 cells against 135,342. Setup is +8.3 ps at SS and hold +9.5 ps at FF.
+The block was laid out again from synthesis with the flow of release 1.3, unchanged (run AO, `runs/release_1_4.rst`): `make handoff` in a clean clone of 10a3b72 with an empty `build/` on 11 threads in 1 h 36 min, then `make views` and `make record` (SIGNOFF PASS, 29 checks), and `make signoff` in the same clone at a7e8ed3, which changes no stage input: SIGNOFF PASS, 30 checks, every own script passing, and `make release` after it, passing. Synthesis gives 134,818 cells against 135,342. Setup is +8.3 ps at SS and hold +9.5 ps at FF.
 
 Release 1.3 is commit b00f3c5. It repairs seven faults that tests at the ports of release 1.2 and a reading of its crossings found (`doc/design_review.rst`, section Release 1.2 port tests). A branch head in the arbiter pipeline is no longer dropped by a newer result, and a flush of such a head no longer stops the releases, since the release wins. The end of the pulse in progress, and each release time taken from it, now move with a `TIME` write. A flush that arrives while the fetch region's gate is closed now takes the same result count and the same words as with the gate open. A result count far past the awaited count now reads as reached, because an awaited count 24,576 or more behind is raised by 8,192. After a ring reset inside a frame the ring node ignores that frame. The core-in-reset flag now passes a two-stage synchronizer before the ring node reads it, and the core waits 40 cycles after its reset before it takes a request, so that a request raised before the node sees the reset is answered with status 1 and not performed. The specification and the interface state the outcomes that they had left open. `RING_ID` still reads 0x50530001, and the locked testbench of release 1.0 passes unchanged. The repair cases in `tests/cases` fail on release 1.2's RTL and pass on this one (`doc/verification.rst`, section Repair cases), and the crossing check's reset entry now names the synchronizers it covers, so that it fails on release 1.2's netlist.
 
@@ -65,17 +65,16 @@ Every figure in the Release 1.4 column comes from run AO, the build of 10a3b72 f
 | Repair cases R1 to R7 | pass, and fail on release 1.2 | PASS: the 13 cases pass on the RTL (runs AP and AO) | PASS: the 13 repair cases pass and fail on release 1.2's RTL but the two guards (run AJ); the crossing check fails on release 1.2's netlist (run AK) |
 | Repair cases S1 and S2 | pass, and fail on release 1.3 | PASS: the 6 cases pass on the RTL and fail on release 1.3's RTL but the two guards, each guard failing on a copy made for it (run AP) | none |
 | Hand-off views | built and equal to `views/` | GDS, LEF, netlists, SPEF and Liberty at SS and FF (the FF model with the earliest clock-to-output times), SDC for both modes, and the spare cell list; the six committed views equal the rebuilt ones | GDS, LEF, netlists, SPEF and Liberty at SS and FF (the FF model with the earliest clock-to-output times), SDC for both modes, and the spare cell list; the six committed views equal the rebuilt ones |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, from `make signoff` in run AO's clean clone at a7e8ed3 with every own script passing | SIGNOFF PASS, 30 checks, from `make signoff` in run AI's clean clone at b00f3c5 with every own script passing, and `make release` passing |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, from `make signoff` in run AO's clean clone at a7e8ed3 with every own script passing, and `make release` passing | SIGNOFF PASS, 30 checks, from `make signoff` in run AI's clean clone at b00f3c5 with every own script passing, and `make release` passing |
 
 The power figures come from `scripts/idle_power`, the others from `signoff` and the project's own checks. Figures that involve the SRAM macros rest on their typical-only timing views, derated by 10%, and are estimates. So are power and IR drop, whose macro share is the macro library's typical figure or the specification's stated power. The DRC deck ran on 79 of the die's 392 windows, which `signoff` draws. In a clone the lock check has no locked limits beside it to compare, and `signoff lock` in the working checkout passed.
 
 ## Status
 
-Closed: release 1.4 at a7e8ed3 with SIGNOFF PASS (30 checks) from `make signoff` in the clean clone of run AO, whose stages were built from an empty `build/` at 10a3b72, every own script passing; the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; the two reset repairs, with cases that fail on release 1.3's RTL and pass on this one, and two guard cases each seen to fail on a copy made for it (run AP); hold at FF +9.5 ps in both modes against the 6.0 ps target; setup +8.3 ps; idle power with every gate closed at 6.471 mW against 8.0 mW and the workload at 65.815 mW against 80.82 mW; 68 spare islands and 8 revision pairs in the routed design, the floorplan check refusing its three faulty placed copies and two faulty routed copies. Release 1.3's closed items stand for b00f3c5 as its record gives them (`runs/release_1_3.rst`), and release 1.2's for 6b002e9 (`runs/release_1_2.rst`), among them the metal-only ECO trial on its databases (run Y) and the timing models compared with flat timing (run AB).
+Closed: release 1.4 at a7e8ed3 with SIGNOFF PASS (30 checks) from `make signoff` in the clean clone of run AO, whose stages were built from an empty `build/` at 10a3b72, every own script passing, and `make release` passing in the same clone; the locked testbench of release 1.0 passing unchanged at RTL and on both netlists; the two reset repairs, with cases that fail on release 1.3's RTL and pass on this one, and two guard cases each seen to fail on a copy made for it (run AP); hold at FF +9.5 ps in both modes against the 6.0 ps target; setup +8.3 ps; idle power with every gate closed at 6.471 mW against 8.0 mW and the workload at 65.815 mW against 80.82 mW; 68 spare islands and 8 revision pairs in the routed design, the floorplan check refusing its three faulty placed copies and two faulty routed copies. Release 1.3's closed items stand for b00f3c5 as its record gives them (`runs/release_1_3.rst`), and release 1.2's for 6b002e9 (`runs/release_1_2.rst`), among them the metal-only ECO trial on its databases (run Y) and the timing models compared with flat timing (run AB).
 
 Open and known limits:
 
-- `make release` (`signoff run --release`) on run AO's build had not ended when this was committed, and its verdict is not claimed here.
 - CI took 879 s on an idle machine with the repair benches (run AN), within the 20-minute aim, and 1,613 s under `nice` beside the layout run (run AM). The flow half sets the run time, and a slower machine has taken it over the aim before (1,210 s in run AG); one stop after release 1.2 reported 1,950 s, whose cause is not known.
 - The repair benches count for coverage and mutants as extra benches, which the sign-off command leaves out at a release. With the top-level bench alone the figures are 99.6% of lines, 99.1% of branches and 29 of 30 and 16 of 20 mutants, which still meet the bars.
 - Marker rule: the router's checker listed 521 markers on release 1.3's routed database with its tiles in place and 512 with them moved, none found by both runs, each on its own run's tile edges, which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines are a setting of `flow/scripts/router_tiles.tcl` read from run U's markers. The kit's deck ran on sign-off's 79 windows of the die's 392 and found no judged marker.
