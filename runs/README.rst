@@ -484,3 +484,12 @@ Each row is one run that decided something. Slack figures are at the slow corner
      - none
      - 0 router violations, 0 judged deck markers
      - 16,604.4 (cells); 53.21 % of the core after synthesis
+   * - ``release_1_4`` (run AR)
+     - 1d2e770 clean clone, empty HOME, ``nice -n 10`` beside ``make release``
+     - ``.ci/run``: status 0 after 1,111 s (RTL and bench half 706 s)
+     -
+     -
+     -
+     - not routed
+     - not run
+     -

@@ -1,7 +1,7 @@
-Release 1.4 runs (runs AO to AQ)
+Release 1.4 runs (runs AO to AR)
 ================================
 
-Release 1.4 repairs two faults that tests at the ports of release 1.3 found (Design review, section Release 1.3 port tests). In both, an access right after a reset was never answered, so the ring master waited for ever. The repairs are in the RTL of 10a3b72, and the design was laid out again from synthesis with release 1.3's flow. This record covers the repair cases (run AP), the test checks at RTL (run AQ) and the layout and sign-off run (run AO).
+Release 1.4 repairs two faults that tests at the ports of release 1.3 found (Design review, section Release 1.3 port tests). In both, an access right after a reset was never answered, so the ring master waited for ever. The repairs are in the RTL of 10a3b72, and the design was laid out again from synthesis with release 1.3's flow. This record covers the repair cases (run AP), the test checks at RTL (run AQ), the layout and sign-off run (run AO) and a CI run (run AR).
 
 Cause and repair
 ----------------
@@ -76,4 +76,9 @@ The flow's own figures before sign-off were setup +8.3 ps at SS and hold +1.6 ps
 
 ``make release`` then ran in the same clone from 14:27 to 14:47 and passed (``SIGNOFF PASS pulse_sequencer: 30 passed; not applicable: frozen, antenna, levels, faults``, status 0).
 
-Not run: the metal-only ECO trial on this database, the comparison of the timing models with flat timing, and a CI run on a clean clone of this commit before it landed.
+CI (run AR)
+-----------
+
+Run AR is ``.ci/run`` in a clean clone of 1d2e770 with an empty HOME under ``nice -n 10``, 14:39 to 14:58, beside ``make release``: status 0 after 1,111 s, the RTL and bench half 706 s (``review_cases`` 341 s with the new bench) and the flow half 1,111 s. CI was not timed on an idle machine at this release.
+
+Not run: the metal-only ECO trial on this database and the comparison of the timing models with flat timing.

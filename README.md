@@ -75,7 +75,7 @@ Closed: release 1.4 at a7e8ed3 with SIGNOFF PASS (30 checks) from `make signoff`
 
 Open and known limits:
 
-- CI took 879 s on an idle machine with the repair benches (run AN), within the 20-minute aim, and 1,613 s under `nice` beside the layout run (run AM). The flow half sets the run time, and a slower machine has taken it over the aim before (1,210 s in run AG); one stop after release 1.2 reported 1,950 s, whose cause is not known.
+- CI (`.ci/run`) passed on a clean clone of 1d2e770 with an empty HOME under `nice -n 10`, beside run AO's `make release`, in 1,111 s, the RTL and bench half 706 s with the new reset bench (run AR, `runs/release_1_4.rst`), within the 20-minute aim. On an idle machine it took 879 s at release 1.3 (run AN); it was not timed idle at release 1.4. The flow half sets the run time, and a slower machine has taken it over the aim before (1,210 s in run AG).
 - The repair benches count for coverage and mutants as extra benches, which the sign-off command leaves out at a release. With the top-level bench alone the figures are 99.6% of lines, 99.1% of branches and 29 of 30 and 16 of 20 mutants, which still meet the bars.
 - Marker rule: the router's checker listed 521 markers on release 1.3's routed database with its tiles in place and 512 with them moved, none found by both runs, each on its own run's tile edges, which sign-off's `routing` check leaves out and the repair stage does not route again (`doc/flow.rst`, section Marker repair). The tile lines are a setting of `flow/scripts/router_tiles.tcl` read from run U's markers. The kit's deck ran on sign-off's 79 windows of the die's 392 and found no judged marker.
 - The metal-only ECO trial ran on release 1.2's databases and was not run on release 1.3's or 1.4's. Release 1.4 was laid out again from synthesis, not by an ECO. A held net that blocks the ECO's routing is released and rerouted at or below M4, so one whose base wiring reaches higher changes those masks too (`runs/eco_trial.rst`).
