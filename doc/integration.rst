@@ -326,7 +326,7 @@ The clock uncertainty for setup is 3 % of each functional period (33.4, 48 and 3
 Resets
 ------
 
-Each clock domain has one active-low reset. It is asserted asynchronously into a reset synchronizer and released after two edges of its own clock, so that clock must run for the release. Hold each reset low for at least one cycle of its own clock. The specification sets no order between the three resets, and each may be asserted alone. The stream buffers are emptied when either ``core_rst_n`` or ``lnk_rst_n`` is low.
+Each clock domain has one active-low reset. It is asserted asynchronously into a reset synchronizer and released after two edges of its own clock, so that clock must run for the release. Hold each reset low for at least one cycle of its own clock, and hold ``core_rst_n`` high for at least six ring_clk cycles between two resets. The specification sets no order between the three resets, and each may be asserted alone. The stream buffers are emptied when either ``core_rst_n`` or ``lnk_rst_n`` is low.
 
 .. list-table:: A reset of one domain alone, as seen at the ports
    :header-rows: 1

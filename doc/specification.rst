@@ -306,7 +306,7 @@ The buffer reset is built so that neither side can see the other's old pointers:
 
 A short ``core_rst_n`` pulse also sets a core-in-reset flag in the ring node asynchronously, through the ring synchronizer's own flops, so at least one ring_clk edge always sees it. A pending core access then ends with the status core in reset, and the request falls. One ring_clk edge after the flag, the node passes a note of the reset to the core through a synchronizer, and the core accepts a request only after it has seen the request low while that note is set. A request that the node raised before it saw the reset has fallen by then, so it is never performed and no access is repeated. Every request that the node raises after the flag has fallen is performed, whatever the ratio of the two clocks.
 
-Every reset input must be held low for at least one cycle of its own clock. A pulse shorter than that is still captured by the asynchronous stage, but it is outside what the testbench checks.
+Every reset input must be held low for at least one cycle of its own clock, and ``core_rst_n`` must stay high for at least six ring_clk cycles before it falls again. A low pulse shorter than one cycle is still captured by the asynchronous stage, but it is outside what the testbench checks.
 
 Clock gating
 ------------

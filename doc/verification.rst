@@ -531,4 +531,5 @@ Not checked
 - Timing margins of the synchronizers and of the buffer-reset stretch, which a zero-delay simulation cannot show.
 - Scan. The scan inputs are held at 0 and ``scan_out`` is not read.
 - A reset pulse shorter than one cycle of its own clock.
+- Two ``core_rst_n`` pulses less than six ring_clk cycles apart, which the specification does not allow.
 - An idle spell of more than 2^31 cycles in real time (2.4 s at 900 MHz). The ``idle_follow`` run puts the pulse end just as far behind ``T`` with a ``TIME`` write, but the cycles since the release stay few.
